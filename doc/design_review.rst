@@ -1,0 +1,183 @@
+===============
+Design review
+===============
+
+Each case below was worked through the plan before the design began and made it fail, except
+P-1 and P-2, which are proposals that were not taken. The table gives the severity, the fix or
+the reason for none, and the bench run, model or check that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - DR-1
+     - A miss is known to the lanes only three cycles after the lookup, because every
+       cross-strip signal is registered at both ends. Two more groups have passed S8 by then.
+       With room to replay only one of them, the third group's pixels are lost or overtake the
+       group that missed.
+     - high
+     - Three-cycle decision loop with a three-entry replay buffer. The two groups behind a
+       replayed group are dropped at S10 by sequence number and replayed after it, while the
+       walker, S6 and S7 stand still.
+     - protocol model (pipeline), ``+test=misses``
+   * - DR-2
+     - With A = 16.0 and every quad on a tile corner, one group needs 12 new tiles. When the
+       speculative group behind it may allocate too, it takes the other four slots and its next
+       miss finds no victim.
+     - high
+     - Miss reports carry the group's sequence number, and only the oldest unconfirmed group
+       allocates. Its at most 12 locked tiles always leave a victim.
+     - protocol model (messages), protocol model (pipeline), ``+test=misses``
+   * - DR-3
+     - Wrap at width 13 puts x0 = 12 and x1 = 0 in one bank once every 13 pixels. The group
+       either goes on with a wrong texel, or meets the same conflict at every replay and hangs
+       the pipeline at the first seam.
+     - high
+     - Folded quads are read in phases, with up to three holding registers per lane. A phase
+       advances only when its read happened, and ``lane_ok`` rises on the last phase. Each extra
+       address costs one replay.
+     - ``+test=folds``, protocol model (pipeline)
+   * - DR-4
+     - Wrap with W = 1000, A = 1.0 and C = 31000.0 overflows the 16.8 coordinate at pixel 1768
+       and shifts the texture by 536 texels. Any step above about 34 texels per pixel overflows
+       within a 1,920-pixel span. Reducing modulo W in the lanes instead needs a division that
+       two stages cannot hold.
+     - high
+     - The walker keeps the exact position, reduces it by a reciprocal multiply at the span
+       start and by residue steps after, and narrows only then. A divider computes the
+       reciprocals and residues at each apply. The hit latency becomes 14 cycles.
+     - ``+test=reduction``, placement timing of the reduction stages
+   * - DR-5
+     - A paint reset alone arrives with eight row reads outstanding. After the release ID 0 is
+       reused for a new tile, an old beat with ID 0 arrives first, the new row's real beat is
+       dropped as unexpected, and the new tile turns valid with the old tile's texels.
+     - high
+     - The read tracker survives a paint reset alone, drains and drops the beats of its
+       outstanding IDs and reuses an ID only after it has drained. Only both resets clear it,
+       and the fabric port must then be reset as well.
+     - ``+test=resets_paint``
+   * - DR-6
+     - A paint reset alone returned the applied configuration to its reset values while the
+       ring kept the software's, so a span accepted in the first cycle after the release was
+       painted from address 0.
+     - medium
+     - A paint reset alone keeps the applied configuration. ``span_ready`` stays low until a
+       configuration has been applied after both resets.
+     - ``+test=resets_paint``
+   * - DR-7
+     - A ring reset cleared the shadow registers while the paint side, still seeing the
+       request, captured them, so it applied values that were never written. A paint reset
+       cleared the status snapshot while the ring sampled it in the same way.
+     - medium
+     - Shadow and snapshot registers are cleared only by both resets. A reset changes only its
+       own side's request or acknowledge and lasts until the other side's synchronizer has seen
+       it.
+     - ``+test=resets_ring``, ``+test=resets_both``, ``+test=cdc_sweep``,
+       ``+test=random_start``
+   * - DR-8
+     - A new transform that arrives at group 100 of a 1,920-pixel span changes the step for
+       the rest of the span, because only texture changes waited for idle. With ``span_ready``
+       low only during the apply itself, a steady stream of spans kept the apply waiting
+       without end.
+     - medium
+     - Every field is applied only when the pipeline, the fills and the reads are idle, and
+       ``span_ready`` falls as soon as the request arrives.
+     - ``+test=apply``
+   * - DR-9
+     - ARGB8888 at width 100 and pitch 400 gives a four-beat burst across a 4 KB boundary. A8
+       at pitch 100 gives a one-beat read that holds half a tile row. Rows past the texture
+       height are read and may fault.
+     - medium
+     - Base and pitch must be multiples of 32 bytes, and the pitch must cover the width
+       rounded up to 8 texels, or the apply sets CONFIG_ERROR. Rows at or past the height are
+       not read and do not count toward a tile's completion.
+     - ``+test=formats`` with the bench's AXI assertions, ``+test=apply`` with a bad pitch
+   * - DR-10
+     - At 4,200 x 860 um the halos and channels block about 0.3 mm2 that the utilization
+       counted as free. The final revision would then end at 82 to 86% of the placeable area
+       after clock tree and repair, above what routes in this kit.
+     - high
+     - Utilization is counted over the core less the macros, their halos and the channels. The
+       outline grows to about 4,400 x 880 um, derived in the specification and set at RTL
+       freeze.
+     - floorplan check script
+   * - DR-11
+     - A design that loses two cycles at every 1,920-pixel span boundary delivers 2.99 pixels a
+       cycle and would pass a goal of 2.99, while three are required.
+     - medium
+     - The goal is at least 3.0, counted over the cycles from the first pixel to the last
+       inclusive.
+     - ``+test=workload``
+   * - R2-1
+     - Clamp in x with W = 64 and A = 1.0. A 200-pixel span that starts at u = -100 should
+       show texel 0 for its first 100 pixels. Saturating the start to -1 before stepping
+       starts the ramp about 99 pixels early, and a reference model written from the same
+       description agrees with the error.
+     - high
+     - The walker steps the unsaturated position and saturates each pixel on its own just
+       before narrowing.
+     - ``+test=reduction``
+   * - R2-2
+     - Wrap in y with H = 5 folds every group. A speculative group behind a replayed one
+       advances the lane's phase count and overwrites its holding registers, so the replayed
+       group is blended with a younger group's row.
+     - high
+     - Phase count and holding registers are committed in S10 only for the oldest group when
+       it is replayed. Every other group starts at phase 0, and a completed last phase is kept
+       until the group is confirmed.
+     - ``+test=folds``, protocol model (pipeline)
+   * - R2-3
+     - A paint reset alone while ``axi_arvalid`` waits for ``axi_arready`` withdraws the read
+       address, which AXI forbids. A fabric that has already granted the request can hang or
+       return a corrupted read.
+     - high
+     - The AR register survives a paint reset alone and holds its request until it is
+       accepted. The read then drains and its beats are dropped.
+     - ``+test=resets_paint`` with ``axi_arready`` held low
+   * - R2-4
+     - A paint reset that asserts between clock edges clears the fill path's busy flop at once,
+       so ``axi_rready`` can rise before the edge. The kept read tracker and the fabric then
+       disagree about a beat, the ID is freed one beat early, and after the reset an old beat
+       starts a new row. Zero-delay simulation never shows it.
+     - high
+     - The paint reset is also delivered as a copy that asserts and releases at ``clk`` edges,
+       for the tracker, the AR register, ``axi_rready`` and the busy flop. The both-resets clear
+       is formed from synchronized resets.
+     - ``+test=resets_paint``, placement timing of the timed reset
+   * - R2-5
+     - Software writes the next image into the same buffer and applies with unchanged texture
+       registers. If only a change of a texture register invalidates the tags, the cached tiles
+       still hit and the old image is painted.
+     - medium
+     - Every apply invalidates all tags, and software must apply after rewriting texture
+       memory.
+     - ``+test=apply``
+   * - R2-6
+     - The upstream node sends a write in the first ``ring_clk`` cycle after ``ring_rst_n``
+       rises, while the synchronizer still holds the node in reset. Without a ready signal the
+       word is lost, and the pins are frozen for both revisions.
+     - high
+     - ``ring_in_ready`` and ``ring_out_ready`` were added. ``ring_in_ready`` is low while the
+       node is in reset, and each outgoing message is held until it is accepted.
+     - ``+test=resets_ring``, protocol model (messages)
+   * - P-1
+     - Proposal to lock the size at 105,000 cells, because a ceiling of twice the plan cannot
+       catch a netlist far above it.
+     - low
+     - Not taken. Cell counts are estimates until the first synthesis, and synthesis settings
+       alone move the count by half. The machine's fit, about 150,000 cells in one level at
+       130 nm, is checked at the first synthesis, where the lane count may go below its range.
+     - cell count of the first synthesis, sign-off size check
+   * - P-2
+     - Proposal to lock a goal on the sign-off tool's clock latency figure, so that the
+       insertion delay is bounded.
+     - low
+     - Not taken. That figure counts only the level's registers and not the SRAM clock pins,
+       while the 3.0 ns limit covers every sink of ``clk``. The project's own script measures
+       every sink at every corner, and ``make signoff`` fails on it.
+     - insertion delay script in ``make signoff``

@@ -1,0 +1,558 @@
+=========================
+Shingle-PG specification
+=========================
+
+Shingle-PG is the pattern paint generator of a cluster-display controller. It fills vector
+paths and bitmap layers with a transformed image. The rasterizer sends span commands, each a
+run of pixels on one screen row. For every pixel the block maps the screen position through a
+programmed affine inverse transform into a texture, reads the 2x2 texel quad around that point
+from a small tile cache, blends it bilinearly and sends a premultiplied ARGB8888 pixel to the
+compositor. Three lanes work on three adjacent pixels in lockstep, so the block delivers three
+pixels a cycle while the texels it needs are cached. Missing texels are fetched over an AXI4
+read port, and configuration arrives over the chip's register ring.
+
+The block is one flat level, ``shingle_pg``, in IHP SG13G2 at 158.4 MHz, with about 105,000
+cells and twelve 256x32 single-port SRAMs. The lane count is the parameter ``LANES``, planned at
+3 and accepted from 1 to 3. A final revision, ``shingle_pg_modulate``, multiplies each filtered
+pixel by a modulate colour and keeps this revision's outline, pins, power grid and latency bound.
+The ports, the register map and the exact value of every pixel are defined in *Shingle-PG
+interface*. This document explains how the block produces them and how it is laid out.
+
+
+Operation
+=========
+
+A span arrives on the north edge as a 64-bit command with the screen position of its first
+pixel and its length. The span walker computes the texture position of that pixel exactly,
+reduces it into the texture's repeat period and then steps it by the transform's x coefficients,
+three pixels at a time. The three positions of one step form a group. A group travels through
+the lanes together and leaves on the south edge as one transfer with a mask of its valid pixels,
+so pixels leave in span order without a reorder buffer.
+
+Each lane folds its pixel's position into the texture, looks up the tiles of the quad in a
+copy of the sixteen cache tags and reads the four texels from its own four SRAM banks. Every
+lane's banks hold the same 1,024 texels. A group goes on to the filter only when every lane
+hit. Otherwise it is replayed, and the missing tiles are fetched by the shared miss queue. The
+fill path converts the fetched texels to premultiplied ARGB8888 and writes them into all lanes
+at once.
+
+Configuration is written over the ring into a register file in the ring domain. Software then
+requests an apply. The paint side stops taking spans, lets the work in flight finish with the
+old settings, loads the new ones, clears the cache and computes the constants that the range
+reduction needs.
+
+
+Pipeline
+========
+
+Each stage ends in a register. For S8 that register is the SRAM's own input register.
+
+=====  ===============  ========================================================================
+Stage  Unit             Work
+=====  ===============  ========================================================================
+S0     span_input       Skid register for the span command.
+S1     span_walker      Products A·x, B·y, D·x and E·y in four pipelined 12 x 24 multipliers.
+S2     span_walker      Sample positions su and sv of the span's first pixel, exact, 38 bits each.
+S3     span_walker      Quotient estimate by reciprocal multiply (wrap and mirror).
+S4     span_walker      Residue, with one correction step.
+S5     span_walker      Group of three positions by residue stepping, clamp saturation, narrowing
+                        to 16.8, valid mask.
+S6     group_broadcast  Registered fan-out of the group to the lanes, with equal latency.
+S7     coord_unit       Fold per axis, quad indices x0, x1, y0, y1, fractions fx, fy and tile
+                        numbers.
+S8     tag_lookup       Tag compare with the bypass of this cycle's tag write, hit select, fold
+                        phase and the four bank addresses, straight to the SRAM pins.
+S9     bank_sram        SRAM read. DOUT is captured in flops placed at the pins.
+S10    quad_gather      Banks to quad positions by parity, fold holding registers, kill by
+                        sequence number.
+S11    bilinear_filter  Horizontal blends.
+S12    bilinear_filter  Vertical blend and rounding to 8 bits.
+S13    pixel_output     Output FIFO and the port flops of ``pix_valid``, ``pix_mask`` and
+                        ``pix_data``.
+=====  ===============  ========================================================================
+
+S0 to S6 are shared and sit at the centre of the strip. S7 to S13 are repeated in every lane.
+
+Latency
+-------
+
+The span enters S0 at the edge that accepts it (edge 0). On an idle pipeline with every texel
+cached, each later edge moves the first group one stage on, so edge 13 loads it into the port
+flops of S13 and the compositor takes it at edge 14 when ``pix_ready`` is high. The hit latency
+is therefore 14 cycles. The compositor's coverage FIFO allows 20. We hold the base revision at
+or under 17 cycles, because the modulate stage of the final revision may add two and we want a
+cycle to spare.
+
+Throughput
+----------
+
+S5 produces one group a cycle and spends ceil(L/3) cycles on a span of L pixels. Groups of
+different spans are never merged, so only a span whose length is not a multiple of three sends
+a part group. S1 to S4 prepare the next span's start while S5 steps the current one, so back to
+back spans leave no empty cycle, and hits without bank conflicts keep three pixels a cycle
+across span boundaries.
+
+Decision loop
+-------------
+
+The lookup is blocking and speculative. A lane reads its banks for every group that reaches
+S8, and only the group control decides whether the group goes on. Every signal that crosses the
+strip is registered at both ends, so the decision takes three cycles. In cycle c each lane
+registers ``lane_ok`` for the group in S8. In c+1 the group control registers the AND over the
+lanes, together with the output FIFO credit. In c+2 the decision is wired back to the lanes,
+where the group has reached S10. A confirmed group is written on to S11. A replayed group
+re-enters S8 in c+3 from a three-entry replay buffer, and the two younger groups, which are
+dropped when they reach S10, follow in c+4 and c+5. The walker, S6 and S7 are frozen by
+``grp_hold`` meanwhile, and S7 resumes in c+6. A replay costs three cycles. A two-bit sequence
+number identifies the group in each stage.
+
+The table follows a replay of group G.
+
+=====  =====  =====  =====  ==============================
+Cycle  S8     S9     S10    Decision during the cycle
+=====  =====  =====  =====  ==============================
+c      G      G-1    G-2    confirm G-2
+c+1    G+1    G      G-1    confirm G-1
+c+2    G+2    G+1    G      replay G
+c+3    G      G+2    G+1    none, G+1 dropped
+c+4    G+1    G      G+2    none, G+2 dropped
+c+5    G+2    G+1    G      on G, from its lookup in c+3
+c+6    G+3    G+2    G+1    on G+1
+=====  =====  =====  =====  ==============================
+
+A group is confirmed only when the output FIFO has room for it. Without a credit it is
+replayed, so a low ``pix_ready`` stalls the pipeline without losing pixels.
+
+
+Numerics
+========
+
+The value of every pixel is defined in *Shingle-PG interface*, section Pixel values. The
+reference model computes exactly that definition, and the datapath below reaches the same
+result bit for bit.
+
+Transform
+---------
+
+A, B, D and E are s7.16 values and C and F are s15.16. The screen x of a pixel is x + i with
+no wrap, at most 8,190. The largest sample position is then
+128 · 8,190 + 128 · 4,095 + 32,768 + 0.5, which is below 2^21, so the walker carries su and
+sv as 38-bit signed values with 16 fraction bits and never overflows. The walker forms
+C' = C - 32,768 once per span, which subtracts 0.5. We place texel n on [n, n+1) with its
+centre at n + 0.5, and the -0.5 turns a texture position into the position between texel
+centres that bilinear filtering needs. A pixel that maps onto a texel centre thus takes that
+texel unblended.
+
+Range reduction
+---------------
+
+For wrap and mirror the walker reduces the sample position modulo P, where P is the size N
+for wrap and 2N for mirror. At the span start, S3 multiplies the integer part of s by a
+reciprocal of P and S4 subtracts the quotient times P and corrects once. The reciprocal is
+precise enough that the quotient estimate is off by at most one, so the residue is exact.
+Within a group S5 adds A mod P and 2A mod P to the group's first position, and from one group
+to the next it adds 3A mod P. Each time it subtracts P once if the sum reaches P. Both addends
+lie in [0, P), so one subtract always suffices. The v axis uses D and its own period in the
+same way. The reciprocals and the six residues are computed by a small sequential divider at
+each apply, while the pipeline is idle, in at most 128 cycles.
+
+We reduce s, after the -0.5, rather than the texture position. The result t then lies in
+[0, P), so i0 = floor(t) is already inside the period and in wrap only i1 = N needs folding.
+
+Clamp
+-----
+
+For clamp the walker steps the exact, unsaturated position, adding A once per pixel, and
+saturates each pixel on its own to [-1, N] just before narrowing. A span that starts outside
+the texture and steps into it therefore keeps its true position. Saturating the start instead
+would shift the texture along the span. Every position below 0 gives texel 0 and every
+position at or above N - 1 gives texel N - 1, so the limits -1 and N change no result and keep
+the value small.
+
+Narrowing and fold
+------------------
+
+S5 truncates each position to 8 fraction bits (16.8, 24 bits). No legal program can overflow
+it, because the value is reduced or saturated first. S7 forms i0, i1 and the 8-bit fraction
+and folds each index. Wrap folds only i1 = N to 0. Mirror folds [0, 2N) back onto [0, N), and
+clamp limits to [0, N - 1]. At the edges of clamp and mirror the fold gives x1 = x0, the same
+texel, which one read serves. Only wrap of an odd size folds two different addresses onto one
+bank. With W = 13, for example, x0 = 12 and x1 = 0 are both even, so one bank needs two
+addresses once every 13 pixels. Tile cache rule 8 handles that case.
+
+Filter
+------
+
+S11 forms the two horizontal blends per channel, T00 · (256 - fx) + T10 · fx and the same for
+the lower row, as 16-bit values. S12 forms the vertical blend, a 24-bit sum, adds 32,768 and
+keeps bits 23 to 16. The weights add to 256 on each axis, so a fraction of 0 returns the texel
+unchanged, and the result rounds half up. Because all four texels are premultiplied and every
+channel uses the same weights, no colour channel of the result exceeds its alpha.
+
+Fill conversion
+---------------
+
+The fill path expands each texel to 8 bits per channel as the interface defines and then
+premultiplies. It computes round(c · a / 255) as ((p + (p >> 8)) >> 8) with p = c · a + 128,
+which is exact for all 8-bit c and a. A tie cannot occur, because 2 · c · a is even and
+255 times an odd number is odd.
+
+
+Tile cache
+==========
+
+A tile is 8x8 texels. Texel (x, y) belongs to tile (x >> 3, y >> 3) and lives in bank
+2 · (y & 1) + (x & 1) at address {slot[3:0], y[2:1], x[2:1]}, so each bank holds 16 texels of
+each of the 16 tiles. A quad with x1 = x0 + 1 and y1 = y0 + 1 touches every bank once.
+
+A tag holds {ty[7:0], tx[7:0]} and a state, INVALID, PENDING or VALID. The miss queue keeps the
+master copy of the sixteen tags. Each lane keeps its own copy beside its comparators, because
+the lanes are about a millimetre apart and the S8 path cannot cross the strip. Every tag write
+leaves one register in the tag store and reaches all lane copies with the same latency, where
+each lane registers it once (``tag_wr_q``). The lane bypasses that register into its S8 compare
+in the same cycle in which it writes the copy.
+
+The RTL, the protocol models and the testbench hold to these rules.
+
+1. The lookup is blocking. One group at a time is confirmed in S8 order, and the SRAM reads of
+   S9 have no side effect. A group goes on only when every quad of every valid pixel hits, no
+   bank it needs is written by a fill in that cycle, and its quad needs one address per bank
+   in its current fold phase.
+
+2. The decision loop takes three cycles, as described under Decision loop. The two groups
+   behind a replayed group are dropped at S10 by their sequence numbers and replayed after it
+   from the replay buffer, while the walker, S6 and S7 stand still.
+
+3. The tiles that the oldest unconfirmed group hit are locked. The miss queue collects them from
+   ``lane_hit_mask`` of the lanes whose ``lane_seq`` equals the oldest sequence number. A victim
+   is neither PENDING nor locked, and an INVALID slot is taken before a VALID one. A group needs
+   at most 12 tiles (three quads of up to four), so a victim always exists among 16.
+
+4. A miss report carries the sequence number of its group, and only reports of the oldest
+   unconfirmed group allocate. Each lane reports at most one tile a cycle, the first of its
+   quad in the order (x0, y0), (x1, y0), (x0, y1), (x1, y1) that its copy does not hold as
+   VALID. A PENDING tile is reported too. The miss queue compares every report with the master
+   tags and with the other reports of the same cycle, so a tile that two lanes miss, or that is
+   reported again while its allocation is still on its way to the lanes, is allocated once.
+
+5. A tile is fetched as one AXI INCR burst for each of its rows that lies inside the texture
+   height. A burst has 4, 2 or 1 beats for ARGB8888, the 16-bit formats and A8, and its ID is
+   the read slot, 0 to 7. The base address and the row pitch are multiples of 32 bytes and the
+   pitch covers the width rounded up to 8 texels, so a burst is aligned to its own size and
+   never crosses a 4 KB boundary. Any other configuration sets CONFIG_ERROR at the apply and
+   paints nothing.
+
+6. A tile turns VALID only in the cycle after its last fetched row has been written in every
+   lane. The bypass then lets the replayed lookup hit in that cycle, and its read reaches the
+   SRAM after the write.
+
+7. A beat whose ID is not outstanding is accepted, dropped and sets the sticky ID_ERROR. A beat
+   with an error response writes its texels as transparent black and sets the sticky
+   READ_ERROR.
+
+8. A folded quad is read in phases, one for each address in its busiest bank, up to four at a
+   corner seam. Phase p reads the p-th address of each bank in quad order, and each lane holds
+   the texels of the earlier phases in up to three 32-bit holding registers. Phase count and
+   holding registers are committed in S10, only for the oldest group and only when its
+   decision is replay and the phase's read really happened. Every other group starts at phase
+   0. A lane that has completed its last phase keeps that phase until the group is confirmed,
+   even when another lane caused the replay. Each extra address costs one replay.
+
+9. Every configuration field, the transform included, is applied only when the pipeline, the
+   fill path and all reads are idle. Every apply invalidates all 16 tags, whether or not a
+   texture register changed, because the texture memory behind unchanged registers may have
+   been rewritten. ``span_ready`` falls as soon as the apply request arrives, so the wait for
+   idle is bounded.
+
+Rule 8 commits only for the oldest group because the speculative groups behind it read at
+their own phases in the same lane. If they advanced the shared phase count and holding
+registers, a replayed group could be blended with a younger group's row.
+
+Miss queue and fills
+--------------------
+
+The miss queue registers the lanes' reports and hit masks at its input, two cycles after the
+lookup. An allocation takes a victim slot, broadcasts its tag as PENDING and queues one read for
+each row of the tile inside the texture height. Reads leave through a single AR register, one a
+cycle at most, each with a free ID. An ID is free when its previous read has delivered all its
+beats, so at most eight rows are outstanding. The order in which rows and tiles are requested is
+free.
+
+The read tracker keeps, for each ID, an outstanding flag and the number of beats still
+expected. It tells the fill path the slot, row and beat index of every beat. The fill path
+converts one 64-bit beat into 2, 4 or 8 texels and writes two texels a cycle, x even and x odd
+of one row, into the bank pair of the row's y parity at one address, in every lane at once. A
+row therefore takes four write cycles in every format. ``axi_rready`` is low while a 16-bit or
+A8 beat is still being written.
+
+A fill write has priority on the SRAM pins of its two banks. A lookup that needs one of them in
+that cycle fails and is replayed. Fills come only from misses of the oldest group, so they
+cannot starve it.
+
+
+Clocks
+======
+
+================  ====================  ============================================================
+Clock             Frequency             Source and reach
+================  ====================  ============================================================
+``clk``           158.4 MHz (6.313 ns)  From the same PLL as the panel's 99 MHz pixel clock, at 1.6
+                                        times its rate. Enters in the centre channel of the north
+                                        edge and clocks everything except the ring node.
+``ring_clk``      50 MHz (20 ns)        Asynchronous to ``clk``. Enters on the east edge and clocks
+                                        only the ring zone.
+``shift``         25 MHz (40 ns)        Scan shift of both domains, each clock from its own port.
+================  ====================  ============================================================
+
+``clk`` feeds a trunk that runs west and east along the middle band, balanced at each tap, with
+local trees below the taps in each zone. We budget 2.6 ns of insertion delay at the slow
+corner, under the limit given in Timing budgets. The SRAM clock pins are tapped so that they
+see the edge 0.2 to 0.4 ns before the registers, because the SRAM read path is the tightest in
+the block.
+
+
+Resets
+======
+
+``rst_n`` resets the paint domain and ``ring_rst_n`` the ring domain. Both are active low,
+assert asynchronously and release through a two-flop synchronizer of their own domain.
+With ``test_mode`` high the synchronizers are bypassed.
+
+The paint reset is also delivered as a timed copy, ``rst_paint_sync_n``, which asserts and
+releases only at ``clk`` edges. It resets the logic that feeds registers a paint reset must keep
+or that drives the AXI outputs, namely the read tracker, the AR register, ``axi_rready`` and the
+fill path's busy flop. An asynchronous assertion could clear the busy flop between edges and
+raise ``axi_rready`` before the edge, so that the fabric and the tracker disagree about a beat.
+With the timed reset both see the same edge.
+
+A paint reset alone clears the span input, the walker, the lanes, the group control, the output
+FIFOs, the miss queue, the tag store (all tags INVALID), the fill path, the counters and the
+sticky errors. It keeps the applied configuration with the divider results and the APPLIED
+flag, the read tracker and the AR register. A read address that the fabric has not yet accepted
+stays on the port until it is accepted. Beats of IDs that the tracker holds as outstanding are
+accepted and dropped during and after the reset, and an ID is reused only after it has drained.
+Otherwise a reused ID could take an old beat as the first beat of a new row.
+
+A ring reset alone clears the ring node and its register file, CONTROL.APPLY included. The
+paint side keeps painting with the configuration it has.
+
+Only both resets together clear the registers that either reset alone keeps, namely the applied
+configuration, APPLIED, the read tracker, the AR register, the shadow registers of the apply and
+the status snapshot with the ring's copy of it. Each side forms this clear from its own
+synchronized reset and a synchronized copy of the other reset, and applies it at its own clock
+edges. A reset of both domains with reads outstanding needs a reset of the fabric port too.
+
+Minimum length
+--------------
+
+Each reset must be low for at least 200 ns with both clocks running. That is 10 ``ring_clk``
+cycles and about 32 ``clk`` cycles. A reset changes only its own side's request and acknowledge
+of the two crossings below, so it must last until the other side has seen them fall and
+answered. The longest chain, the ring side seeing a paint reset and the paint side then seeing
+its answer, takes about 100 ns, and we take twice that.
+
+=====================================================  =================  =================
+Must be covered                                        ``rst_n``          ``ring_rst_n``
+=====================================================  =================  =================
+Own synchronizer and timed copy                        19 ns, 3 clk       40 ns, 2 ring
+Other side sees the request fall (3) and answers (1)   80 ns, 4 ring      25 ns, 4 clk
+Own side then sees the answer (3)                      19 ns, 3 clk       60 ns, 3 ring
+Other side's copy for the both-resets clear            80 ns, 4 ring      25 ns, 4 clk
+=====================================================  =================  =================
+
+Cycle counts are of ``clk`` and ``ring_clk``.
+
+For the both-resets clear the two resets must overlap by the same 200 ns. At power-on both are
+low together.
+
+
+Clock-domain crossings
+======================
+
+==============================  =============  ==================================================
+Signal                          Direction      Scheme
+==============================  =============  ==================================================
+Apply request                   ring to paint  ``bit_sync`` on ``clk``, four-phase.
+Shadow registers                ring to paint  Loaded a cycle before the request rises and stable
+                                               while it is high. Taken by the paint side only
+                                               while it sees the request high. Data paths held to
+                                               one ``clk`` period.
+Apply acknowledge               paint to ring  ``bit_sync`` on ``ring_clk``.
+Status request, acknowledge     both ways      ``bit_sync`` on the receiving clock, four-phase.
+Status snapshot                 paint to ring  Loaded a cycle before the request rises and stable
+                                               while it is high. Carries the counters, the sticky
+                                               errors, APPLIED, CONFIG_ERROR and IDLE. Data paths
+                                               held to one ``ring_clk`` period.
+``ring_rst_n`` and ``rst_n``    both ways      ``bit_sync`` of the other domain's reset, for the
+                                               both-resets clear.
+==============================  =============  ==================================================
+
+The synchronizers of these crossings have no reset, so they keep sampling through either reset.
+
+The apply is a four-phase handshake. A write of 1 to CONTROL.APPLY sets the bit, and once the
+acknowledge of the previous apply has fallen the ring copies the register file into the shadow
+registers and raises the request. The paint side sees the request, drops ``span_ready`` and
+waits until the pipeline, the walker, the fill path and the reads are idle. Pixels already in
+the output FIFO do not hold it up. It then loads the configuration, clears all tags and the
+sticky errors, runs the divider, sets APPLIED and CONFIG_ERROR and raises the acknowledge. The
+ring drops the request when it sees the acknowledge, and the paint side drops the acknowledge
+when it sees the request low. The ring clears CONTROL.APPLY only after two further status
+copies, because the first may hold a snapshot taken before the apply finished. A STATUS read
+after CONTROL.APPLY has cleared therefore shows the apply's result.
+
+The paint side acknowledges only a request that it has seen high without a break from the load
+of the configuration to the end of the apply. A request that falls earlier, which only a ring
+reset can cause, leaves the apply to finish unacknowledged or, before the load, abandoned. A
+paint reset during an apply clears the paint side's acknowledge. A flag that only both resets
+clear marks an apply that has loaded its configuration, so the divider runs again after the
+reset, and a request that is still high is served again with the same shadow values.
+
+The status snapshot is reloaded as soon as each four-phase cycle closes. One cycle takes at most
+8 ``ring_clk`` and 9 ``clk`` cycles, about 220 ns, so a copy in the ring domain is at most 16
+``ring_clk`` cycles old. The ring's copy is cleared only by both resets.
+
+
+Scan
+====
+
+Full scan covers every flop in 16 chains, 15 in the paint domain and one in the ring domain.
+No chain mixes clocks, and none ends on the first stage of a synchronizer. The chains are
+stitched by location after the first global placement, each paint chain taking one region of
+the strip from west to east, and the 15 paint chains differ in length by at most one flop.
+``scan_in[15:0]``, ``scan_out[15:0]``, ``scan_en`` and ``test_mode`` exist in the RTL from the
+start, with ``scan_out`` tied to 0 until the layout stitches the chains.
+
+Each lane has clock gates, behind the ``clock_gate`` wrapper, on its coordinate stage (S7), its
+filter stages (S11 and S12) and its output stage (S13). ``scan_en`` opens every gate during
+shift. During shift the SRAMs are disabled by holding ``A_MEN`` low, so scan patterns cannot
+write them.
+
+
+Floorplan
+=========
+
+The block is a strip of about 5:1 between the rasterizer to the north and the compositor to the
+south. The exact outline is set at RTL freeze from the first synthesis.
+
+SRAM rows
+---------
+
+The SRAM is 416.64 um wide and 118.78 um high, and all its signal pins lie along one long edge,
+where DOUT spans almost the whole width. We place two rows of six macros along the north and
+south core edges with their pins facing the middle band, the north row in R0 and the south row
+in MX. Lane k owns a 2x2 group of banks, banks 0 and 1 in the north row above its logic and
+banks 2 and 3 in the south row below it, so its four bank outputs meet the filter in the middle
+of the lane. Nothing is rotated by 90 degrees.
+
+Each macro has a 40 um halo on the three sides that face the core. The two macros of a lane
+stand 40 um apart. The channel between lane 1's two north macros is 80 um, because it carries the
+68 pins of the span input, ``clk`` and ``rst_n`` at a pitch of 0.96 um, which is 65 um. A pair of
+macros with its halos and channel blocks 953.28 x 158.78 um, or 0.151 mm2.
+
+Sizes and utilization
+---------------------
+
+Utilization is the standard-cell area of the synthesized base netlist, scan flops included,
+divided by the core area less the macros, their halos and the channels.
+
+=================================================  ==========================
+Item                                               Value
+=================================================  ==========================
+Estimated cell area, 105,000 cells                 1.73 mm2
+Placeable area at 60%                              2.88 mm2
+Macros, 12 x 416.64 x 118.78 um                    0.594 mm2
+Halos and channels                                 0.321 mm2
+Core, placeable plus blocked                       3.80 mm2
+Die at 5:1, height sqrt(3.80 / 5) mm, rounded      4,400 x 880 um
+Core, 10 um inside the die on every side           4,380 x 860 um, 3.767 mm2
+Utilization at 1.73 mm2                            60.7%
+=================================================  ==========================
+
+The 10 um margin gives the pins on Metal3 and Metal4 room to reach the first row. The middle
+band between the two pin-side halos is 860 - 2 x 158.78 = 542 um high. At 60% the final
+revision's 8% more logic gives about 65%. Placement, clock tree and repair add another 15 to
+20%, so the floorplan must route at about 75% of the placeable area.
+
+Zones
+-----
+
+The zones follow the data flow from west to east. Widths are sized from the cell estimates at
+60% and will move with the first synthesis.
+
+======  ========  ========  ==================================================================
+Zone    Cells     Width     Contents
+======  ========  ========  ==================================================================
+West    16,000    520 um    AXI port, read tracker, miss queue, tag store, fill converter.
+Lane 0  21,000    1,010 um  Lane 0 and its banks.
+Lane 1  38,500    1,580 um  Lane 1 and its banks, with the span input, walker, divider, group
+                            broadcast and group control below the north pins at the centre.
+Lane 2  21,000    1,010 um  Lane 2 and its banks.
+East    8,500     260 um    Ring node, register file, crossings.
+======  ========  ========  ==================================================================
+
+The fill bus runs from the west zone along the middle band on Metal3 and Metal5, with a
+register stage at each lane boundary. The stages are balanced so that every lane writes a fill
+in the same cycle. Channels and halos are at least 40 um everywhere.
+
+Pins
+----
+
+=====  ======  ==========================================================================
+Edge   Layer   Ports and position
+=====  ======  ==========================================================================
+North  Metal4  ``span_*``, ``clk`` and ``rst_n`` in the channel between lane 1's north
+               macros. ``scan_*`` and ``test_mode`` spread over the gaps between the macro
+               pairs and over the west and east zones.
+South  Metal4  Lane k's ``pix_data[32k+31:32k]`` and ``pix_mask[k]`` in the channel between
+               its south macros, ``pix_valid`` and ``pix_ready`` in lane 1's channel.
+West   Metal3  ``axi_*``, centred on the middle band.
+East   Metal3  ``ring_*``, centred on the middle band.
+=====  ======  ==========================================================================
+
+Both revisions keep every pin at its base position and layer.
+
+
+Power grid
+==========
+
+The grid uses Metal1 rails along the cell rows, horizontal Metal5 stripes over the two SRAM
+rows and vertical TopMetal1 stripes across the whole strip. The Metal5 stripes cross each
+macro's vertical Metal4 supply pins, both in the periphery band near the signal pins, where the
+VDD pins end, and in the array band, where VDDARRAY and VSS run. The TopMetal1 stripes connect
+to the Metal1 rails through via stacks and to the Metal5 stripes, and they are the block's
+supply pins. Metal5 in the middle band is left to signals and the fill bus. TopMetal2 stays
+empty, because it belongs to the chip.
+
+Static IR drop may be at most 3% per rail. The block is one level, so the whole 3% is its own.
+It is judged from feed points where the chip's TopMetal2 straps would cross our TopMetal1
+stripes.
+
+
+Timing budgets
+==============
+
+Timing is closed at the slow corner (1.08 V, 125 C) and hold also at the fast corner, with 5%
+OCV, a setup uncertainty of 0.19 ns and a hold uncertainty of 50 ps on every clock.
+
+=======================  =======================================================================
+Path                     Budget
+=======================  =======================================================================
+SRAM read                Clock to DOUT is 5.1 to 5.3 ns. With no logic between and the capture
+                         flop at the edge of the halo, 40 um from the pins, about 0.4 ns of slack
+                         remain, and the early SRAM clock adds to it.
+S8 lookup                About 4.5 ns of logic and wire into ``A_ADDR`` (setup -0.2 to -0.7 ns),
+                         all inside one lane. The early SRAM clock is taken from this path.
+``A_MEN``, ``A_REN``     Setup 0.3 to 0.85 ns. Driven only by registered lane-local signals.
+Cross-strip signals      ``lane_ok``, the decision, ``grp_hold``, the group broadcast, the tag
+                         broadcast, the fill bus, miss reports and hit masks go flop to flop with
+                         only repeaters between. The longest hop, lane 2 to the west zone, is
+                         about 3.1 mm on Metal5. It gets the period less clock-to-output, setup,
+                         uncertainty and OCV.
+Ports in ``func``        ``span_*``, ``pix_*`` and ``scan_*`` 2.5 ns, ``axi_*`` 3.4 ns, ``ring_*``
+                         8 ns, input and output, counted from the mean clock arrival. Port
+                         registers lie within 500 ps of it.
+Ports in ``shift``       10 ns on every port against the 40 ns shift clock.
+Port environment         Driven by ``sg13g2_buf_4`` and loaded with 20 fF.
+Clock insertion          At most 3.0 ns on every sink of ``clk``, SRAM clock pins included, to
+                         match the neighbours' port registers.
+=======================  =======================================================================
