@@ -1,6 +1,7 @@
 // Reset synchronizer: asserts at once, releases after two clock edges.
-// A third flop without a reset gives a copy that asserts and releases at clock
+// Two more flops without a reset give a copy that asserts and releases at clock
 // edges only, for logic that must never see an asynchronous edge mid-transfer.
+// The assertion reaches them at any time, so the second of them resolves it.
 
 module reset_sync (
   input  logic clk,
@@ -12,6 +13,7 @@ module reset_sync (
 
   logic first_stage;
   logic second_stage;
+  logic timed_first_stage;
   logic timed_stage;
 
   always_ff @(posedge clk or negedge rst_in_n) begin
@@ -25,7 +27,8 @@ module reset_sync (
   end
 
   always_ff @(posedge clk) begin
-    timed_stage <= second_stage;
+    timed_first_stage <= second_stage;
+    timed_stage <= timed_first_stage;
   end
 
   // Scan bypass
