@@ -72,7 +72,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=misses",
+      "+test=folds",
+      "+test=reduction",
+      "+test=formats",
+      "+test=resets_paint",
+      "+test=resets_ring",
+      "+test=resets_both",
+      "+test=cdc_sweep",
+      "+test=apply",
+      "+test=axi_errors",
+      "+test=random_start +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

@@ -232,7 +232,7 @@ it sets STATUS.ID_ERROR. Its response is ignored.
 
 * The cycle after each accepted beat, when the applied format is a 16-bit one.
 * The three cycles after each accepted beat, when the applied format is A8.
-* While both resets are low, from at most 6 ``clk`` cycles after both fall.
+* While both resets are low, from at most 7 ``clk`` cycles after both fall.
 
 During a paint reset alone ``axi_rready`` stays high, so beats keep draining.
 
@@ -373,10 +373,10 @@ Output                                 Paint reset alone       Ring reset alone 
 =====================================  ======================  ================  ==================
 ``span_ready``                         0                       unaffected        0
 ``pix_valid``, ``pix_mask``            0                       unaffected        0
-``axi_arvalid``                        kept with its address,  unaffected        0 within 6 ``clk``
+``axi_arvalid``                        kept with its address,  unaffected        0 within 7 ``clk``
                                        ID and length until                       cycles
                                        accepted, then 0
-``axi_rready``                         1 within 2 ``clk``      unaffected        0 within 6 ``clk``
+``axi_rready``                         1 within 3 ``clk``      unaffected        0 within 7 ``clk``
                                        cycles                                    cycles
 ``ring_in_ready``, ``ring_out_valid``  unaffected              0                 0
 =====================================  ======================  ================  ==================
@@ -388,10 +388,12 @@ error, and their IDs are reused only after they have drained. A beat of any othe
 arrives during the reset is dropped without setting ID_ERROR. ``span_ready`` rises within 6
 ``clk`` cycles after ``rst_n`` rises, when a configuration has been applied and no apply is
 pending. A span offered in the first cycle after the release waits for it and is painted with
-the kept configuration.
+the kept configuration. The logic behind the AXI port takes the reset at clock edges only, so
+it enters the reset up to 3 ``clk`` cycles after ``rst_n`` falls. A read address issued in
+those cycles is kept until accepted and drained like any other outstanding read.
 
 A ring reset alone discards the message held in the ring node and clears the register file.
-The paint side goes on painting. ``ring_in_ready`` rises within 4 ``ring_clk`` cycles after
+The paint side goes on painting. ``ring_in_ready`` rises within 5 ``ring_clk`` cycles after
 ``ring_rst_n`` rises, and a message offered in the first cycle after the release waits for it.
 
 Both resets together also clear the applied configuration and the record of outstanding reads.

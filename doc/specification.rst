@@ -319,7 +319,9 @@ assert asynchronously and release through a two-flop synchronizer of their own d
 With ``test_mode`` high the synchronizers are bypassed.
 
 The paint reset is also delivered as a timed copy, ``rst_paint_sync_n``, which asserts and
-releases only at ``clk`` edges. It resets the logic that feeds registers a paint reset must keep
+releases only at ``clk`` edges. Two more flops without a reset sample the synchronizer's output,
+because its assertion arrives at any time and the first of them can go metastable. The timed
+copy therefore follows ``rst_n`` by up to three ``clk`` edges. It resets the logic that feeds registers a paint reset must keep
 or that drives the AXI outputs, namely the read tracker, the AR register, ``axi_rready`` and the
 fill path's busy flop. An asynchronous assertion could clear the busy flop between edges and
 raise ``axi_rready`` before the edge, so that the fabric and the tracker disagree about a beat.
@@ -334,7 +336,8 @@ accepted and dropped during and after the reset, and an ID is reused only after 
 Otherwise a reused ID could take an old beat as the first beat of a new row.
 
 A ring reset alone clears the ring node and its register file, CONTROL.APPLY included. The
-paint side keeps painting with the configuration it has.
+register file takes the ring's timed copy, so the node keeps ``ring_in_ready`` low until that copy
+has released. The paint side keeps painting with the configuration it has.
 
 Only both resets together clear the registers that either reset alone keeps, namely the applied
 configuration, APPLIED, the read tracker, the AR register, the shadow registers of the apply and
@@ -354,7 +357,7 @@ its answer, takes about 100 ns, and we take twice that.
 =====================================================  =================  =================
 Must be covered                                        ``rst_n``          ``ring_rst_n``
 =====================================================  =================  =================
-Own synchronizer and timed copy                        19 ns, 3 clk       40 ns, 2 ring
+Own synchronizer and timed copy                        25 ns, 4 clk       80 ns, 4 ring
 Other side sees the request fall (3) and answers (1)   80 ns, 4 ring      25 ns, 4 clk
 Own side then sees the answer (3)                      19 ns, 3 clk       60 ns, 3 ring
 Other side's copy for the both-resets clear            80 ns, 4 ring      25 ns, 4 clk
