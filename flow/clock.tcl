@@ -1,0 +1,177 @@
+# Clock trees: a balanced trunk of the paint clock, local trees below its taps, early bank clocks
+
+source [file join [file dirname [info script]] setup.tcl]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set middle_y [expr {double([$core yMin] + [$core yMax]) / 2 / $dbu}]
+set centre_x [expr {($core_left + $core_right) / 2}]
+set quarter [expr {($core_right - $core_left) / 4}]
+
+proc sta_pin {iterm} {
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  if {[llength $pin] != 1} {
+    error "clock: no pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return $pin
+}
+
+# Trunk cells
+# No trunk cell drives more than eight loads, the library's fanout limit.
+set trunk_cell sg13g2_buf_16
+set bank_cell sg13g2_buf_8
+
+# Bank clock pins off the paint clock
+# They join the trunk again after the local trees are built, so that the banks are clocked ahead
+# of the registers by the depth of a local tree. Their read path is the tightest.
+set bank_pins {}
+set clock_net [[$block findBTerm clk] getNet]
+foreach iterm [$clock_net getITerms] {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    lappend bank_pins $iterm
+  }
+}
+foreach iterm $bank_pins {
+  $iterm disconnect
+}
+
+# Taps, one for each quarter of the strip
+# A tap stands at the middle of its quarter and takes every sink of the paint clock there: the
+# registers and the clock gates. The taps lie at 1/8 and 3/8 of the strip on either side of the
+# centre, so that the trunk below reaches each through the same cells and length of wire.
+set sinks {{} {} {} {}}
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  set x [expr {double([lindex [$inst getLocation] 0]) / $dbu}]
+  set index [expr {max(0, min(3, int(($x - $core_left) / $quarter)))}]
+  lset sinks $index [concat [lindex $sinks $index] [list [sta_pin $iterm]]]
+}
+set taps {}
+for {set index 0} {$index < 4} {incr index} {
+  set x [expr {$core_left + ($index + 0.5) * $quarter}]
+  set tap [insert_buffer -buffer_cell $trunk_cell -load_pins [lindex $sinks $index] \
+    -location [list $x $middle_y] -buffer_name clk_tap$index -net_name clk_tap$index]
+  lappend taps $tap
+}
+
+# Trunk
+# The root stands at the centre below the clock pin and feeds a west and an east branch, each of
+# which feeds the two taps of its half.
+set tap_names [lmap tap $taps { get_name $tap }]
+set west [insert_buffer -buffer_cell $trunk_cell \
+  -load_pins [get_pins [list [lindex $tap_names 0]/A [lindex $tap_names 1]/A]] \
+  -location [list [expr {$centre_x - $quarter}] $middle_y] -buffer_name clk_branch_west -net_name clk_branch_west]
+set east [insert_buffer -buffer_cell $trunk_cell \
+  -load_pins [get_pins [list [lindex $tap_names 2]/A [lindex $tap_names 3]/A]] \
+  -location [list [expr {$centre_x + $quarter}] $middle_y] -buffer_name clk_branch_east -net_name clk_branch_east]
+set root [insert_buffer -buffer_cell $trunk_cell \
+  -load_pins [get_pins [list [get_name $west]/A [get_name $east]/A]] \
+  -location [list $centre_x $middle_y] -buffer_name clk_root -net_name clk_root]
+set trunk [concat $taps [list $west $east $root]]
+set_dont_touch $trunk
+detailed_placement
+
+# Local trees
+# Below each tap, behind each clock gate, and for the ring clock on its own. Clusters of at most
+# eight sinks keep the library's fanout limit at the leaves.
+set tree_nets {}
+foreach tap $taps {
+  lappend tree_nets [get_name [get_nets -of_objects [get_pins [get_name $tap]/X]]]
+}
+foreach inst [get_cells -hierarchical -filter "ref_name == $::env(CLOCK_GATE_CELL)" *] {
+  lappend tree_nets [get_name [get_nets -of_objects [get_pins [get_name $inst]/GCLK]]]
+}
+lappend tree_nets [get_name [get_nets -of_objects [get_ports ring_clk]]]
+clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size 8 {*}$::env(CTS_ARGS)
+
+# Bank clocks
+# Each bank gets a buffer at the middle of its pin edge, in the rows beyond the halo.
+set bank_buffers {}
+foreach iterm $bank_pins {
+  $iterm connect [[[lindex $taps 0] findITerm X] getNet]
+}
+estimate_parasitics -placement
+foreach iterm $bank_pins {
+  set box [[$iterm getInst] getBBox]
+  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  if {double([$box yMin]) / $dbu > $middle_y} {
+    set y [expr {double([$box yMin]) / $dbu - 45.0}]
+  } else {
+    set y [expr {double([$box yMax]) / $dbu + 45.0}]
+  }
+  lappend bank_buffers [insert_buffer -buffer_cell $bank_cell -load_pins [list [sta_pin $iterm]] \
+    -location [list $x $y] -buffer_name clk_bank -net_name clk_bank]
+}
+
+# Early branches
+# The tree builder balances the trees behind the clock gates on their own, so a gated register
+# came a gate and a tree later than its neighbours, up to 0.9 ns. The gates and the bank buffers
+# therefore hang on early buffers beside the taps, fed by the same branch, which takes the depth
+# of a local tree out of their clocks. Each early buffer drives at most eight of them, the
+# nearest together.
+set early_loads {{} {} {} {}}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(CLOCK_GATE_CELL)} {
+    set clock_pin [$inst findITerm CLK]
+  } elseif {[[$inst getMaster] getName] eq $bank_cell && [string match clk_bank* [$inst getName]]} {
+    set clock_pin [$inst findITerm A]
+  } else {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  set index [expr {max(0, min(3, int(($x - $core_left) / $quarter)))}]
+  set branch [expr {$index < 2 ? $west : $east}]
+  $clock_pin disconnect
+  $clock_pin connect [[$branch findITerm X] getNet]
+  lset early_loads $index [concat [lindex $early_loads $index] [list [list $x [sta_pin $clock_pin]]]]
+}
+set early_buffers {}
+for {set index 0} {$index < 4} {incr index} {
+  set loads [lsort -real -index 0 [lindex $early_loads $index]]
+  set groups [expr {int(ceil([llength $loads] / 8.0))}]
+  for {set group 0} {$group < $groups} {incr group} {
+    set part [lrange $loads [expr {$group * [llength $loads] / $groups}] [expr {($group + 1) * [llength $loads] / $groups - 1}]]
+    set xs [lmap load $part { lindex $load 0 }]
+    set x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+    lappend early_buffers [insert_buffer -buffer_cell $trunk_cell -load_pins [lmap load $part { lindex $load 1 }] \
+      -location [list $x $middle_y] -buffer_name clk_early -net_name clk_early]
+  }
+}
+set_dont_touch [concat $bank_buffers $early_buffers]
+detailed_placement
+
+# Constraints again, now against the built tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -placement
+
+# Setup and hold repair
+# Hold into the banks gets 0.1 ns more than the constraints ask, which the banks needed on this
+# kit, and every other end 0.03 ns for the wires still to come.
+repair_timing -setup
+set bank_clock_pins [lmap iterm $bank_pins { sta_pin $iterm }]
+set_clock_uncertainty -hold 0.15 $bank_clock_pins
+repair_timing -hold -hold_margin 0.03
+unset_clock_uncertainty -hold $bank_clock_pins
+detailed_placement
+check_placement
+
+# Reports at both corners behind the tree
+set reports $::env(FLOW_BUILD)/reports
+file mkdir $reports
+estimate_parasitics -placement
+report_checks -corner slow -path_delay max -sort_by_slack -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew capacitance fanout} -digits 3 > $reports/4_cts_setup.rpt
+report_checks -corner fast -path_delay min -sort_by_slack -group_path_count 20 -endpoint_path_count 1 \
+  -digits 3 > $reports/4_cts_hold.rpt
+report_clock_skew -digits 3 > $reports/4_cts_skew.rpt
+report_worst_slack -max -digits 3 > $reports/4_cts_summary.rpt
+report_tns -max -digits 3 >> $reports/4_cts_summary.rpt
+report_worst_slack -min -digits 3 >> $reports/4_cts_summary.rpt
+report_tns -min -digits 3 >> $reports/4_cts_summary.rpt
+report_design_area >> $reports/4_cts_summary.rpt
+
+save_stage 4_cts

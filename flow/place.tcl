@@ -1,0 +1,105 @@
+# Placement: timing-driven placement, scan stitching by location, then repair
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] scan.tcl]
+
+# Target density a little above the utilization the floorplan aims at, so cells spread evenly
+set density $::env(PLACE_DENSITY)
+
+# Lanes
+# The lanes are alike to the placer, which left one lane's logic under another lane's banks and
+# split lanes in two. A first placement therefore fences each lane's cells between its own banks'
+# outer edges, near the banks on either side of a corridor along the middle of the strip. The
+# corridor holds the walker and the group control at the centre, which feed all three lanes. At
+# 160 um along the bank rows it takes their cells at the placement density, with room for the
+# fill bus. The fences then go, since the clock tree and the repairs need rows in them for cells
+# of no lane, and the timing-driven placement goes on from there.
+set corridor_height 160.0
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set lane_spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [regexp {lane[^0-9]*([0-9]+)} [$inst getName] -> lane]} {
+    set box [$inst getBBox]
+    if {[dict exists $lane_spans $lane]} {
+      lassign [dict get $lane_spans $lane] left right
+      dict set lane_spans $lane [list [expr {min($left, [$box xMin])}] [expr {max($right, [$box xMax])}]]
+    } else {
+      dict set lane_spans $lane [list [$box xMin] [$box xMax]]
+    }
+  }
+}
+set core [$block getCoreArea]
+set corridor_bottom [expr {([$core yMin] + [$core yMax] - round($corridor_height * $dbu)) / 2}]
+set corridor_top [expr {$corridor_bottom + round($corridor_height * $dbu)}]
+set fences {}
+dict for {lane span} $lane_spans {
+  lassign $span left right
+  set fence [odb::dbRegion_create $block lane$lane]
+  odb::dbBox_create $fence $left [$core yMin] $right $corridor_bottom
+  odb::dbBox_create $fence $left $corridor_top $right [$core yMax]
+  set pattern "^g_lane\\\[$lane\\\]\\."
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] && [regexp $pattern [string map {\\ ""} [$inst getName]]]} {
+      $fence addInst $inst
+    }
+  }
+  lappend fences $fence
+}
+global_placement -density $density
+foreach fence $fences {
+  foreach inst [$fence getRegionInsts] {
+    $fence removeInst $inst
+  }
+  odb::dbRegion_destroy $fence
+}
+
+# Timing-driven placement, with the scan inputs still open
+global_placement -timing_driven -skip_initial_place -density $density
+
+# Scan chains
+# Fifteen chains on the paint clock and one on the ring clock, cut west to east by location. They
+# are stitched only once the flops have their places, since chains stitched after a first placement
+# by wire length held flops up to 1 mm from the logic that a later timing-driven placement had
+# moved. Shift runs at 25 MHz, so the chains' own wires don't matter for setup.
+stitch_scan_chains {clk 0 15 ring_clk 15 1} scan_in scan_out
+
+# Repair of slew, load and fanout
+# Scan enable and test mode are held by case analysis in the functional constraints, yet reach
+# every flop and gate, so their nets are buffered too. The outputs get a slew limit of their own
+# for the neighbours' port registers, which Liberty doesn't give.
+set_max_transition 0.5 [all_outputs]
+estimate_parasitics -placement
+repair_design {*}$::env(REPAIR_DESIGN_ARGS)
+
+# Setup repair with ideal clocks
+# The resets and other nets of high fanout get their buffer trees from the repair of slew above,
+# which doesn't look at timing, so their far ends miss setup until this repair.
+repair_timing -setup
+
+detailed_placement
+check_placement
+
+# Reports at the slow corner, with ideal clocks until the tree is built
+set reports $::env(FLOW_BUILD)/reports
+file mkdir $reports
+estimate_parasitics -placement
+report_checks -corner slow -path_delay max -sort_by_slack -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew capacitance fanout} -digits 3 > $reports/3_place_setup.rpt
+report_checks -corner fast -path_delay min -sort_by_slack -group_path_count 20 -endpoint_path_count 1 \
+  -digits 3 > $reports/3_place_hold.rpt
+report_worst_slack -max -digits 3 > $reports/3_place_summary.rpt
+report_tns -max -digits 3 >> $reports/3_place_summary.rpt
+report_worst_slack -min -digits 3 >> $reports/3_place_summary.rpt
+report_tns -min -digits 3 >> $reports/3_place_summary.rpt
+report_design_area >> $reports/3_place_summary.rpt
+
+save_stage 3_place
+
+# Routability
+# A global route of the placement, not kept, shows whether the channels and the middle band have
+# room. Metal2 and Metal3 give up part of their tracks to pin access, as detailed routing will need.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-Metal5 0.15
+global_route -allow_congestion -congestion_report_file $reports/3_place_congestion.rpt
