@@ -11,7 +11,7 @@ compositor. Three lanes work on three adjacent pixels in lockstep, so the block 
 pixels a cycle while the texels it needs are cached. Missing texels are fetched over an AXI4
 read port, and configuration arrives over the chip's register ring.
 
-The block is one flat level, ``shingle_pg``, in IHP SG13G2 at 158.4 MHz, with about 105,000
+The block is one flat level, ``shingle_pg``, in IHP SG13G2 at 158.4 MHz, with about 71,000
 cells and twelve 256x32 single-port SRAMs. The lane count is the parameter ``LANES``, planned at
 3 and accepted from 1 to 3. A final revision, ``shingle_pg_modulate``, multiplies each filtered
 pixel by a modulate colour and keeps this revision's outline, pins, power grid and latency bound.
@@ -447,50 +447,57 @@ in MX. Lane k owns a 2x2 group of banks, banks 0 and 1 in the north row above it
 banks 2 and 3 in the south row below it, so its four bank outputs meet the filter in the middle
 of the lane. Nothing is rotated by 90 degrees.
 
-Each macro has a 40 um halo on the three sides that face the core. The two macros of a lane
-stand 40 um apart. The channel between lane 1's two north macros is 80 um, because it carries the
-68 pins of the span input, ``clk`` and ``rst_n`` at a pitch of 0.96 um, which is 65 um. A pair of
-macros with its halos and channel blocks 953.28 x 158.78 um, or 0.151 mm2.
+Each macro has a 40 um halo on the sides that face the core. A lane's two macros in a row stand
+80 um apart, a channel that carries the lane's pins, and neighbouring lanes' macros stand 80 um
+apart too. A lane's pair of macros then repeats at a pitch of 2 x 416.64 + 80 + 80 = 993.28 um,
+and a row of six with its end halos spans 2,979.84 um.
 
 Sizes and utilization
 ---------------------
 
 Utilization is the standard-cell area of the synthesized base netlist, scan flops included,
-divided by the core area less the macros, their halos and the channels.
+divided by the core area less the macros, their halos and the channels. Each SRAM row blocks
+its whole span over the depth of a macro and its halo, rounded up to whole rows of 3.78 um.
+The first synthesis gave 1,137,681 um2 of standard cells with scan flops (about 71,000 cells,
+two thirds of the first estimate of 105,000), and the outline follows from it.
 
 =================================================  ==========================
 Item                                               Value
 =================================================  ==========================
-Estimated cell area, 105,000 cells                 1.73 mm2
-Placeable area at 60%                              2.88 mm2
-Macros, 12 x 416.64 x 118.78 um                    0.594 mm2
-Halos and channels                                 0.321 mm2
-Core, placeable plus blocked                       3.80 mm2
-Die at 5:1, height sqrt(3.80 / 5) mm, rounded      4,400 x 880 um
-Core, 10 um inside the die on every side           4,380 x 860 um, 3.767 mm2
-Utilization at 1.73 mm2                            60.7%
+Standard-cell area with scan flops                 1.138 mm2
+Placeable area at 60%                              1.896 mm2
+Rows blocked by the two SRAM rows, 2 x 2,979.84    0.969 mm2
+x 162.54 um
+Core, placeable plus blocked                       2.865 mm2
+Core at 5:1, width sqrt(2.865 x 5) mm, on sites    3,784.8 x 759.8 um
+Die, one row and five sites around the core        3,789.6 x 767.3 um
 =================================================  ==========================
 
-The 10 um margin gives the pins on Metal3 and Metal4 room to reach the first row. The middle
-band between the two pin-side halos is 860 - 2 x 158.78 = 542 um high. At 60% the final
-revision's 8% more logic gives about 65%. Placement, clock tree and repair add another 15 to
-20%, so the floorplan must route at about 75% of the placeable area.
+The core is never narrower than an SRAM row with 200 um of logic at either end, which leaves
+about 400 um at each end for the west and east zones here. The margin around the core gives the
+pins on Metal3 and Metal4 room to reach the first row. The middle band between the two blocked
+depths is 759.8 - 2 x 162.54 = 435 um high. At 60% the final revision's 8% more logic gives
+about 65%. Placement, clock tree and repair add another 15 to 20%, so the floorplan must route
+at about 75% of the placeable area. The cell area is measured again at RTL freeze, when the
+outline is frozen.
 
 Zones
 -----
 
-The zones follow the data flow from west to east. Widths are sized from the cell estimates at
-60% and will move with the first synthesis.
+The zones follow the data flow from west to east. Cell counts are those of the first
+synthesis, by unit. Each lane's logic is fenced between its own banks for a first placement, and
+the walker gets a 160 um corridor at the centre of lane 1. The fences are then removed and the
+timing-driven placement starts from there.
 
 ======  ========  ========  ==================================================================
 Zone    Cells     Width     Contents
 ======  ========  ========  ==================================================================
-West    16,000    520 um    AXI port, read tracker, miss queue, tag store, fill converter.
-Lane 0  21,000    1,010 um  Lane 0 and its banks.
-Lane 1  38,500    1,580 um  Lane 1 and its banks, with the span input, walker, divider, group
-                            broadcast and group control below the north pins at the centre.
-Lane 2  21,000    1,010 um  Lane 2 and its banks.
-East    8,500     260 um    Ring node, register file, crossings.
+West    10,400    402 um    AXI port, read tracker, miss queue, tag store, fill converter.
+Lane 0  11,700    993 um    Lane 0 and its banks.
+Lane 1  29,600    993 um    Lane 1 and its banks, with the span input, walker, divider, group
+                            broadcast and group control in the centre corridor.
+Lane 2  11,700    993 um    Lane 2 and its banks.
+East    2,600     402 um    Ring node, register file, crossings.
 ======  ========  ========  ==================================================================
 
 The fill bus runs from the west zone along the middle band on Metal3 and Metal5, with a
