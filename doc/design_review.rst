@@ -50,7 +50,7 @@ the reason for none, and the bench run, model or check that covers the case.
      - high
      - The walker keeps the exact position, reduces it by a reciprocal multiply at the span
        start and by residue steps after, and narrows only then. A divider computes the
-       reciprocals and residues at each apply. The hit latency becomes 14 cycles.
+       reciprocals and residues at each apply. The hit latency stays within the bound of 20.
      - ``+test=reduction``, placement timing of the reduction stages
    * - DR-5
      - A paint reset alone arrives with eight row reads outstanding. After the release ID 0 is

@@ -156,7 +156,10 @@ The pipeline model abstracts the read fabric to the fill bus register, with a ro
 earliest one cycle after its PENDING write left the broadcast register, and it checks only the
 victim order above, while the message model checks every victim choice. The message model
 takes the lanes' reports in the same step as the lookup; the report latency is the pipeline
-model's job.
+model's job. The RTL's miss queue registers its compare with the master tags once more, so a
+report allocates in c+3 rather than the model's c+2. Reports, locks and the oldest sequence
+number are all delayed by that cycle alike, and the slot that an allocation changes in the
+compare's cycle is compared with the allocated tile, so the model's rules hold unchanged.
 
 Results
 -------

@@ -51,13 +51,17 @@ Each stage ends in a register. For S8 that register is the SRAM's own input regi
 Stage  Unit             Work
 =====  ===============  ========================================================================
 S0     span_input       Skid register for the span command.
-S1     span_walker      Products A·x, B·y, D·x and E·y in four pipelined 12 x 24 multipliers.
-S2     span_walker      Sample positions su and sv of the span's first pixel, exact, 38 bits each.
+S1     span_walker      Products A·x, B·y, D·x and E·y, each as two 6 x 24 partial products of the
+                        low and high six bits of x or y.
+S2     span_walker      Sample positions su and sv of the span's first pixel, exact, 38 bits each,
+                        as one sum of the partial products and the offset.
 S3     span_walker      Quotient estimate by reciprocal multiply (wrap and mirror).
 S4     span_walker      Residue, with one correction step.
-S5     span_walker      Group of three positions by residue stepping, clamp saturation, narrowing
-                        to 16.8, valid mask.
-S6     group_broadcast  Registered fan-out of the group to the lanes, with equal latency.
+S5     span_walker      First position of the group, stepped by residue from group to group.
+S5b    span_walker      The group's three positions by residue stepping, each also less P, the
+                        clamp limit tests and the valid mask.
+S6     group_broadcast  Choice of each position, clamp saturation, narrowing to 16.8, and the
+                        registered fan-out of the group to the lanes, with equal latency.
 S7     coord_unit       Fold per axis, quad indices x0, x1, y0, y1, fractions fx, fy and tile
                         numbers.
 S8     tag_lookup       Tag compare with the bypass of this cycle's tag write, hit select, fold
@@ -65,6 +69,7 @@ S8     tag_lookup       Tag compare with the bypass of this cycle's tag write, h
 S9     bank_sram        SRAM read. DOUT is captured in flops placed at the pins.
 S10    quad_gather      Banks to quad positions by parity, fold holding registers, kill by
                         sequence number.
+S10b   bilinear_filter  Quad and fractions registered at the filter's input.
 S11    bilinear_filter  Horizontal blends.
 S12    bilinear_filter  Vertical blend and rounding to 8 bits.
 S13    pixel_output     Output FIFO and the port flops of ``pix_valid``, ``pix_mask`` and
@@ -72,14 +77,16 @@ S13    pixel_output     Output FIFO and the port flops of ``pix_valid``, ``pix_m
 =====  ===============  ========================================================================
 
 S0 to S6 are shared and sit at the centre of the strip. S7 to S13 are repeated in every lane.
+S5b and S10b split long paths. S5b moves and stalls with S6, and S10b carries the quad across the
+lane from the bank capture, so that the blends start from registers beside them.
 
 Latency
 -------
 
 The span enters S0 at the edge that accepts it (edge 0). On an idle pipeline with every texel
-cached, each later edge moves the first group one stage on, so edge 13 loads it into the port
-flops of S13 and the compositor takes it at edge 14 when ``pix_ready`` is high. The hit latency
-is therefore 14 cycles. The compositor's coverage FIFO allows 20. We hold the base revision at
+cached, each later edge moves the first group one stage on through the 16 stages of the table,
+so edge 15 loads it into the port flops of S13 and the compositor takes it at edge 16 when
+``pix_ready`` is high. The hit latency is therefore 16 cycles. The compositor's coverage FIFO allows 20. We hold the base revision at
 or under 17 cycles, because the modulate stage of the final revision may add two and we want a
 cycle to spare.
 
@@ -100,7 +107,7 @@ S8, and only the group control decides whether the group goes on. Every signal t
 strip is registered at both ends, so the decision takes three cycles. In cycle c each lane
 registers ``lane_ok`` for the group in S8. In c+1 the group control registers the AND over the
 lanes, together with the output FIFO credit. In c+2 the decision is wired back to the lanes,
-where the group has reached S10. A confirmed group is written on to S11. A replayed group
+where the group has reached S10. A confirmed group is written on to S10b. A replayed group
 re-enters S8 in c+3 from a three-entry replay buffer, and the two younger groups, which are
 dropped when they reach S10, follow in c+4 and c+5. The walker, S6 and S7 are frozen by
 ``grp_hold`` meanwhile, and S7 resumes in c+6. A replay costs three cycles. A two-bit sequence
@@ -150,10 +157,11 @@ For wrap and mirror the walker reduces the sample position modulo P, where P is 
 for wrap and 2N for mirror. At the span start, S3 multiplies the integer part of s by a
 reciprocal of P and S4 subtracts the quotient times P and corrects once. The reciprocal is
 precise enough that the quotient estimate is off by at most one, so the residue is exact.
-Within a group S5 adds A mod P and 2A mod P to the group's first position, and from one group
-to the next it adds 3A mod P. Each time it subtracts P once if the sum reaches P. Both addends
-lie in [0, P), so one subtract always suffices. The v axis uses D and its own period in the
-same way. The reciprocals and the six residues are computed by a small sequential divider at
+Within a group S5b adds A mod P and 2A mod P to the group's first position, and from one group
+to the next S5 adds 3A mod P. Each time P is subtracted once if the sum reaches P. Both addends
+lie in [0, P), so one subtract always suffices. S5 subtracts in the same cycle, because its sum
+is the next group's start. S5b registers both the sum and the sum less P, and S6 takes the one
+that lies in [0, P). The v axis uses D and its own period in the same way. The reciprocals and the six residues are computed by a small sequential divider at
 each apply, while the pipeline is idle, in at most 128 cycles.
 
 We reduce s, after the -0.5, rather than the texture position. The result t then lies in
@@ -172,7 +180,7 @@ the value small.
 Narrowing and fold
 ------------------
 
-S5 truncates each position to 8 fraction bits (16.8, 24 bits). No legal program can overflow
+S6 truncates each position to 8 fraction bits (16.8, 24 bits). No legal program can overflow
 it, because the value is reduced or saturated first. S7 forms i0, i1 and the 8-bit fraction
 and folds each index. Wrap folds only i1 = N to 0. Mirror folds [0, 2N) back onto [0, N), and
 clamp limits to [0, N - 1]. At the edges of clamp and mirror the fold gives x1 = x0, the same
@@ -183,8 +191,9 @@ addresses once every 13 pixels. Tile cache rule 8 handles that case.
 Filter
 ------
 
-S11 forms the two horizontal blends per channel, T00 · (256 - fx) + T10 · fx and the same for
-the lower row, as 16-bit values. S12 forms the vertical blend, a 24-bit sum, adds 32,768 and
+S10b registers the quad and both fractions beside the filter. S11 forms the two horizontal
+blends per channel, T00 · (256 - fx) + T10 · fx and the same for the lower row, as 16-bit
+values. S12 forms the vertical blend, a 24-bit sum, adds 32,768 and
 keeps bits 23 to 16. The weights add to 256 on each axis, so a fraction of 0 returns the texel
 unchanged, and the result rounds half up. Because all four texels are premultiplied and every
 channel uses the same weights, no colour channel of the result exceeds its alpha.
@@ -272,7 +281,9 @@ Miss queue and fills
 --------------------
 
 The miss queue registers the lanes' reports and hit masks at its input, two cycles after the
-lookup. An allocation takes a victim slot, broadcasts its tag as PENDING and queues one read for
+lookup, and registers their compare with the master tags in the next cycle, before the victim
+select. The one slot that an allocation changes in that cycle is compared with the allocated
+tile instead. A report therefore allocates three cycles after its lookup. An allocation takes a victim slot, broadcasts its tag as PENDING and queues one read for
 each row of the tile inside the texture height. Reads leave through a single AR register, one a
 cycle at most, each with a free ID. An ID is free when its previous read has delivered all its
 beats, so at most eight rows are outstanding. The order in which rows and tiles are requested is
@@ -426,7 +437,7 @@ the strip from west to east, and the 15 paint chains differ in length by at most
 start, with ``scan_out`` tied to 0 until the layout stitches the chains.
 
 Each lane has clock gates, behind the ``clock_gate`` wrapper, on its coordinate stage (S7), its
-filter stages (S11 and S12) and its output stage (S13). ``scan_en`` opens every gate during
+filter stages (S10b, S11 and S12) and its output stage (S13). ``scan_en`` opens every gate during
 shift. During shift the SRAMs are disabled by holding ``A_MEN`` low, so scan patterns cannot
 write them.
 

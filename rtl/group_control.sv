@@ -43,7 +43,7 @@ module group_control #(
   logic [2:0]           outstanding_next;
   logic                 issue;
   logic                 hold_third;
-  logic [1:0]           confirm_history;
+  logic [2:0]           confirm_history;
 
   // Pixel pops, registered once at this end
   always_ff @(posedge clk or negedge rst_n) begin
@@ -99,13 +99,13 @@ module group_control #(
 
   assign replay_pulse = dec_replay;
 
-  // A confirmed group is in the quad register and the two filter stages for three cycles
+  // A confirmed group is in the quad register and the three filter stages for four cycles
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      confirm_history <= 2'd0;
+      confirm_history <= 3'd0;
       pipe_idle <= 1'b1;
     end else begin
-      confirm_history <= {confirm_history[0], dec_confirm};
+      confirm_history <= {confirm_history[1:0], dec_confirm};
       pipe_idle <= (outstanding_next == 3'd0) & ~confirm & ~dec_confirm & ~(|confirm_history);
     end
   end

@@ -1,5 +1,6 @@
-// Shared miss queue. It registers the lanes' miss reports, merges them against
-// the master tags and its own waiting entries, and allocates one tile a cycle
+// Shared miss queue. It registers the lanes' miss reports, compares them with
+// the master tags in a second register stage, merges them against the master
+// tags and its own waiting entries, and allocates one tile a cycle
 // for the oldest unconfirmed group into a slot that is neither PENDING nor
 // locked by that group. Each allocated tile is then fetched as one AXI INCR
 // read per tile row inside the texture height, on a free read ID.
@@ -55,44 +56,101 @@ module miss_queue
 );
 
   // Input registers
-  logic [LANES-1:0]       report_look;
-  logic [LANES-1:0][1:0]  report_seq;
-  logic [LANES-1:0][15:0] report_hits;
-  logic [LANES-1:0]       report_miss;
-  logic [LANES-1:0][15:0] report_tile;
-  logic [1:0]             current_seq;
-  logic                   current_valid;
+  logic [LANES-1:0]       input_look;
+  logic [LANES-1:0][1:0]  input_seq;
+  logic [LANES-1:0][15:0] input_hits;
+  logic [LANES-1:0]       input_miss;
+  logic [LANES-1:0][15:0] input_tile;
+  logic [1:0]             input_current_seq;
+  logic                   input_current_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_timed_n) begin
-      report_look <= '0;
-      report_miss <= '0;
-      current_valid <= 1'b0;
+      input_look <= '0;
+      input_miss <= '0;
+      input_current_valid <= 1'b0;
     end else begin
-      report_look <= lane_look_valid;
-      report_miss <= lane_miss_valid;
-      current_valid <= oldest_valid;
+      input_look <= lane_look_valid;
+      input_miss <= lane_miss_valid;
+      input_current_valid <= oldest_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    report_seq <= lane_seq;
-    report_hits <= lane_hit_mask;
-    report_tile <= lane_miss_tile;
-    current_seq <= oldest_seq;
+    input_seq <= lane_seq;
+    input_hits <= lane_hit_mask;
+    input_tile <= lane_miss_tile;
+    input_current_seq <= oldest_seq;
   end
 
-  // Reports of the oldest group
-  logic [LANES-1:0] report_oldest;
-  logic [LANES-1:0] report_eligible;
-  logic [LANES-1:0] report_in_texture;
+  // Compare with the master tags
+  // The compare is registered before the victim select and the tag write, which would not fit
+  // in its cycle. The one slot that the allocation of this cycle changes is compared with the
+  // allocated tile instead, and the next cycle takes that result for it.
+  logic [LANES-1:0]       input_oldest;
+  logic [LANES-1:0]       input_in_texture;
+  logic [LANES-1:0]       input_eligible;
+  logic [LANES-1:0][15:0] master_compare;
+  logic [LANES-1:0]       allocation_compare;
+  logic [15:0]            merged_compare;
+  logic                   allocated_compare;
+  logic [15:0]            hits_compare;
 
   always_comb begin
+    merged_compare = '0;
+    allocated_compare = 1'b0;
+    hits_compare = '0;
     for (int k = 0; k < LANES; k++) begin
-      report_oldest[k] = current_valid && report_look[k] && (report_seq[k] == current_seq);
-      report_in_texture[k] = ({1'b0, report_tile[k][15:8], 3'd0} < cfg.height) && ({1'b0, report_tile[k][7:0], 3'd0} < cfg.width);
-      report_eligible[k] = report_oldest[k] && report_miss[k] && report_in_texture[k];
+      input_oldest[k] = input_current_valid && input_look[k] && (input_seq[k] == input_current_seq);
+      input_in_texture[k] = ({1'b0, input_tile[k][15:8], 3'd0} < cfg.height) && ({1'b0, input_tile[k][7:0], 3'd0} < cfg.width);
+      input_eligible[k] = input_oldest[k] && input_miss[k] && input_in_texture[k];
+      for (int s = 0; s < TAGS; s++) begin
+        master_compare[k][s] = (tag_state[s] != TAG_INVALID) && (tag_tile[s] == input_tile[k]);
+      end
+      allocation_compare[k] = (alloc_tile == input_tile[k]);
+      if (input_eligible[k]) begin
+        merged_compare = merged_compare | master_compare[k];
+        allocated_compare = allocated_compare | allocation_compare[k];
+      end
+      if (input_oldest[k]) begin
+        hits_compare = hits_compare | input_hits[k];
+      end
     end
+  end
+
+  // Compared reports
+  logic [LANES-1:0][1:0]  report_seq;
+  logic [LANES-1:0][15:0] report_tile;
+  logic [LANES-1:0]       report_eligible;
+  logic [LANES-1:0][15:0] report_master;
+  logic [LANES-1:0]       report_allocated;
+  logic [15:0]            report_merged_slots;
+  logic                   report_merged_allocated;
+  logic [15:0]            report_hits;
+  logic [1:0]             current_seq;
+  logic                   current_valid;
+  logic [15:0]            changed_slots;
+
+  always_ff @(posedge clk) begin
+    if (!rst_timed_n) begin
+      report_eligible <= '0;
+      report_hits <= '0;
+      current_valid <= 1'b0;
+    end else begin
+      report_eligible <= input_eligible;
+      report_hits <= hits_compare;
+      current_valid <= input_current_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    report_seq <= input_seq;
+    report_tile <= input_tile;
+    report_master <= master_compare;
+    report_allocated <= allocation_compare;
+    report_merged_slots <= merged_compare;
+    report_merged_allocated <= allocated_compare;
+    current_seq <= input_current_seq;
   end
 
   // Waiting entries, one per lane
@@ -107,12 +165,9 @@ module miss_queue
   logic [15:0]            merged_slots;
 
   always_comb begin
-    merged_slots = '0;
     for (int k = 0; k < LANES; k++) begin
       report_merged[k] = 1'b0;
-      for (int s = 0; s < TAGS; s++) begin
-        master_match[k][s] = (tag_state[s] != TAG_INVALID) && (tag_tile[s] == report_tile[k]);
-      end
+      master_match[k] = (report_master[k] & ~changed_slots) | (changed_slots & {16{report_allocated[k]}});
       if (master_match[k] != 16'd0) begin
         report_merged[k] = 1'b1;
       end
@@ -125,11 +180,10 @@ module miss_queue
         end
       end
       report_insert[k] = report_eligible[k] && !report_merged[k];
-      if (report_eligible[k]) begin
-        merged_slots = merged_slots | master_match[k];
-      end
     end
   end
+
+  assign merged_slots = (report_merged_slots & ~changed_slots) | (changed_slots & {16{report_merged_allocated}});
 
   // Locked slots of the oldest group
   // A slot is locked once the oldest group hit it, reported it as a miss that
@@ -137,19 +191,13 @@ module miss_queue
   // allocated slots too keeps a tile that turned VALID but was not yet hit from
   // being evicted by the same group's next miss.
   logic [15:0] lock_held;
-  logic [1:0]  lock_seq;
-  logic        lock_owner;
+  logic        lock_kept;
   logic [15:0] lock_now;
 
   always_comb begin
-    lock_now = merged_slots;
-    if (lock_owner && current_valid && (lock_seq == current_seq)) begin
+    lock_now = merged_slots | report_hits;
+    if (lock_kept) begin
       lock_now = lock_now | lock_held;
-    end
-    for (int k = 0; k < LANES; k++) begin
-      if (report_oldest[k]) begin
-        lock_now = lock_now | report_hits[k];
-      end
     end
   end
 
@@ -251,7 +299,8 @@ module miss_queue
     if (!rst_timed_n) begin
       entry_valid <= '0;
       lock_held <= '0;
-      lock_owner <= 1'b0;
+      lock_kept <= 1'b0;
+      changed_slots <= '0;
       round_pointer <= 4'd0;
       allocation_valid <= 1'b0;
     end else begin
@@ -267,7 +316,8 @@ module miss_queue
       if (alloc_valid) begin
         lock_held[victim] <= 1'b1;
       end
-      lock_owner <= current_valid;
+      lock_kept <= current_valid && input_current_valid && (current_seq == input_current_seq);
+      changed_slots <= alloc_valid ? 16'(1) << victim : '0;
       if (alloc_valid && (tag_state[victim] == TAG_VALID)) begin
         round_pointer <= victim + 4'd1;
       end
@@ -280,7 +330,6 @@ module miss_queue
   end
 
   always_ff @(posedge clk) begin
-    lock_seq <= current_seq;
     for (int k = 0; k < LANES; k++) begin
       if (report_insert[k] && (!entry_current[k] || (alloc_valid && pick_onehot[k]))) begin
         entry_seq[k] <= report_seq[k];
@@ -430,6 +479,6 @@ module miss_queue
   // Protocol checks
   assert property (@(posedge clk) (rst_timed_n !== 1'b1) || !pick_valid || victim_found);
   assert property (@(posedge clk) (rst_timed_n !== 1'b1) || !current_valid || ((slot_pending & ~lock_now) == '0));
-  assert property (@(posedge clk) (rst_timed_n !== 1'b1) || ((report_oldest & report_miss & ~report_in_texture) == '0));
+  assert property (@(posedge clk) (rst_timed_n !== 1'b1) || ((input_oldest & input_miss & ~input_in_texture) == '0));
 
 endmodule

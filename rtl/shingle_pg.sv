@@ -54,6 +54,8 @@ module shingle_pg #(
   import shingle_pg_pkg::*;
 
   // Output FIFO depth in groups, and the credits that cover it
+  // A credit taken at a confirm returns seven cycles later, after the group has passed the filter
+  // and the port and its pop has been registered, so seven keep one group a cycle.
   localparam int FIFO_DEPTH = 7;
   localparam int CREDITS = 7;
   localparam int CENTRE_LANE = LANES / 2;
@@ -303,7 +305,7 @@ module shingle_pg #(
     .busy(input_busy)
   );
 
-  // S1-S5
+  // S1-S5b
   span_walker #(
     .LANES(LANES)
   ) u_span_walker (
@@ -563,7 +565,7 @@ module shingle_pg #(
       .quad_fy(quad_fy)
     );
 
-    // S11-S12
+    // S10b-S12
     bilinear_filter u_filter (
       .clk(clk),
       .rst_n(rst_paint_n),

@@ -1,5 +1,6 @@
-// Span walker (stages S1 to S5): turns span commands into groups of LANES texture coordinates.
-// Each axis computes its exact start in S1-S2, reduces it modulo P in S3-S4 and steps it in S5.
+// Span walker (stages S1 to S5b): turns span commands into groups of LANES texture coordinates.
+// Each axis computes its exact start in S1-S2, reduces it modulo P in S3-S4, steps it in S5 and
+// registers the group's sums in S5b, which moves with the group register of S6.
 // S1 to S4 form a stalling pipeline that holds the next span while S5 steps the current one, and
 // S5 loads the next span on the edge that issues the last group, so spans follow without a gap.
 // Spans of length zero, and every span while the configuration is in error, are taken and dropped.
@@ -35,6 +36,9 @@ module span_walker #(
   logic        [11:0] remainder_length;
   logic        [11:0] remaining;
   logic               group_valid;
+  logic               sums_valid;
+  logic        [LANES-1:0] sums_mask;
+  logic        [LANES-1:0] group_mask;
   logic               last_group;
   logic               take_span;
   logic               advance_group;
@@ -80,6 +84,8 @@ module span_walker #(
     if (!rst_n) begin
       stage_valid <= '0;
       group_valid <= 1'b0;
+      sums_valid <= 1'b0;
+      sums_mask <= '0;
     end else begin
       if (stage_ready[1]) begin
         stage_valid[1] <= command_valid & command_paints;
@@ -95,6 +101,10 @@ module span_walker #(
       end
       if (take_span) begin
         group_valid <= stage_valid[4];
+      end
+      if (~hold) begin
+        sums_valid <= group_valid;
+        sums_mask <= group_mask;
       end
     end
   end
@@ -173,6 +183,7 @@ module span_walker #(
     .clk(clk),
     .load(span_load),
     .advance(advance_group),
+    .enable(~hold),
     .clamp(clamp[0]),
     .start(reduced[0]),
     .modulus(modulus[0]),
@@ -187,6 +198,7 @@ module span_walker #(
     .clk(clk),
     .load(span_load),
     .advance(advance_group),
+    .enable(~hold),
     .clamp(clamp[1]),
     .start(reduced[1]),
     .modulus(modulus[1]),
@@ -198,13 +210,14 @@ module span_walker #(
   // Group to the broadcast register
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      next_mask[k] = group_valid & (remaining > 12'(k));
+      group_mask[k] = group_valid & (remaining > 12'(k));
     end
   end
 
-  assign next_valid = group_valid;
+  assign next_valid = sums_valid;
+  assign next_mask = sums_mask;
   assign next_u = coordinate[0];
   assign next_v = coordinate[1];
-  assign busy = (stage_valid != '0) | group_valid;
+  assign busy = (stage_valid != '0) | group_valid | sums_valid;
 
 endmodule

@@ -1,4 +1,6 @@
-// Exact start coordinate of a span on one axis (stages S1 and S2)
+// Exact start coordinate of a span on one axis (stages S1 and S2).
+// S1 forms each product as two 6 x 24 bit partial products, of the low and the high half of the
+// screen coordinate, and S2 adds the four of them with the offset in one sum.
 
 module walker_start (
   input  logic               clk,
@@ -12,20 +14,26 @@ module walker_start (
   output logic signed [37:0] start
 );
 
-  logic signed [35:0] product_x;
-  logic signed [35:0] product_y;
+  logic signed [29:0] product_x_low;
+  logic signed [29:0] product_x_high;
+  logic signed [29:0] product_y_low;
+  logic signed [29:0] product_y_high;
   logic signed [37:0] sum;
 
-  // S1 products
+  // S1 partial products
   always_ff @(posedge clk) begin
     if (load_product) begin
-      product_x <= coefficient_x * $signed({1'b0, x});
-      product_y <= coefficient_y * $signed({1'b0, y});
+      product_x_low <= coefficient_x * $signed({1'b0, x[5:0]});
+      product_x_high <= coefficient_x * $signed({1'b0, x[11:6]});
+      product_y_low <= coefficient_y * $signed({1'b0, y[5:0]});
+      product_y_high <= coefficient_y * $signed({1'b0, y[11:6]});
     end
   end
 
   // S2 sum, moved to texel centres by half a texel
-  assign sum = 38'(product_x) + 38'(product_y) + 38'(offset) - 38'sd32768;
+  assign sum = 38'(product_x_low) + (38'(product_x_high) <<< 6)
+             + 38'(product_y_low) + (38'(product_y_high) <<< 6)
+             + 38'(offset) - 38'sd32768;
 
   always_ff @(posedge clk) begin
     if (load_sum) begin

@@ -1,9 +1,10 @@
-// Coordinate of one axis for each pixel of a group (stage S5).
+// Coordinate of one axis for each pixel of a group (stages S5, S5b and the choice in S6).
 // The accumulator holds the group's first pixel, reduced into [0, P) for wrap and mirror and
-// exact for clamp. Pixel k adds step k-1 ((k * A) mod P, or k * A for clamp) with one conditional
-// subtract of P, and the accumulator moves on by the last step. Clamp saturates every pixel on
-// its own to [-1, N] before narrowing to s15.8, so a span that starts outside the texture still
-// reaches the edge at the right pixel.
+// exact for clamp. Pixel k adds step k-1 ((k * A) mod P, or k * A for clamp), and the accumulator
+// moves on by the last step with one conditional subtract of P. S5b registers each pixel's sum,
+// the sum less P and the clamp limit tests, and the choice between them follows in S6. Clamp
+// saturates every pixel on its own to [-1, N] before narrowing to s15.8, so a span that starts
+// outside the texture still reaches the edge at the right pixel.
 
 module walker_step #(
   parameter int LANES = 3
@@ -11,6 +12,7 @@ module walker_step #(
   input  logic                          clk,
   input  logic                          load,
   input  logic                          advance,
+  input  logic                          enable,
   input  logic                          clamp,
   input  logic signed [37:0]            start,
   input  logic        [12:0]            modulus,
@@ -25,7 +27,7 @@ module walker_step #(
   logic        [LANES:0][38:0] wrapped;
   logic        [LANES:0][38:0] below;
   logic        [LANES:0][38:0] above;
-  logic        [LANES:0][37:0] pixel;
+  logic               [37:0] next_start;
   logic               [38:0] period;
   logic               [38:0] upper;
 
@@ -53,35 +55,58 @@ module walker_step #(
     end
   end
 
-  always_comb begin
-    for (int k = 0; k <= LANES; k++) begin
-      if (clamp | wrapped[k][38] | (k == 0)) begin
-        pixel[k] = sum[k][37:0];
-      end else begin
-        pixel[k] = wrapped[k][37:0];
-      end
-    end
-  end
-
-  // Saturate and narrow
-  always_comb begin
-    for (int k = 0; k < LANES; k++) begin
-      if (clamp & below[k][38]) begin
-        coordinate[k] = 24'hffff00;
-      end else if (clamp & above[k][38]) begin
-        coordinate[k] = {4'd0, limit, 8'd0};
-      end else begin
-        coordinate[k] = pixel[k][31:8];
-      end
-    end
-  end
-
   // Accumulator
+  assign next_start = (clamp | wrapped[LANES][38]) ? sum[LANES][37:0] : wrapped[LANES][37:0];
+
   always_ff @(posedge clk) begin
     if (load) begin
       accumulator <= start;
     end else if (advance) begin
-      accumulator <= signed'(pixel[LANES]);
+      accumulator <= signed'(next_start);
+    end
+  end
+
+  // S5b sums and tests, the choice in S6
+  for (genvar k = 0; k < LANES; k++) begin : g_pixel
+    logic [23:0] sum_q;
+    logic        below_q;
+    logic        above_q;
+    logic [23:0] choice;
+
+    always_ff @(posedge clk) begin
+      if (enable) begin
+        sum_q <= sum[k][31:8];
+        below_q <= clamp & below[k][38];
+        above_q <= clamp & above[k][38];
+      end
+    end
+
+    // The first pixel is the accumulator itself, which is already reduced
+    if (k == 0) begin : g_first
+      assign choice = sum_q;
+    end else begin : g_next
+      logic [23:0] wrapped_q;
+      logic        wrap_q;
+
+      always_ff @(posedge clk) begin
+        if (enable) begin
+          wrapped_q <= wrapped[k][31:8];
+          wrap_q <= ~clamp & ~wrapped[k][38];
+        end
+      end
+
+      assign choice = wrap_q ? wrapped_q : sum_q;
+    end
+
+    // Saturation and narrowing
+    always_comb begin
+      if (below_q) begin
+        coordinate[k] = 24'hffff00;
+      end else if (above_q) begin
+        coordinate[k] = {4'd0, limit, 8'd0};
+      end else begin
+        coordinate[k] = choice;
+      end
     end
   end
 
