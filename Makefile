@@ -4,7 +4,7 @@ TOP := shingle_pg
 BUILD := build
 PYTHON ?= python3
 
-.PHONY: all model cases bench bench-sim synth floorplan place check signoff clean
+.PHONY: all model cases bench bench-sim synth floorplan place check check-function signoff clean
 
 all: place
 
@@ -19,6 +19,16 @@ model:
 # Expected pixels from the reference model
 cases:
 	$(PYTHON) model/make_cases.py --out tests/cases
+
+# Continuous integration
+SIGNOFF_CONFIG ?= signoff/shingle_pg.toml
+CHECK_FUNCTION ?= lock,design,bench
+
+check-function:
+	signoff run $(SIGNOFF_CONFIG) --only $(CHECK_FUNCTION) --out $(BUILD)/signoff_function
+
+check:
+	scripts/run_checks.sh check-function ci_flow
 
 clean:
 	rm -rf $(BUILD)/*

@@ -143,35 +143,22 @@ for {set index 0} {$index < 4} {incr index} {
 set_dont_touch [concat $bank_buffers $early_buffers]
 detailed_placement
 
-# Constraints again, now against the built tree
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+# Constraints again, now against the built tree, in both modes
+source [file join [file dirname [info script]] modes.tcl]
+read_modes
 estimate_parasitics -placement
 
-# Setup and hold repair
-# Hold into the banks gets 0.1 ns more than the constraints ask, which the banks needed on this
-# kit, and every other end 0.03 ns for the wires still to come.
+# Setup and hold repair in both modes
+# Every end is held to 0.1 ns of hold slack at the fast corner, which the banks' inputs needed on
+# this kit and which covers the change from estimated to extracted wires elsewhere.
 repair_timing -setup
-set bank_clock_pins [lmap iterm $bank_pins { sta_pin $iterm }]
-set_clock_uncertainty -hold 0.15 $bank_clock_pins
-repair_timing -hold -hold_margin 0.03
-unset_clock_uncertainty -hold $bank_clock_pins
+repair_timing -hold -hold_margin 0.1
 detailed_placement
 check_placement
 
-# Reports at both corners behind the tree
-set reports $::env(FLOW_BUILD)/reports
-file mkdir $reports
+# Reports of both modes behind the tree
 estimate_parasitics -placement
-report_checks -corner slow -path_delay max -sort_by_slack -group_path_count 20 -endpoint_path_count 1 \
-  -fields {slew capacitance fanout} -digits 3 > $reports/4_cts_setup.rpt
-report_checks -corner fast -path_delay min -sort_by_slack -group_path_count 20 -endpoint_path_count 1 \
-  -digits 3 > $reports/4_cts_hold.rpt
-report_clock_skew -digits 3 > $reports/4_cts_skew.rpt
-report_worst_slack -max -digits 3 > $reports/4_cts_summary.rpt
-report_tns -max -digits 3 >> $reports/4_cts_summary.rpt
-report_worst_slack -min -digits 3 >> $reports/4_cts_summary.rpt
-report_tns -min -digits 3 >> $reports/4_cts_summary.rpt
-report_design_area >> $reports/4_cts_summary.rpt
+report_modes 4_cts
+report_clock_skew -digits 3 > $::env(FLOW_BUILD)/reports/4_cts_skew.rpt
 
 save_stage 4_cts

@@ -37,7 +37,7 @@ export SRAM_CELL SRAM_SLOW_LIB SRAM_FAST_LIB SIGNOFF_SDC_DIR DONT_USE_CELLS CLOC
 # Writes the key $@ from the checksums of files $(1) and the words $(2), touching it only on change
 flow_key = { echo '$(2)'; sha256sum $(1); } > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 
-.PHONY: synth floorplan pdn place clock groute image check_floorplan test_check_floorplan flow_keys
+.PHONY: synth floorplan pdn place clock groute route final gds routed_image image check_floorplan test_check_floorplan flow_keys
 flow_keys:
 
 $(FLOW_BUILD)/synth:
@@ -83,21 +83,60 @@ place: $(FLOW_BUILD)/3_place.odb
 
 # Clock trees, with setup and hold repair behind them
 $(FLOW_BUILD)/4_cts.key: $(FLOW_BUILD)/3_place.odb flow_keys
-	@$(call flow_key,$(FLOW_BUILD)/3_place.key flow/setup.tcl flow/clock.tcl,$(CTS_ARGS))
+	@$(call flow_key,$(FLOW_BUILD)/3_place.key flow/setup.tcl flow/modes.tcl flow/clock.tcl $(SDC_SHIFT),$(CTS_ARGS))
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.key
 	FLOW_INPUT=$(FLOW_BUILD)/3_place.odb $(PNR_CMD) -log $(FLOW_BUILD)/4_cts.log flow/clock.tcl > /dev/null
 
 clock: $(FLOW_BUILD)/4_cts.odb
 
-# Global routing, to judge congestion; no detailed routing yet
+# Global routing and antenna diodes
 $(FLOW_BUILD)/5_grt.key: $(FLOW_BUILD)/4_cts.odb flow_keys
-	@$(call flow_key,$(FLOW_BUILD)/4_cts.key flow/setup.tcl flow/groute.tcl,)
+	@$(call flow_key,$(FLOW_BUILD)/4_cts.key flow/setup.tcl flow/modes.tcl flow/groute.tcl,)
 
 $(FLOW_BUILD)/5_grt.odb: $(FLOW_BUILD)/5_grt.key
 	FLOW_INPUT=$(FLOW_BUILD)/4_cts.odb $(PNR_CMD) -log $(FLOW_BUILD)/5_grt.log flow/groute.tcl > /dev/null
 
 groute: $(FLOW_BUILD)/5_grt.odb
+
+# Detailed routing
+$(FLOW_BUILD)/6_route.key: $(FLOW_BUILD)/5_grt.odb flow_keys
+	@$(call flow_key,$(FLOW_BUILD)/5_grt.key flow/setup.tcl flow/modes.tcl flow/route.tcl,)
+
+$(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/6_route.key
+	FLOW_INPUT=$(FLOW_BUILD)/5_grt.odb $(PNR_ROUTE_CMD) -log $(FLOW_BUILD)/6_route.log flow/route.tcl > /dev/null
+
+route: $(FLOW_BUILD)/6_route.odb
+
+# Fillers, the final database and DEF, with timing on extracted wires
+$(FLOW_BUILD)/7_final.key: $(FLOW_BUILD)/6_route.odb flow_keys
+	@$(call flow_key,$(FLOW_BUILD)/6_route.key flow/setup.tcl flow/modes.tcl flow/finish.tcl,)
+
+$(FLOW_BUILD)/7_final.odb: $(FLOW_BUILD)/7_final.key
+	FLOW_INPUT=$(FLOW_BUILD)/6_route.odb $(PNR_CMD) -log $(FLOW_BUILD)/7_final.log flow/finish.tcl > /dev/null
+
+final: $(FLOW_BUILD)/7_final.odb
+
+# Layout of the block with the cells' and banks' own layouts
+GDS_SCRIPT ?= scripts/merge_gds.py
+SC_GDS ?= $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds
+SRAM_GDS ?= $(SRAM_DIR)/gds/$(SRAM_CELL).gds
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
+$(FLOW_BUILD)/final/$(FLOW_TOP).gds: $(FLOW_BUILD)/7_final.odb $(GDS_SCRIPT)
+	$(KLAYOUT_PYTHON) $(GDS_SCRIPT) --lef $(TECH_LEF) --lef $(SC_LEF) --lef $(SRAM_LEF) --map $(PLATFORM_DIR)/sg13g2.map \
+	  --gds $(SC_GDS) --gds $(SRAM_GDS) --top $(FLOW_TOP) $(FLOW_BUILD)/final/$(FLOW_TOP).def $@
+
+gds: $(FLOW_BUILD)/final/$(FLOW_TOP).gds
+
+# Picture of the routed layout
+ROUTED_IMAGE ?= runs/shingle_pg_routed.png
+LAYER_PROPERTIES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+
+$(ROUTED_IMAGE): $(FLOW_BUILD)/final/$(FLOW_TOP).gds scripts/draw_layout.py
+	$(KLAYOUT_PYTHON) scripts/draw_layout.py --width 1200 --layers $(LAYER_PROPERTIES) $< $@
+
+routed_image: $(ROUTED_IMAGE)
 
 # Picture of the placed layout, each unit in a colour of its own
 $(FLOW_IMAGE): $(FLOW_BUILD)/3_place.odb scripts/draw_placement.py
@@ -135,3 +174,84 @@ SIGNOFF_EARLY ?= build/signoff_early
 .PHONY: ci_flow
 ci_flow: check_floorplan test_check_floorplan
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/3_place.def --out $(SIGNOFF_EARLY) -j $(THREADS)
+
+# Clock checks on the final layout
+# Insertion delay of the paint clock at every sink, banks included, against the specification's
+# 3.0 ns, and the port registers against the mean arrival of their clock within the ports' 500 ps,
+# each at every corner in a session of its own. Any corner over its limit fails the target.
+TYP_LIB ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_TYP_LIB ?= $(SRAM_DIR)/lib/$(SRAM_CELL)_typ_1p20V_25C.lib
+CHECK_RULES ?= $(PLATFORM_DIR)/IHP_rcx_patterns.rules
+LATENCY_LIMIT ?= 3.0
+SKEW_LIMIT ?= 0.5
+corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIB) $(SRAM_SLOW_LIB),$(if $(filter fast,$(1)),$(FAST_LIB) $(SRAM_FAST_LIB),$(TYP_LIB) $(SRAM_TYP_LIB)))
+
+# Runs script $(1) at every corner on database $(2), the verdicts into $(3); fails if any corner fails
+define clock_check
+	status=0; for corner in slow typ fast; do \
+	  case $$corner in slow) libs="$(call corner_libs,slow)";; fast) libs="$(call corner_libs,fast)";; *) libs="$(call corner_libs,typ)";; esac; \
+	  CHECK_DB=$(2) CHECK_LIBS="$$libs" CHECK_SDC=$(SDC_FUNC) CHECK_RULES=$(CHECK_RULES) CHECK_CLOCK=clk CHECK_CORNER=$$corner \
+	  LATENCY_LIMIT=$(LATENCY_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) $(PNR_CMD) $(1) > $(3).$$corner.log 2>&1; \
+	  code=$$?; grep -hE '^(PASS|FAIL|over) ' $(3).$$corner.log || echo "FAIL $(1) $$corner: no verdict"; \
+	  if [ $$code -ne 0 ] || ! grep -q '^PASS ' $(3).$$corner.log; then status=1; fi; \
+	done; exit $$status
+endef
+
+.PHONY: clock_checks clock_latency port_skew test_clock_checks
+clock_latency: $(FLOW_BUILD)/7_final.odb
+	mkdir -p $(FLOW_BUILD)/reports
+	$(call clock_check,scripts/clock_latency.tcl,$<,$(FLOW_BUILD)/reports/clock_latency)
+
+port_skew: $(FLOW_BUILD)/7_final.odb
+	mkdir -p $(FLOW_BUILD)/reports
+	$(call clock_check,scripts/port_skew.tcl,$<,$(FLOW_BUILD)/reports/port_skew)
+
+clock_checks: clock_latency port_skew
+
+# Each check must fail on a layout that breaks its limit. A limit below what the layout gives
+# stands in for such a layout, and the check must answer with exit 1 (a miss, where 2 is a check
+# that could not run).
+test_clock_checks: $(FLOW_BUILD)/7_final.odb
+	mkdir -p $(FLOW_BUILD)/reports
+	for script in clock_latency port_skew; do \
+	  CHECK_DB=$< CHECK_LIBS="$(call corner_libs,slow)" CHECK_SDC=$(SDC_FUNC) CHECK_RULES=$(CHECK_RULES) CHECK_CLOCK=clk CHECK_CORNER=slow \
+	  LATENCY_LIMIT=0.5 SKEW_LIMIT=0.05 $(PNR_CMD) scripts/$$script.tcl > $(FLOW_BUILD)/reports/$${script}_bad.log 2>&1; \
+	  code=$$?; grep -hE '^(PASS|FAIL) ' $(FLOW_BUILD)/reports/$${script}_bad.log; \
+	  if [ $$code -ne 1 ]; then echo "expected exit 1 from $$script, got $$code"; exit 1; fi; \
+	  grep -qE '^FAIL .* [1-9][0-9]* over$$' $(FLOW_BUILD)/reports/$${script}_bad.log || { echo "no miss reported by $$script"; exit 1; }; \
+	done
+
+# Flow of continuous integration through detailed routing
+# The routed layout is checked for unconstrained endpoints, constraints that name nothing, illegal
+# macros, open supplies, unrouted nets, the router's rule violations and negative slack. A failing
+# key that signoff/pending lists is reported and does not fail the target.
+PENDING ?= signoff/pending
+CHECK_ROUTE_LOG = $(FLOW_BUILD)/reports/check_route.log
+
+.PHONY: ci_route check_route
+check_route: $(FLOW_BUILD)/7_final.odb
+	mkdir -p $(FLOW_BUILD)/reports
+	FLOW_INPUT=$< CHECK_RULES=$(CHECK_RULES) $(PNR_CMD) scripts/check_route.tcl > $(CHECK_ROUTE_LOG) 2>&1; \
+	  code=$$?; \
+	  unconstrained=$$(awk '/^input /{input[$$2]=1; next} /^Warning: There are [0-9]* unconstrained endpoints/{listing=1; next} \
+	    listing && /^  [^ ]/{if (!($$1 in input)) {count++; print "unconstrained " $$1 > "/dev/stderr"}; next} {listing=0} END{print count+0}' $(CHECK_ROUTE_LOG)); \
+	  unmatched=$$(grep -cE 'STA-(036[0-9])\].* not found|STA-0471\]' $(CHECK_ROUTE_LOG)); \
+	  { grep -E '^(PASS|FAIL) ' $(CHECK_ROUTE_LOG) | grep -v '^PASS route_unconstrained'; \
+	    if [ "$${unconstrained:-0}" -gt 0 ]; then echo "FAIL route_unconstrained: $$unconstrained endpoints without a constraint"; \
+	    else echo "PASS route_unconstrained: every endpoint constrained in both modes"; fi; \
+	    if [ "$$unmatched" -gt 0 ]; then echo "FAIL route_unmatched: $$unmatched constraints name objects that don't exist"; \
+	    else echo "PASS route_unmatched: every constraint names existing objects"; fi; \
+	  } > $(FLOW_BUILD)/reports/check_route.txt; \
+	  status=0; \
+	  while read -r verdict key rest; do \
+	    key=$${key%:}; \
+	    if [ "$$verdict" = FAIL ]; then \
+	      if [ -f $(PENDING) ] && grep -qE "^$$key([[:space:]]|$$)" $(PENDING); then echo "PENDING $$key: $$rest"; \
+	      else echo "FAIL $$key: $$rest"; status=1; fi; \
+	    else echo "PASS $$key: $$rest"; fi; \
+	  done < $(FLOW_BUILD)/reports/check_route.txt; \
+	  if [ $$code -ne 0 ] || ! grep -q '^PASS route_hold\|^FAIL route_hold' $(FLOW_BUILD)/reports/check_route.txt; then \
+	    echo "FAIL check_route: the check did not run to its end (exit $$code)"; status=1; fi; \
+	  exit $$status
+
+ci_route: ci_flow check_route clock_checks test_clock_checks

@@ -1,8 +1,8 @@
-# Global routing of the clocked layout, to judge the channels and the middle band
+# Global routing of the clocked layout, with antenna repair on the global routes
 
 source [file join [file dirname [info script]] setup.tcl]
-set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+source [file join [file dirname [info script]] modes.tcl]
+read_modes
 
 # Layer capacity
 # Metal2 and Metal3 give up part of their tracks to pin access, as detailed routing will need.
@@ -10,19 +10,41 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-Metal5 0.15
 
+# Global routes
 set reports $::env(FLOW_BUILD)/reports
 file mkdir $reports
-global_route -verbose -allow_congestion -congestion_report_file $reports/5_grt_congestion.rpt
+global_route -verbose -congestion_report_file $reports/5_grt_congestion.rpt
 
-# Reports at the slow and fast corners on the global routes
+# Repair on the global routes
 estimate_parasitics -global_routing
-report_checks -corner slow -path_delay max -sort_by_slack -group_path_count 20 -endpoint_path_count 1 \
-  -fields {slew capacitance fanout} -digits 3 > $reports/5_grt_setup.rpt
-report_checks -corner fast -path_delay min -sort_by_slack -group_path_count 20 -endpoint_path_count 1 \
-  -digits 3 > $reports/5_grt_hold.rpt
-report_worst_slack -max -digits 3 > $reports/5_grt_summary.rpt
-report_tns -max -digits 3 >> $reports/5_grt_summary.rpt
-report_worst_slack -min -digits 3 >> $reports/5_grt_summary.rpt
-report_tns -min -digits 3 >> $reports/5_grt_summary.rpt
+global_route -start_incremental
+
+# Sign-off's extraction of run 011 read slews up to 8% above the estimate here, over the limit on
+# 14 pins, so slew and load keep a fifth of their limits in hand.
+repair_design -slew_margin 20 -cap_margin 20
+
+# The sign-off times the slow corner with the largest wire resistance and capacitance, and read a
+# path of run 012 behind weak drivers on long wires 0.38 ns slower than the router's nominal
+# extraction, so setup keeps 0.4 ns in hand here.
+repair_timing -setup -setup_margin 0.4
+
+# The global routes price the clock tree and the short paths into the banks differently from the
+# placement's estimate, which took up to 0.07 ns of hold slack at the banks' data inputs in run 010,
+# so hold is repaired again to the same 0.1 ns.
+repair_timing -hold -hold_margin 0.1
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_grt_congestion.rpt
+
+# Antennas
+# Diodes go on every wire whose antenna ratio is over 70% of the limit, so that detailed
+# routing, which changes the wires a little, keeps within it.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+global_connect
+check_placement
+check_antennas -report_file $reports/5_grt_antennas.rpt
+
+# Reports of both modes on the global routes
+estimate_parasitics -global_routing
+report_modes 5_grt
 
 save_stage 5_grt

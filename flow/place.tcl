@@ -64,11 +64,13 @@ global_placement -timing_driven -skip_initial_place -density $density
 # moved. Shift runs at 25 MHz, so the chains' own wires don't matter for setup.
 stitch_scan_chains {clk 0 15 ring_clk 15 1} scan_in scan_out
 
-# Repair of slew, load and fanout
+# Port buffers and the repair of slew, load and fanout
+# Every port meets a buffer of its own, so that the neighbours see one known load and driver.
 # Scan enable and test mode are held by case analysis in the functional constraints, yet reach
 # every flop and gate, so their nets are buffered too. The outputs get a slew limit of their own
 # for the neighbours' port registers, which Liberty doesn't give.
 set_max_transition 0.5 [all_outputs]
+buffer_ports
 estimate_parasitics -placement
 repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 

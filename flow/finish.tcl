@@ -1,0 +1,28 @@
+# Filler cells, the final database and its timing on extracted wires
+
+source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] modes.tcl]
+read_modes
+
+# Fillers
+# Plain fillers only, since the kit's decap cells break the Metal1 spacing rule M1.b.
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement
+
+# Checks of the routed layout with its fillers
+set reports $::env(FLOW_BUILD)/reports
+file mkdir $reports
+detailed_route -check_only -output_drc $reports/7_final_drc.rpt
+check_antennas -report_file $reports/7_final_antennas.rpt
+check_wiring
+
+# Timing of both modes on extracted wires
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+report_modes 7_final
+report_clock_skew -digits 3 > $reports/7_final_skew.rpt
+
+save_stage 7_final
+file mkdir $::env(FLOW_BUILD)/final
+write_db $::env(FLOW_BUILD)/final/$::env(FLOW_TOP).odb
+write_def $::env(FLOW_BUILD)/final/$::env(FLOW_TOP).def
