@@ -16,6 +16,10 @@ PNR_EXE ?= laypnr
 PNR_THREADS ?= $(THREADS)
 PNR_CMD = $(PNR_EXE) -threads $(PNR_THREADS) -no_init -no_splash -exit
 
+# Detailed routing takes most of the layout's time, so it gets more threads of its own
+ROUTE_THREADS ?= 8
+PNR_ROUTE_CMD = $(PNR_EXE) -threads $(ROUTE_THREADS) -no_init -no_splash -exit
+
 # Options of the layout steps beyond OpenROAD's
 # Nets of ports under case analysis (scan enable, test mode) are buffered like the others.
 REPAIR_DESIGN_ARGS ?= -case_ports
