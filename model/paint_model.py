@@ -1,9 +1,4 @@
-"""Bit-exact reference model of the Shingle-PG paint generator.
-
-The model maps span commands to output pixels with the numerics of the
-specification (transform, range reduction, fold, bilinear filter, texel
-formats) and lists the AXI row reads that a configuration may issue.
-"""
+"""Bit-exact reference model of the Shingle-PG paint generator."""
 
 from dataclasses import dataclass, field
 

@@ -549,9 +549,15 @@ module shingle_pg_tb;
     start_ns = $realtime;
     rst_n = 1'b0;
     paint_resets++;
+    if (u_axi.trace) begin
+      $display("trace t=%0t cycle %0d paint reset asserted", $realtime, cycle);
+    end
     wait_ns(length_ns);
     avoid_edges();
     rst_n = 1'b1;
+    if (u_axi.trace) begin
+      $display("trace t=%0t cycle %0d paint reset released", $realtime, cycle);
+    end
     if ($realtime - start_ns < reset_ns) begin
       fail("paint reset shorter than its minimum");
     end
@@ -560,9 +566,15 @@ module shingle_pg_tb;
   task automatic ring_reset(input real length_ns);
     avoid_edges();
     ring_rst_n = 1'b0;
+    if (u_ring.trace) begin
+      $display("trace t=%0t ring reset asserted", $realtime);
+    end
     wait_ns(length_ns);
     avoid_edges();
     ring_rst_n = 1'b1;
+    if (u_ring.trace) begin
+      $display("trace t=%0t ring reset released", $realtime);
+    end
   endtask
 
   // Design outputs are read just after an edge, once every simulator has updated them
@@ -1101,6 +1113,9 @@ module shingle_pg_tb;
     apply_phase = USE_FIRST | USE_SECOND;
     wait_ns(clk_period_ns + 1.0);
     apply_phase = USE_SECOND;
+    if (u_spans.pending() == 0) begin
+      fail("the span stream ran dry before the apply request reached the paint side");
+    end
     u_ring.wait_result(index, lost, unused);
 
     // A register write and a second request while the apply is pending change nothing now
@@ -1108,9 +1123,6 @@ module shingle_pg_tb;
     u_ring.write(REG_CONTROL, 32'h1);
     wait_apply_done(done_ns);
     u_axi.end_apply();
-    if (u_spans.pending() == 0) begin
-      fail("the span stream ran dry before the apply completed");
-    end
     wait_done("apply under a stream");
     apply_phase = USE_FIRST;
     if (u_pixels.spans_first < 3 || u_pixels.spans_second < 1) begin

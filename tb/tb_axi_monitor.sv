@@ -77,6 +77,19 @@ module tb_axi_monitor
     return (longint'(slot) << 32) | longint'(address);
   endfunction
 
+  // Entries of one slot; collected first, since an array must not shrink under its own foreach
+  task automatic forget(ref bit rows[longint], input int slot);
+    longint stale[$];
+    foreach (rows[entry]) begin
+      if ((entry >> 32) == slot) begin
+        stale.push_back(entry);
+      end
+    end
+    foreach (stale[index]) begin
+      rows.delete(stale[index]);
+    end
+  endtask
+
   task automatic load_rows(input int slot, input string path, input int count, input int beats,
                            input int base, input int pitch, input int height);
     logic [39:0] rows[SLOT_ROWS];
@@ -84,11 +97,7 @@ module tb_axi_monitor
     slot_base[slot] = base;
     slot_pitch[slot] = pitch;
     slot_height[slot] = height;
-    foreach (row_needed[entry]) begin
-      if ((entry >> 32) == slot) begin
-        row_needed.delete(entry);
-      end
-    end
+    forget(row_needed, slot);
     if (count > SLOT_ROWS) begin
       fail($sformatf("case has %0d rows, more than the store holds", count));
       count = SLOT_ROWS;
@@ -109,9 +118,15 @@ module tb_axi_monitor
     previous_slot = current_slot;
     current_slot = slot;
     transition = 1'b1;
-    foreach (read_count[entry]) begin
-      if ((entry >> 32) == slot) begin
-        read_count.delete(entry);
+    begin
+      longint stale[$];
+      foreach (read_count[entry]) begin
+        if ((entry >> 32) == slot) begin
+          stale.push_back(entry);
+        end
+      end
+      foreach (stale[index]) begin
+        read_count.delete(stale[index]);
       end
     end
   endtask
@@ -188,7 +203,7 @@ module tb_axi_monitor
       allowed = 1'b1;
       count_read(key(current_slot, axi_araddr));
     end
-    if (transition && row_needed.exists(key(previous_slot, axi_araddr))
+    if (transition && previous_slot != current_slot && row_needed.exists(key(previous_slot, axi_araddr))
         && int'(axi_arlen) == slot_beats[previous_slot] - 1) begin
       allowed = 1'b1;
       count_read(key(previous_slot, axi_araddr));
@@ -263,6 +278,10 @@ module tb_axi_monitor
       end
       if (axi_rvalid && axi_rready === 1'b1) begin
         since_beat = 0;
+        if (trace) begin
+          $display("trace t=%0t cycle %0d R id %0d%s%s", $realtime, cycle, axi_rid, axi_rlast ? " last" : "",
+                   outstanding[axi_rid] ? "" : " stray");
+        end
         if (!outstanding[axi_rid]) begin
           stray_beats++;
         end else begin
