@@ -1,7 +1,7 @@
 Pipelined RTL and the first sign-off timing
 ===========================================
 
-Runs 011 and 012 took the RTL of commit 2da82f2, with the pipelined walker, filter and miss
+Runs 011 and 012 took intermediate, uncommitted states of the RTL of commit 2da82f2, with the pipelined walker, filter and miss
 queue that run 001 asked for (74,054 cells from synthesis), from synthesis to
 GDS by ``make gds``. Each layout was then timed by the sign-off's slack, electrical, clocks, sdc,
 constrained and exceptions checks, which extract the routed layout afresh at each corner.

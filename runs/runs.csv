@@ -15,7 +15,7 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,uti
 010,2026-12-23,ff4eed6,clock,0.495,0.000,0.100,,,1228423,,,placement of run 009 with setup and hold repaired in both modes to a hold margin of 0.1 ns
 010,2026-12-23,ff4eed6,global_route,0.497,0.000,0.029,28,,1228483,,,28 edges over the adjusted capacity by one track in the centre of the middle band
 010,2026-12-23,ff4eed6,detailed_route,0.495,0.000,0.032,,0,1228516,80068,,first routed layout; hold of the banks' data inputs eroded from 0.100 to 0.032 ns on the routed clock wires
-011,2026-12-23,2da82f2,detailed_route,0.468,0.000,0.047,1,0,1316262,83639,,pipelined RTL, later committed unchanged with hold repaired again after global routing; sign-off slack passed and electrical failed
-012,2026-12-23,2da82f2,detailed_route,0.274,0.000,0.055,0,0,1316206,84393,,buffers on every port and a slew margin of 20% after global routing
+011,2026-12-23,uncommitted,detailed_route,0.468,0.000,0.047,1,0,1316262,83639,,pipelined RTL, later committed unchanged with hold repaired again after global routing; sign-off slack passed and electrical failed
+012,2026-12-23,uncommitted,detailed_route,0.274,0.000,0.055,0,0,1316206,84393,,buffers on every port and a slew margin of 20% after global routing
 013,2026-12-23,2da82f2,clock,,,,,,,,,stopped: the router's aim at the sign-off read -10.08 ns at the clock stage and did not converge in 8 rounds
 013,2026-12-23,2da82f2,detailed_route,0.479,0.000,0.049,1,0,1323333,85302,,setup repaired to 0.4 ns on the global routes; sign-off slack passed with one slew miss at a bank pin
