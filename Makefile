@@ -11,6 +11,8 @@ all: place
 include tools/tools.mk
 include tb/bench.mk
 include flow/flow.mk
+include tests/scan/scan.mk
+include tests/xcheck/xcheck.mk
 
 # Protocol models, outside CI
 model:
