@@ -365,7 +365,8 @@ Resets
 ======
 
 ``rst_n`` and ``ring_rst_n`` are each held low for at least 200 ns with both clocks running.
-"Both resets" means both low together for at least 200 ns, as at power-on. Every register that
+"Both resets" means both low together for at least 200 ns, as at power-on. Resets that do
+not overlap act as two single resets, and an overlap between 0 and 200 ns may act either way. Every register that
 a reset clears returns to the reset value given above.
 
 =====================================  ======================  ================  ==================

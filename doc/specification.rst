@@ -352,9 +352,11 @@ has released. The paint side keeps painting with the configuration it has.
 
 Only both resets together clear the registers that either reset alone keeps, namely the applied
 configuration, APPLIED, the read tracker, the AR register, the shadow registers of the apply and
-the status snapshot with the ring's copy of it. Each side forms this clear from its own
-synchronized reset and a synchronized copy of the other reset, and applies it at its own clock
-edges. A reset of both domains with reads outstanding needs a reset of the fabric port too.
+the status snapshot with the ring's copy of it. Each side samples both reset ports through equal
+two-flop delays and applies the clear at its own clock edges once both have been low together for
+eight ``clk`` cycles (paint side) or three ``ring_clk`` cycles (ring side). A timed copy of the own
+reset would lag the port by several edges and make two resets that merely follow each other look
+like both. A reset of both domains with reads outstanding needs a reset of the fabric port too.
 
 Minimum length
 --------------

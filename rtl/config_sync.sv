@@ -58,6 +58,10 @@ module config_sync
   // The error flag is the lowest bit of config_t and is computed here, so it is not carried
   localparam int FIELD_BITS = $bits(config_t) - 1;
 
+  // Both resets must coincide for 50 ns in the paint domain and 60 ns in the ring domain
+  localparam int PAINT_BOTH_CYCLES = 8;
+  localparam int RING_BOTH_CYCLES = 3;
+
   typedef enum logic [2:0] {
     RING_IDLE,
     RING_REQUEST,
@@ -77,6 +81,8 @@ module config_sync
 
   // Ring side
   logic paint_reset_seen_n;
+  logic ring_reset_port_n;
+  logic [RING_BOTH_CYCLES-1:0] ring_both_history;
   logic ring_both_clear;
   logic acknowledge_seen;
   logic status_request_seen;
@@ -90,6 +96,8 @@ module config_sync
 
   // Paint side
   logic ring_reset_seen_n;
+  logic paint_reset_port_n;
+  logic [PAINT_BOTH_CYCLES-1:0] paint_both_history;
   logic request_seen;
   logic status_acknowledge_seen;
   apply_state_t apply_state;
@@ -152,12 +160,27 @@ module config_sync
     .data_out (status_request_seen)
   );
 
+  // Own reset port, delayed like the other side's copy
+  bit_sync u_ring_port_sync (
+    .clk      (ring_clk),
+    .rst_n    (1'b1),
+    .data_in  (ring_rst_n),
+    .data_out (ring_reset_port_n)
+  );
+
   // Synchronizers into the paint domain
   bit_sync u_ring_reset_sync (
     .clk      (clk),
     .rst_n    (1'b1),
     .data_in  (ring_rst_n),
     .data_out (ring_reset_seen_n)
+  );
+
+  bit_sync u_paint_port_sync (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .data_in  (rst_n),
+    .data_out (paint_reset_port_n)
   );
 
   bit_sync u_request_sync (
@@ -175,8 +198,12 @@ module config_sync
   );
 
   // Both resets, ring side
+  // Both ports are compared through equal two-flop delays, and the clear waits until they
+  // have been low together for RING_BOTH_CYCLES, so resets that only follow each other closely
+  // never count as both.
   always_ff @(posedge ring_clk) begin
-    ring_both_clear <= !rst_ring_sync_n & !paint_reset_seen_n;
+    ring_both_history <= {ring_both_history[RING_BOTH_CYCLES-2:0], !ring_reset_port_n & !paint_reset_seen_n};
+    ring_both_clear <= &ring_both_history;
   end
 
   // Apply request, ring side
@@ -281,7 +308,8 @@ module config_sync
 
   // Both resets, paint side
   always_ff @(posedge clk) begin
-    rst_both_n <= rst_paint_sync_n | ring_reset_seen_n;
+    paint_both_history <= {paint_both_history[PAINT_BOTH_CYCLES-2:0], !paint_reset_port_n & !ring_reset_seen_n};
+    rst_both_n <= ~&paint_both_history;
   end
 
   // Idle inputs

@@ -30,14 +30,14 @@ reason = "scan flops are swapped and stitched by location after placement"
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_paint_reset.first_stage", "u_paint_reset.second_stage", "u_config_sync.u_paint_reset_sync.first_stage"]
+to = ["u_paint_reset.first_stage", "u_paint_reset.second_stage", "u_config_sync.u_paint_reset_sync.first_stage", "u_config_sync.u_paint_port_sync.first_stage"]
 modes = ["func"]
-reason = "the paint reset port enters its own synchronizer and a two-flop copy in the ring domain for the both-resets clear"
+reason = "the paint reset port enters its own synchronizer and two-flop copies in both domains for the both-resets clear"
 
 [[crossing]]
 scheme = "reset"
 from = ["ring_rst_n"]
-to = ["u_ring_reset.first_stage", "u_ring_reset.second_stage", "u_config_sync.u_ring_reset_sync.first_stage"]
+to = ["u_ring_reset.first_stage", "u_ring_reset.second_stage", "u_config_sync.u_ring_reset_sync.first_stage", "u_config_sync.u_ring_port_sync.first_stage"]
 modes = ["func"]
 reason = "the ring reset port enters its own synchronizer and a two-flop copy in the paint domain for the both-resets clear"
 
