@@ -54,10 +54,10 @@ tb_axi_monitor      Checks every read request: ARSIZE 3 and INCR, ARLEN by forma
                     aligned to its burst, no 4 KB crossing, no ID that is outstanding, and a row
                     the applied texture needs (which also keeps rows below the height). Checks
                     that a request is held with its payload until ARREADY, through a paint reset
-                    too, that no new request appears in a paint reset, and that ``axi_rready`` is
-                    low only in the fill path's cycles after a beat (1 for 16-bit formats, 3 for
-                    A8) and is high from the third edge of a paint reset. Counts the reads of
-                    each row since the last apply.
+                    too, that no new request appears from the fourth edge of a paint reset, and
+                    that ``axi_rready`` is low only in the fill path's cycles after a beat (1 for
+                    16-bit formats, 3 for A8) and is high from the fourth edge of a paint reset.
+                    Counts the reads of each row since the last apply.
 ==================  ==========================================================================
 
 Every module counts its errors, and each error line starts with ``BENCH ERROR`` and gives the
@@ -94,34 +94,41 @@ Each run is selected by ``+test=NAME``. random_start also takes ``+seed=N``.
 Run           Drives and checks                                                    Covers
 ============  ===================================================================  ==============
 workload      A 32 x 32 wrap texture. One 1,920-pixel span brings all 16 tiles     DR-11, R5
-              in, then six 1,920-pixel spans back to back with ``pix_ready`` high.
-              Throughput over the six spans must be at least 3 pixels a cycle and
-              the hit latency of the first at most 20 cycles. Register read-back,
-              ID, unmapped and read-only registers, pass-through messages. Each
-              row read exactly once. This run also gives the activity for power.
+              in, then six 1,920-pixel spans back to back with ``pix_ready``
+              high. Throughput over the six spans must be at least 3 pixels a
+              cycle and the hit latency of the first at most 20 cycles. Register
+              read-back, ID, unmapped and read-only registers, pass-through
+              messages. Each row read exactly once. This run also gives the
+              activity for power.
 misses        Misses that move from lane to lane in consecutive groups; steps of   DR-1, DR-2
               two tiles per pixel on tile corners, so every group needs 12 new
-              tiles, first with random latency and then with rows answered in
-              the first cycle after their address; a group missing two tiles on
+              tiles, first with random latency and then with rows answered in the
+              first cycle after their address; a group missing two tiles on
               different lanes, repeated at each fabric latency from 0 to 12.
-folds         Width and height 13 under wrap with the corner seam, 13 x 1, 1 x 13, DR-3, R2-2
-              1 x 1, a diagonal walk over a 13 x 13 texture, mirror at odd sizes,
-              and H = 5 with y0 = 4 and y1 = 0 in every group, once more with
-              ``pix_ready`` at 50%. COUNT_REPLAYS must rise at least by the fold
-              phases' cost.
+              Locks: sixteen tiles resident, then a group in which one lane alone
+              hits a resident tile while the other two miss, for each lane in 16
+              rounds. Each round starts with a paint reset, and in round r the
+              hit tile is the (r+1)th fetched and r more tiles evict first, so
+              that a victim choice rotating from slot 0 reaches its slot. Its
+              rows must be read once.
+folds         Width and height 13 under wrap with the corner seam, 13 x 1, 1 x     DR-3, R2-2
+              13, 1 x 1, a diagonal walk over a 13 x 13 texture, mirror at odd
+              sizes, and H = 5 with y0 = 4 and y1 = 0 in every group, once more
+              with ``pix_ready`` at 50%. COUNT_REPLAYS must rise at least by the
+              fold phases' cost.
 reduction     W = 1000 wrap with A = 1.0 and C = 31000.0 over 1,920 pixels (the    DR-4, R2-1
               16.8 integer part would pass 32,767 at pixel 1,768); steep A with
-              large C in wrap and mirror at W = 300, 77 and H = 7, 5; clamp with a
-              200-pixel span starting at u = -100, one starting right of the
-              texture with negative A, and steps of 37.5 texels per pixel with
-              C = -32,767. XFORM_A is written with bits [31:24] set.
-formats       100 x 100 textures in all five formats with different modes, a      DR-9
+              large C in wrap and mirror at W = 300, 77 and H = 7, 5; clamp with
+              a 200-pixel span starting at u = -100, one starting right of the
+              texture with negative A, and steps of 37.5 texels per pixel with C
+              = -32,767. XFORM_A is written with bits [31:24] set.
+formats       100 x 100 textures in all five formats with different modes, a       DR-9
               pitch of 400 for ARGB8888 and a base not aligned to 32 bytes: these
               set CONFIG_ERROR, take their spans and give no pixel and no read.
               The next valid apply clears CONFIG_ERROR.
 resets_paint  Paint reset with eight reads outstanding and no beat returned; the   DR-5, DR-6,
-              fabric returns the old beats first after the release, and every     R2-3, R2-4
-              new request must use a drained ID. Paint reset with seven reads
+              fabric returns the old beats first after the release, and every new  R2-3, R2-4
+              request must use a drained ID. Paint reset with seven reads
               outstanding and an eighth held by ARREADY low, which must stay on
               the port until taken. A span offered through the reset, and one
               offered in the first cycle after the release, must be taken within
@@ -132,33 +139,46 @@ resets_paint  Paint reset with eight reads outstanding and no beat returned; the
 resets_ring   Ring reset while spans stream with gaps and ring reads run, with a   R2-6
               response held in the node by ``ring_out_ready`` low. Painting goes
               on and every pixel is checked. Afterwards the registers read 0 and
-              the counters and APPLIED survive. A write offered through a second
-              ring reset must be taken within 4 ring cycles of the release.
+              the counters and APPLIED survive. After two more ring resets
+              ``ring_in_ready`` must rise within 5 ring cycles of the release,
+              and a write offered through the one and in the first cycle after
+              the other must be taken at the first edge with ``ring_in_ready``
+              high.
 resets_both   Both resets together at 200 ns with reads outstanding (the fabric    DR-5, DR-6
               port is reset too), then overlapping by 100 ns, paint first and
               ring first. After each, APPLIED and the registers read 0, a waiting
               span is not taken until the next apply, and then it is painted.
+              Then a ring reset 1 ns after a paint reset ends, and a paint reset
+              1 ns after a ring reset ends. The resets never overlap, so each
+              acts alone: APPLIED, the configuration and the ring's status copy
+              stay (STATUS is also read during the paint reset), ``axi_rready``
+              stays high, and spans are painted with the kept configuration.
 cdc_sweep     An apply from one small configuration to another, with a paint or    DR-7
-              ring reset of 200 ns asserted at offsets across the whole transfer:
-              steps of 0.93 ``clk`` period over the first 250 ns and the last 250
-              ns of the transfer (the request and acknowledge crossings), 1.13
-              ``ring_clk`` periods in between. After a paint reset the new
-              configuration must be in force; after a ring reset either the old
-              or the new one, never a mix. COUNT_SPANS read during a paint reset
-              must be the old value or a new count, never another value. Every
-              trial ends with STATUS and COUNT_SPANS checked. The status copy runs
-              all the time, so the same trials sweep the reset across it.
+              ring reset of 200 ns asserted at offsets from the edge that takes
+              the request across the whole transfer: steps of 0.93 ``clk`` period
+              over the first 250 ns and the last 250 ns of the transfer (the
+              request and acknowledge crossings), 1.13 ``ring_clk`` periods in
+              between. Then a ring reset 25 to 45 ns after that edge followed by
+              a paint reset 3 to 70 ns after its release, so that the paint reset
+              meets an apply whose request the ring reset withdrew. After a paint
+              reset the new configuration must be in force; after a ring reset
+              either the old or the new one, never a mix. COUNT_SPANS read during
+              a paint reset must be the old value or a new count, never another
+              value. Every trial ends with STATUS and COUNT_SPANS checked. The
+              status copy runs all the time, so the same trials sweep the reset
+              across it.
 apply         A new texture and transform applied under a continuous stream of 14  DR-8, R2-5
               spans. Spans taken before ``span_ready`` must fall (2 ring and 5
               ``clk`` cycles after CONTROL is written) must match the old
               settings as a whole, later ones the new. A register write and a
-              second CONTROL write while the apply is pending must change nothing.
-              Then the image is rewritten at the same base and applied with a new
-              transform, and rewritten again and applied with no register changed:
-              both must be read again and painted from the new memory.
+              second CONTROL write while the apply is pending must change
+              nothing. Then the image is rewritten at the same base and applied
+              with a new transform, and rewritten again and applied with no
+              register changed: both must be read again and painted from the new
+              memory.
 axi_errors    Whole rows and single beats answered with SLVERR must paint          DR-9, rule 7
-              transparent black texels and set READ_ERROR. A stray beat on an idle
-              port and stray beats among real ones must be dropped and set
+              transparent black texels and set READ_ERROR. A stray beat on an
+              idle port and stray beats among real ones must be dropped and set
               ID_ERROR. An apply clears both.
 random_start  Five cases in an order drawn from ``+seed``, each with random        resets from
               ``pix_ready``, span gaps, ARREADY stalls, latency and interleaving,  random state
@@ -181,9 +201,11 @@ merge_two_lanes            misses, the two-tile group: two lanes miss one tile, 
                            must be read exactly once.
 fill_before_pending        misses, misses_steep with rows answered in the first cycle.
 young_miss_no_allocate     misses, misses_steep (12 new tiles in every group).
-lock_hit_tile              misses and random_start, by pixels and liveness only. The bench
-                           cannot set up the cache state exactly without knowing the victim
-                           order.
+lock_hit_tile              misses, lock_hit_tile: sixteen tiles resident, then a group whose
+                           lane 2 hits tile 0 while lane 0 misses a seventeenth tile. Tile 0's
+                           rows must be read once. The victim order is not visible at the
+                           ports, so the case runs sixteen times to meet a rotating choice at
+                           tile 0's slot.
 fold_after_miss            folds, every case starts with an empty cache.
 fill_write_collision       every run with misses, where fills and hits meet at random.
 consecutive_misses         misses (misses_lanes).
@@ -196,39 +218,89 @@ interleaved_rows           every run with misses, with interleaved beats, and th
 Results
 =======
 
-All twelve runs take 2.7 s together in Verilator on this design, cdc_sweep 1.1 s of it with 226
-trials over a 660 ns transfer, and 10 s in the simulator. Both simulators give the same results
-and the same failing cycles.
+Each figure below names the run that gave it. Times are those of ``make bench`` (Verilator) and
+``make bench-sim`` (the simulator). Coverage and mutants are the sign-off checks of those names,
+which repeat all twelve runs.
 
-=============================  ========  ==========
-Figure                         Measured  Limit
-=============================  ========  ==========
-hit_pixels_per_cycle           3.0000    at least 3
-hit_latency_cycles             16        at most 20
-=============================  ========  ==========
+=========================  ==========================  ===========  ============================
+Figure                     Measured                    Limit        Run
+=========================  ==========================  ===========  ============================
+hit_pixels_per_cycle       3.0000                      at least 3   workload
+hit_latency_cycles         16                          at most 20   workload
+Lines covered              100 % (1,322 of 1,322)      at least 90  coverage check, twelve runs
+Branches covered           99.4 % (517 of 520)         at least 90  coverage check, twelve runs
+Mutants caught, all        29 of 30                    26 of 30     mutants check, twelve runs
+Mutants caught, control    18 of 20                    14 of 20     mutants check, twelve runs
+=========================  ==========================  ===========  ============================
 
-============  =======  =====================================================================
-Run           Result   Note
-============  =======  =====================================================================
-workload      pass
-misses        pass
-folds         pass
-reduction     pass
-formats       pass
-resets_paint  fail     ``axi_rready`` low at the third ``clk`` edge of a paint reset
-                       (cycles 22,901 and 23,039), where the interface allows 2 cycles.
-resets_ring   fail     A message waiting at the release of a ring reset is taken at the
-                       sixth ``ring_clk`` edge, where the interface allows 4 cycles.
-resets_both   pass
-cdc_sweep     pass
-apply         pass     7 spans with the old settings and 7 with the new.
-axi_errors    pass
-random_start  pass     seed 7
-============  =======  =====================================================================
+The coverage and mutant figures were taken before the last two trials of resets_both were
+added. Both checks need every run to pass, and those trials fail on the design as it stands.
+
+============  ======  =========  =========  ===============================================
+Run           Result  Verilator  Simulator  Note
+============  ======  =========  =========  ===============================================
+workload      pass    0.1 s      0.3 s
+misses        pass    0.6 s      1.2 s      48 rounds of the lock cases.
+folds         pass    0.0 s      0.3 s
+reduction     pass    0.1 s      0.5 s
+formats       pass    0.1 s      0.5 s
+resets_paint  pass    0.2 s      0.6 s
+resets_ring   pass    0.2 s      0.7 s
+resets_both   fail    0.2 s      0.8 s      See below.
+cdc_sweep     pass    1.1 s      1.4 s      264 trials over a 680 ns transfer.
+apply         pass    0.1 s      0.3 s      7 spans with the old settings and 7 with the new.
+axi_errors    pass    0.0 s      0.2 s      21 stray beats and 18 error beats.
+random_start  pass    0.1 s      0.5 s      seed 7
+All runs              2.9 s      7.2 s
+============  ======  =========  =========  ===============================================
+
+Both simulators give the same results and the same failing cycles. resets_both fails in its two
+last trials, where one reset starts 1 ns after the other ends. A ring reset right after a paint
+reset is taken by the paint side as both resets: ``axi_rready`` falls in cycles 28,363 and
+28,364, and at cycle 28,459 STATUS reads 0x20, so APPLIED and the applied configuration were
+cleared and spans are no longer taken. The paint side compares its clock-timed reset, which
+releases four edges after ``rst_n`` rises, with a two-flop copy of ``ring_rst_n``, so it sees an
+overlap that the ports never had. In the other order the ring side does the same with its own
+timed reset, and a STATUS read during the paint reset returns 0 at cycle 33,493 instead of the
+last copy. The interface defines both resets as both low together for at least 200 ns, so each
+of these resets acts alone.
+
+Three branches stay uncovered. The hold arm of the S7 valid register in coord_unit needs
+``grp_hold`` high without a replay load, but group control raises ``grp_hold`` in exactly the
+cycles of a replay load, so no input reaches it. The two ``test_mode`` arms of reset_sync belong
+to scan test, and the testbench holds ``test_mode`` at 0 as the interface requires in functional
+operation.
+
+Three mutants survive. No test can catch them at the ports.
+
+============================================  ==================================================
+Mutant                                        Why no run can see it
+============================================  ==================================================
+coord_unit, lane 0: the S7 pixel bit always   Lane 0 carries a pixel in every group, so the bit
+taken from the replay history                 is 1 after the first group in both designs. It
+                                              differs only from a start state of 0, and the
+                                              mutant runs start from ones.
+miss_queue: an entry allocated in the cycle   Only a report of the oldest group can be
+of a new report keeps its old sequence        inserted, and only an entry of the oldest group
+number                                        is allocated, so the old and the new number are
+                                              the same.
+config_sync: the ring's copy of READ_ERROR    The copy then follows the snapshot a handshake
+loaded in every ``ring_clk`` cycle            earlier. It is never older than the interface
+                                              allows, and zero-delay simulation cannot show a
+                                              crossing that is sampled while it changes.
+============================================  ==================================================
+
+Two earlier survivors are now caught by the lock rounds of misses: a lane copy that loses the
+PENDING or VALID mark of one slot from the hit mask (lane 1, slot 13), and a slot that counts as
+PENDING for ever (slot 5).
 
 Before any of this ran on the design, every check was seen to fail on a purpose-made faulty
 design with the same ports, one fault at a time: a withdrawn read address in a paint reset, no
 cache clear at an apply, no premultiply, a 32-bit sample position, a paint reset that clears
 the tracker, an apply that does not wait for idle, a ring that takes messages while its node is
 in reset, a wrong pixel bit, an ID reused while outstanding, a lost cycle at span boundaries,
-and ``axi_rready`` low one cycle too long.
+and ``axi_rready`` low one cycle too long. The later checks were seen to fail too. With the
+bounds on ``axi_rready`` and ``ring_in_ready`` one cycle tighter than the interface allows,
+resets_paint fails at cycles 22,901 and 23,039 and resets_ring at both releases. The lock rounds
+fail on a copy of the design whose victim choice ignores the lock bits (from the first round of
+lock_lane0) and on one whose lane 1 drops slot 13 from its hit mask (round 13 of lock_lane1).

@@ -227,6 +227,17 @@ def build_cases():
     set_transform(cfg, 0.75, 0.0, 3.5, 0.5, 0.25, 1.5)
     cases.append(make_case("cdc_new", cfg, probe))
 
+    # Locks: a group in which lane k alone hits a resident tile while the other lanes miss.
+    # Span 0 brings the hit tile, spans 1 to 15 fill the other slots, spans 16 to 30 bring
+    # tiles that evict, and span 31 is the group. Screen y picks the tile column and screen x
+    # the tile row.
+    for lane in range(pm.LANES):
+        cfg = texture_config(alloc, 136, 24, pm.A8, pm.WRAP, pm.WRAP)
+        set_transform(cfg, 0.0, 8.0, 3.75, 8.0, 0.0, 3.75)
+        fill = [(row, column, 1) for column in range(5) for row in range(3)]
+        evict = [(row, column, 1) for column in range(5, 10) for row in range(3)]
+        cases.append(make_case(f"lock_lane{lane}", cfg, spans_of((lane, 16, 1), *fill, *evict, (0, 16, 3))))
+
     return cases, {"workload": workload, "apply_second": second}
 
 

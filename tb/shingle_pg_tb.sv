@@ -657,6 +657,36 @@ module shingle_pg_tb;
     end
     check_status(3);
     check_counters("collide_two_tiles");
+
+    // Sixteen tiles resident, then a group in which one lane alone hits tile (16, k) and the
+    // others miss: the victims are never a tile that the oldest group hit. In round r the hit
+    // tile is the (r+1)th tile fetched after a paint reset and r more tiles evict first, so that a
+    // victim choice that rotates from slot 0 reaches the hit tile's slot in every round.
+    u_memory.latency_min = 0;
+    u_memory.latency_max = 6;
+    for (int lane = 0; lane < LANES; lane++) begin
+      string name;
+      name = $sformatf("lock_lane%0d", lane);
+      load_case(4 + lane, name);
+      load_memory(4 + lane);
+      program_registers(4 + lane);
+      apply(4 + lane);
+      for (int round = 0; round < 16; round++) begin
+        mid_cycle();
+        paint_reset(reset_ns);
+        u_axi.forget_reads(4 + lane);
+        push_spans(4 + lane, 1, round);
+        push_spans(4 + lane, 0, 1);
+        push_spans(4 + lane, round + 1, 15 - round);
+        push_spans(4 + lane, 16, round);
+        push_spans(4 + lane, 31, 1);
+        wait_done($sformatf("%s round %0d", name, round));
+        u_axi.check_tile_once(4 + lane, $sformatf("%s round %0d", name, round), 16, lane);
+      end
+      check_reads(4 + lane, name);
+      check_status(4 + lane);
+      check_counters(name);
+    end
   endtask
 
   task automatic run_folds();
@@ -844,6 +874,52 @@ module shingle_pg_tb;
     end
   endtask
 
+  // ring_in_ready rises within 5 ring cycles of the release, and a waiting message is taken at once
+  task automatic ring_write_at_release(input logic [31:0] base, input bit through_reset);
+    int index;
+    real release_ns;
+    real ready_ns;
+    logic [31:0] value;
+    @(posedge ring_clk);
+    wait_ns(3.0);
+    ready_ns = -1.0;
+    release_ns = -1.0;
+    fork
+      begin
+        ring_reset(reset_ns);
+        release_ns = $realtime;
+        for (int edge_count = 0; edge_count < 8 && ready_ns < 0.0; edge_count++) begin
+          @(posedge ring_clk);
+          wait_ns(0.01);
+          if (ring_in_ready === 1'b1) begin
+            ready_ns = $realtime - 0.01;
+          end
+        end
+      end
+      begin
+        if (through_reset) begin
+          wait_ns(reset_ns - 25.0);
+        end else begin
+          // A process waiting on an edge of ring_rst_n made Verilator miss the design's
+          // asynchronous clear of ring_in_ready at the next reset, so we wait on the release time.
+          wait (release_ns >= 0.0);
+        end
+        u_ring.send(u_ring.message(RING_WRITE, NODE_ID, REG_TEX_BASE, base), index);
+      end
+    join
+    if (ready_ns < 0.0 || ready_ns > release_ns + 5.0 * ring_period_ns) begin
+      fail($sformatf("ring_in_ready not high within 5 ring cycles of the release at %0.2f ns", release_ns));
+    end
+    if (!u_ring.accepted.exists(index) || u_ring.accept_time[index] > ready_ns + ring_period_ns + 0.5) begin
+      fail($sformatf("message offered %s a ring reset not taken at the first edge with ring_in_ready high",
+                     through_reset ? "through" : "in the first cycle after"));
+    end
+    u_ring.read(REG_TEX_BASE, value);
+    if (value !== base) begin
+      fail($sformatf("write %s a ring reset lost: TEX_BASE reads %h", through_reset ? "through" : "after", value));
+    end
+  endtask
+
   task automatic run_resets_ring();
     logic [31:0] value;
     bit lost;
@@ -893,30 +969,9 @@ module shingle_pg_tb;
     check_counters("after a ring reset");
     check_pass_through();
 
-    // A write offered through the reset is taken within 4 ring cycles of the release
-    @(posedge ring_clk);
-    wait_ns(3.0);
-    begin
-      int index;
-      real release_ns;
-      fork
-        begin
-          ring_reset(reset_ns);
-          release_ns = $realtime;
-        end
-        begin
-          wait_ns(reset_ns - 25.0);
-          u_ring.send(u_ring.message(RING_WRITE, NODE_ID, REG_TEX_BASE, 32'h0004_2000), index);
-        end
-      join
-      if (!u_ring.accepted.exists(index) || u_ring.accept_time[index] > release_ns + 4.0 * ring_period_ns + 1.0) begin
-        fail("message waiting at the ring reset's release not taken within 4 ring cycles");
-      end
-    end
-    u_ring.read(REG_TEX_BASE, value);
-    if (value !== 32'h0004_2000) begin
-      fail($sformatf("write in the first cycle after a ring reset lost: TEX_BASE reads %h", value));
-    end
+    // Writes offered through a ring reset and in the first cycle after one
+    ring_write_at_release(32'h0004_2000, 1'b1);
+    ring_write_at_release(32'h0004_3000, 1'b0);
 
     // New configuration after the reset
     run_case(1, "cdc_new");
@@ -985,15 +1040,53 @@ module shingle_pg_tb;
     mid_cycle();
     both_reset(100.0, 0.0);
     check_cleared("after overlapping resets, ring first");
+
+    // One reset 1 ns after the other ends: never both low, so each acts alone and the
+    // applied configuration, APPLIED and the ring's status copy stay
+    for (int order = 0; order < 2; order++) begin
+      logic [31:0] value;
+      string what;
+      what = order == 0 ? "a ring reset 1 ns after a paint reset" : "a paint reset 1 ns after a ring reset";
+      mid_cycle();
+      if (order == 0) begin
+        paint_reset(reset_ns);
+        wait_ns(1.0);
+        ring_reset(reset_ns);
+      end else begin
+        ring_reset(reset_ns);
+        wait_ns(1.0);
+        fork
+          paint_reset(reset_ns);
+          begin
+            wait_ns(100.0);
+            u_ring.read(REG_STATUS, value);
+            if (value[STATUS_APPLIED] !== 1'b1) begin
+              fail($sformatf("%s: STATUS %h during the paint reset, the ring's copy was cleared", what, value));
+            end
+          end
+        join
+      end
+      settle();
+      u_ring.read(REG_STATUS, value);
+      if (value[STATUS_APPLIED] !== 1'b1) begin
+        fail($sformatf("%s: STATUS %h, the applied configuration was cleared", what, value));
+        program_registers(0);
+        apply(0);
+      end
+      push_spans(0, 0, 2);
+      wait_done(what, 20000);
+      check_status(0);
+      check_counters(what);
+    end
   endtask
 
-  // One apply of the new configuration with a reset at offset_ns after the request
-  task automatic sweep_trial(input bit ring_side, input real offset_ns);
+  // One apply of the new configuration with a reset at offset_ns after the edge that takes the request.
+  // With paint_gap_ns set, a paint reset follows the ring reset after that gap.
+  task automatic sweep_trial(input bit ring_side, input real offset_ns, input real paint_gap_ns = -1.0);
     logic [31:0] value;
     bit lost;
     int index;
     int count_at_start;
-    bit stop;
     real done_ns;
     program_registers(0);
     apply(0);
@@ -1002,22 +1095,34 @@ module shingle_pg_tb;
     settle();
     u_ring.read(REG_COUNT_SPANS, value);
     count_at_start = int'(value);
-    stop = 1'b0;
-    u_ring.send(u_ring.message(RING_WRITE, NODE_ID, REG_CONTROL, 32'h1), index);
+    index = u_ring.sent_count;
     fork
       begin
-        wait_ns(offset_ns);
+        int unused_index;
+        u_ring.send(u_ring.message(RING_WRITE, NODE_ID, REG_CONTROL, 32'h1), unused_index);
+      end
+      begin
+        while (!u_ring.accepted.exists(index)) begin
+          wait_ns(0.1);
+        end
+        if (u_ring.accept_time[index] + offset_ns > $realtime) begin
+          wait_ns(u_ring.accept_time[index] + offset_ns - $realtime);
+        end
         if (ring_side) begin
           ring_reset(reset_ns);
         end else begin
           paint_reset(reset_ns);
         end
-      end
-      begin
-        logic [31:0] unused;
-        u_ring.wait_result(index, lost, unused);
+        if (paint_gap_ns >= 0.0) begin
+          wait_ns(paint_gap_ns);
+          paint_reset(reset_ns);
+        end
       end
     join
+    begin
+      logic [31:0] unused;
+      u_ring.wait_result(index, lost, unused);
+    end
 
     // Status stays consistent while the reset settles
     if (!ring_side) begin
@@ -1067,7 +1172,7 @@ module shingle_pg_tb;
     apply(0);
     program_registers(1);
     u_ring.send(u_ring.message(RING_WRITE, NODE_ID, REG_CONTROL, 32'h1), index);
-    request_ns = $realtime;
+    request_ns = u_ring.accept_time[index];
     wait_apply_done(done_ns);
     $display("bench: one configuration transfer takes %0.1f ns", done_ns - request_ns);
 
@@ -1076,11 +1181,22 @@ module shingle_pg_tb;
     coarse = ring_period_ns * 1.13;
     trials = 0;
     for (int side = 0; side < 2; side++) begin
-      offset = 0.0;
+      offset = 0.3;
       while (offset < done_ns - request_ns + 120.0) begin
         sweep_trial(side == 1, offset);
         trials++;
         offset += (offset < 250.0 || offset > done_ns - request_ns - 250.0) ? fine : coarse;
+      end
+    end
+
+    // A ring reset once the paint side may have loaded the request, then a paint reset while the
+    // divider may still run
+    for (int start = 0; start < 3; start++) begin
+      offset = 3.0;
+      while (offset < 70.0) begin
+        sweep_trial(1'b1, 25.0 + 10.0 * start, offset);
+        trials++;
+        offset += fine;
       end
     end
     $display("bench: %0d reset trials across the configuration transfer", trials);

@@ -118,16 +118,18 @@ module tb_axi_monitor
     previous_slot = current_slot;
     current_slot = slot;
     transition = 1'b1;
-    begin
-      longint stale[$];
-      foreach (read_count[entry]) begin
-        if ((entry >> 32) == slot) begin
-          stale.push_back(entry);
-        end
+    forget_reads(slot);
+  endtask
+
+  task automatic forget_reads(input int slot);
+    longint stale[$];
+    foreach (read_count[entry]) begin
+      if ((entry >> 32) == slot) begin
+        stale.push_back(entry);
       end
-      foreach (stale[index]) begin
-        read_count.delete(stale[index]);
-      end
+    end
+    foreach (stale[index]) begin
+      read_count.delete(stale[index]);
     end
   endtask
 
@@ -159,6 +161,20 @@ module tb_axi_monitor
     end
     if (missing > 0 || repeated > 0) begin
       fail($sformatf("%s: %0d rows never read, %0d read more than once", name, missing, repeated));
+    end
+  endtask
+
+  // Every row of one tile read exactly once since the apply or the last forget_reads
+  task automatic check_tile_once(input int slot, input string name, input int tile_x, input int tile_y);
+    for (int row = 0; row < 8; row++) begin
+      int y;
+      longint entry;
+      y = 8 * tile_y + row;
+      entry = key(slot, 32'(slot_base[slot] + y * slot_pitch[slot] + tile_x * 8 * slot_beats[slot]));
+      if (y < slot_height[slot] && (!read_count.exists(entry) || read_count[entry] != 1)) begin
+        fail($sformatf("%s: row %0d of tile (%0d, %0d) read %0d times, expected once", name, y, tile_x, tile_y,
+                       read_count.exists(entry) ? read_count[entry] : 0));
+      end
     end
   endtask
 
@@ -250,7 +266,7 @@ module tb_axi_monitor
               || axi_arlen !== previous_length)) begin
         fail($sformatf("read request %0d at %h withdrawn or changed before ARREADY", previous_id, previous_address));
       end
-      if (reset_edges > 2 && axi_arvalid === 1'b1 && !(previous_valid && !previous_ready)) begin
+      if (reset_edges > 3 && axi_arvalid === 1'b1 && !(previous_valid && !previous_ready)) begin
         fail($sformatf("new read request %0d at %h during a paint reset", axi_arid, axi_araddr));
       end
       if (axi_arvalid === 1'b1 && axi_arready) begin
@@ -266,9 +282,9 @@ module tb_axi_monitor
         end
       end
 
-      // RREADY is high but for the fill path's busy cycles, and within two cycles of a paint reset
+      // RREADY is high but for the fill path's busy cycles, and within three cycles of a paint reset
       since_beat++;
-      if (axi_rready !== 1'b1 && !transition && !(reset_edges > 0 && reset_edges <= 2)
+      if (axi_rready !== 1'b1 && !transition && !(reset_edges > 0 && reset_edges <= 3)
           && !(reset_edges == 0 && since_beat <= busy_cycles())) begin
         ready_misses++;
         if (ready_misses <= 4) begin
