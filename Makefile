@@ -11,6 +11,7 @@ all: place
 include tools/tools.mk
 include tb/bench.mk
 include flow/flow.mk
+include tools/equivalence.mk
 include tests/scan/scan.mk
 include tests/xcheck/xcheck.mk
 
@@ -24,13 +25,13 @@ cases:
 
 # Continuous integration
 SIGNOFF_CONFIG ?= signoff/shingle_pg.toml
-CHECK_FUNCTION ?= lock,design,bench
+CHECK_FUNCTION ?= lock,design,bench,coverage,mutants
 
 check-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CHECK_FUNCTION) --out $(BUILD)/signoff_function
 
 check:
-	scripts/run_checks.sh check-function ci_flow
+	scripts/run_checks.sh check-function ci_flow ci_route equivalence
 
 clean:
 	rm -rf $(BUILD)/*

@@ -26,3 +26,6 @@ save_stage 7_final
 file mkdir $::env(FLOW_BUILD)/final
 write_db $::env(FLOW_BUILD)/final/$::env(FLOW_TOP).odb
 write_def $::env(FLOW_BUILD)/final/$::env(FLOW_TOP).def
+
+# Netlist of the routed layout, without the fillers, which hold no logic
+write_verilog -remove_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} $::env(FLOW_BUILD)/final/$::env(FLOW_TOP).v

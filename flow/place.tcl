@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan.tcl]
+source [file join [file dirname [info script]] ties.tcl]
 
 # Target density a little above the utilization the floorplan aims at, so cells spread evenly
 set density $::env(PLACE_DENSITY)
@@ -63,6 +64,11 @@ global_placement -timing_driven -skip_initial_place -density $density
 # by wire length held flops up to 1 mm from the logic that a later timing-driven placement had
 # moved. Shift runs at 25 MHz, so the chains' own wires don't matter for setup.
 stitch_scan_chains {clk 0 15 ring_clk 15 1} scan_in scan_out
+
+# Constant inputs
+# Each held pin, the banks' bit masks and the reset pins of flops without a reset among them, gets
+# a tie cell of its own a little apart from it, in place of the trees from one tie cell.
+split_constant_nets 2.0
 
 # Port buffers and the repair of slew, load and fanout
 # Every port meets a buffer of its own, so that the neighbours see one known load and driver.

@@ -19,3 +19,9 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,uti
 012,2026-12-23,uncommitted,detailed_route,0.274,0.000,0.055,0,0,1316206,84393,,buffers on every port and a slew margin of 20% after global routing
 013,2026-12-23,2da82f2,clock,,,,,,,,,stopped: the router's aim at the sign-off read -10.08 ns at the clock stage and did not converge in 8 rounds
 013,2026-12-23,2da82f2,detailed_route,0.479,0.000,0.049,1,0,1323333,85302,,setup repaired to 0.4 ns on the global routes; sign-off slack passed with one slew miss at a bank pin
+015,2026-12-24,uncommitted,detailed_route,0.472,0.000,0.059,2,0,1388127,93354,,a tie cell beside each of 10497 held pins in place of the buffered trees from one tie cell; the bank's slew miss cleared and one ring node net over the slew and load limits at the sign-off
+016,2026-12-24,uncommitted,detailed_route,0.114,0.000,0.060,22,0,,,,unbuffered wires bounded to 800 um on the global routes: 1544 buffers and setup down by 0.36 ns; dropped
+017,2026-12-24,uncommitted,detailed_route,0.515,0.000,0.062,2,0,1389511,93470,,slew and load margins of 35% and 30% on the global routes; the ring node net kept its slew miss at the sign-off; dropped
+018,2026-12-24,uncommitted,detailed_route,0.472,0.000,0.059,2,0,1388130,93354,,slew and load repaired again on the extracted routes with 15% in hand; sign-off slack and electrical passed
+019,2026-12-24,uncommitted,detailed_route,0.093,0.000,0.060,18,0,,,,RTL of a0f112c with tie cells and the repair of slew and load on the extracted routes; sign-off setup -0.197 ns at a status counter behind a nand2_1 on a long wire
+020,2026-12-24,uncommitted,detailed_route,0.422,0.000,0.060,18,0,1374987,91761,,setup repaired to 0.4 ns on the extracted routes too; sign-off slack and electrical passed; route and clock checks passed

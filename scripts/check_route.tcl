@@ -2,7 +2,8 @@
 #
 # Runs in the router's Tcl on the final database with both modes' constraints. Prints one line
 # 'PASS key: ...' or 'FAIL key: ...' for each check, and exits 2 if a check can't run. The caller
-# counts the timer's warnings on constraints and endpoints, and decides which failures are pending.
+# counts the timer's warnings on constraints that name nothing, and decides which failures are
+# pending.
 
 proc verdict {key failed text} {
   puts "[expr {$failed ? "FAIL" : "PASS"}] $key: $text"
@@ -21,19 +22,50 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Unconstrained endpoints in either mode
-# The timer prints their count and names, which the caller counts, with the warnings of the
-# constraints' reading that name objects that don't exist.
-# Input ports that the timer lists are unread inputs, which the structure check judges, so their
-# names are printed for the caller to leave out.
-foreach port [all_inputs] {
-  puts "input [get_name $port]"
-}
-foreach mode {func shift} {
+# The timer lists every endpoint without a clocked arrival. Input ports among them are unread
+# inputs, which the structure check judges. The first stages of the synchronizers that sample the
+# other domain's reset port have no clocked arrival either, since the reset ports are asynchronous
+# and carry no input delay, yet set_max_delay from those ports bounds them. An endpoint counts as
+# constrained when such a bound gives it a required time, and is printed as bounded.
+set unconstrained {}
+foreach {mode scenes} {func {slow fast} shift {shift_slow shift_fast}} {
   set_mode $mode
-  puts "mode $mode"
+  sta::redirect_string_begin
   check_setup -verbose -unconstrained_endpoints
+  set listing [sta::redirect_string_end]
+  set listed 0
+  set expected 0
+  foreach line [split $listing "\n"] {
+    if {[regexp {^Warning: There are ([0-9]+) unconstrained endpoints\.$} $line -> expected] || $line eq ""} continue
+    if {[regexp {^\[(INFO|WARNING) [A-Z]+-[0-9]+\]} $line]} {
+      puts $line
+      continue
+    }
+    if {![regexp {^  (\S+)$} $line -> name]} {
+      puts "FAIL check_route: unread line of the timer: $line"
+      exit 2
+    }
+    incr listed
+    if {[llength [get_ports -quiet $name]]} {
+      puts "unread input $name in $mode"
+      continue
+    }
+    set paths [find_timing_paths -to [get_pins $name] -path_delay max -scenes $scenes -sort_by_slack]
+    if {[llength $paths]} {
+      puts [format "bounded %s in %s: required %.3f ns, slack %.3f ns" $name $mode \
+        [get_property [lindex $paths 0] required] [get_property [lindex $paths 0] slack]]
+    } else {
+      lappend unconstrained "$name ($mode)"
+    }
+  }
+  if {$listed != $expected} {
+    puts "FAIL check_route: the timer counted $expected unconstrained endpoints in $mode and listed $listed"
+    exit 2
+  }
 }
 set_mode func
+verdict route_unconstrained [llength $unconstrained] \
+  "[llength $unconstrained] endpoints without a constraint in either mode: [lrange $unconstrained 0 4]"
 
 # Macros inside the core, on the manufacturing grid, fixed and apart
 set grid [expr {round(0.005 * $dbu)}]

@@ -1,0 +1,105 @@
+# Constant inputs: one tie cell beside every pin that is held high or low
+
+# Synthesis drives every constant of the block from one tie cell of each value through trees of
+# buffers and inverters across the strip, and the repair of slew and load buffers those further.
+# The timer gives a constant net no slew, so no repair ever bounds them, while the sign-off holds
+# each pin to its Liberty limit (a bank's bit mask to 0.595 ns). These trees are therefore taken
+# apart before the repair, and every held pin gets a tie cell of its own next to it.
+
+# Follows a constant from net through buffers and inverters, and returns {iterm value} for each
+# pin that it holds and {instance} for each buffer or inverter on the way, or left driving nothing
+# by an earlier repair. A buffer that drives a port stays, since every port keeps a buffer of its
+# own.
+proc constant_loads {net value} {
+  set loads {}
+  set cells {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    set output ""
+    if {[regexp {^sg13g2_(buf|inv)_[0-9]+$} $master -> kind] && ![$inst isDoNotTouch]} {
+      set output [[$inst findITerm [expr {$kind eq "inv" ? "Y" : "X"}]] getNet]
+    }
+    if {$output eq "NULL"} {
+      lappend cells $inst
+      continue
+    }
+    if {$output eq "" || [llength [$output getBTerms]]} {
+      lappend loads [list $iterm $value]
+      continue
+    }
+    lappend cells $inst
+    lassign [constant_loads $output [expr {$kind eq "inv" ? !$value : $value}]] more_loads more_cells
+    set loads [concat $loads $more_loads]
+    set cells [concat $cells $more_cells]
+  }
+  return [list $loads $cells]
+}
+
+proc split_constant_nets {separation} {
+  set block [ord::get_db_block]
+  set ports {1 {sg13g2_tiehi L_HI} 0 {sg13g2_tielo L_LO}}
+
+  # Held pins and the trees behind the tie cells
+  set loads {}
+  set cells {}
+  set ties {}
+  foreach inst [$block getInsts] {
+    dict for {value port} $ports {
+      lassign $port master pin
+      if {[[$inst getMaster] getName] eq $master} {
+        lassign [constant_loads [[$inst findITerm $pin] getNet] $value] more_loads more_cells
+        set loads [concat $loads $more_loads]
+        set cells [concat $cells $more_cells]
+        dict lappend ties $value $inst
+      }
+    }
+  }
+
+  # Every held pin onto the net of the first tie cell of its value
+  set nets {}
+  dict for {value port} $ports {
+    lassign $port master pin
+    if {[dict exists $ties $value]} {
+      set tie [lindex [dict get $ties $value] 0]
+    } else {
+      set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] "tie_$pin"]
+      $tie setLocation {*}[[[lindex [lindex $loads 0] 0] getInst] getLocation]
+      $tie setPlacementStatus PLACED
+      [$tie findITerm $pin] connect [odb::dbNet_create $block "tie_$pin"]
+    }
+    dict set nets $value [[$tie findITerm $pin] getNet]
+  }
+  foreach load $loads {
+    lassign $load iterm value
+    $iterm disconnect
+    $iterm connect [dict get $nets $value]
+  }
+
+  # The trees and the other tie cells go
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm isOutputSignal]} {
+        odb::dbNet_destroy $net
+      }
+    }
+    odb::dbInst_destroy $inst
+  }
+  dict for {value insts} $ties {
+    foreach inst [lrange $insts 1 end] {
+      set net [[$inst findITerm [lindex [dict get $ports $value] 1]] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "ties: [llength $loads] held pins, [llength $cells] buffers and inverters removed"
+
+  # A tie cell of its own beside each pin
+  dict for {value port} $ports {
+    lassign $port master pin
+    set library [get_name [get_property [lindex [get_lib_cells $master] 0] library]]
+    repair_tie_fanout -separation $separation $library/$master/$pin
+  }
+}
