@@ -38,7 +38,8 @@ if {[llength $clock_gates]} {
 
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FUNC)
 
-synthesize
+# The inner stages guide the equivalence check and leave the netlist as it is.
+synthesize -stages $::env(SYNTH_STAGES)
 
 report_results > $::env(SYNTH_REPORTS)/results.rpt
 report_cell_usage > $::env(SYNTH_REPORTS)/cells.rpt

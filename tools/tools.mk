@@ -27,4 +27,8 @@ REPAIR_DESIGN_ARGS ?= -case_ports
 # of the mean arrival.
 CTS_ARGS ?= -max_skew 0.25
 
-export SYNTH_THREADS REPAIR_DESIGN_ARGS CTS_ARGS
+# Repair of slew and load on the extracted routes after detailed routing, in the router's own
+# command (empty for none)
+ROUTE_REPAIR ?= tools/route_repair.tcl
+
+export SYNTH_THREADS REPAIR_DESIGN_ARGS CTS_ARGS ROUTE_REPAIR
