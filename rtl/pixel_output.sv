@@ -36,6 +36,8 @@ module pixel_output #(
   logic                      read_entry;
   logic                      head_pixel;
   logic [31:0]               head_color;
+  logic                      stored_head_pixel;
+  logic [31:0]               stored_head_color;
 
   assign stored = (count != '0);
   assign pix_pop = out_valid & pix_ready;
@@ -68,8 +70,22 @@ module pixel_output #(
     assign entry_color[i] = stored_color;
   end
 
-  assign head_pixel = stored ? entry_pixel[read_pointer] : push_pixel;
-  assign head_color = stored ? entry_color[read_pointer] : push_color;
+  // Head entry
+  // The select covers only the entries that exist, so a pointer value past the last one reads
+  // zero instead of an unknown.
+  always_comb begin
+    stored_head_pixel = 1'b0;
+    stored_head_color = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (read_pointer == POINTER'(i)) begin
+        stored_head_pixel = entry_pixel[i];
+        stored_head_color = entry_color[i];
+      end
+    end
+  end
+
+  assign head_pixel = stored ? stored_head_pixel : push_pixel;
+  assign head_color = stored ? stored_head_color : push_color;
 
   // Control
   always_ff @(posedge clk or negedge rst_n) begin
