@@ -8,9 +8,8 @@ EQCHECK_THREADS ?= $(THREADS)
 EQCHECK_BUDGET ?= 3600
 EQCHECK_REMOVED_PORTS ?= scan_out
 
-# The reference leaves x where the output FIFO is read past its last entry (SV-276), which the
-# netlist fills with any value, so an x of the RTL may take any value.
-EQCHECK_GOLDEN_X ?= dont_care
+# The reference has no x of its own, so an x may not stand for any value
+EQCHECK_GOLDEN_X ?= free
 
 .PHONY: equivalence
 
