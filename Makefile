@@ -4,7 +4,7 @@ TOP := shingle_pg
 BUILD := build
 PYTHON ?= python3
 
-.PHONY: all model cases bench bench-sim synth floorplan place check check-function signoff clean
+.PHONY: all model cases bench bench-sim synth floorplan place check check-function signoff signoff-run clean
 
 all: place
 
@@ -32,6 +32,13 @@ check-function:
 
 check:
 	scripts/run_checks.sh check-function ci_flow ci_route equivalence
+
+# Sign-off of the block from a clean checkout, with the project's own checks
+signoff-run: gds
+	signoff run $(SIGNOFF_CONFIG)
+
+signoff:
+	scripts/run_checks.sh signoff-run clock_checks test_clock_checks scan_check test_scan_check xcheck test_xcheck
 
 clean:
 	rm -rf $(BUILD)/*

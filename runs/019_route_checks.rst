@@ -57,6 +57,11 @@ shows only after a configuration, an apply and a span have passed through the bl
 the checker's search, so the budget of one hour may end such a run as no answer (exit 2), which
 fails the target too.
 
+On the RTL of commit a0f112c the same job took far longer. On run 019's routed netlist it had no
+answer after 19 minutes and was stopped, and on run 020's netlist, with the resets held for ten
+ticks, it had none after 23 minutes, within its budget of an hour. Registers paired one to one
+are refused beside ``golden_x: dont_care``. Run 020's routed netlist is therefore not yet proved.
+
 Setup on the extracted routes
 -----------------------------
 

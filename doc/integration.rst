@@ -1,0 +1,102 @@
+============================
+Shingle-PG integration notes
+============================
+
+Shingle-PG is handed to chip integration as one flat hard block, ``shingle_pg``, with twelve
+texel SRAMs inside. This note lists the views, and what the chip must provide at the block's
+pins, clocks, resets and supplies. The ports and their behaviour are defined in *Shingle-PG
+interface*, section Ports, which is the pin list of the block. The outline, the pin sides and
+the power grid are derived in *Shingle-PG specification*.
+
+
+Views
+=====
+
+``make handoff`` builds every view from the routed database into ``build/handoff/``.
+
+==========================================  ===================================================
+File                                        Content
+==========================================  ===================================================
+``shingle_pg.gds``                          Layout with the cells' and SRAMs' own layouts.
+``shingle_pg.lef``                          Abstract with pins and supply pins. Every layer
+                                            that the block uses is blocked over its area, so the
+                                            chip routes over it on TopMetal2 only.
+``shingle_pg.v``                            Routed netlist with the scan chains, without fillers.
+``shingle_pg_slow_1p08V_125C.lib``,         Timing model of each corner.
+``shingle_pg_typ_1p20V_25C.lib``,
+``shingle_pg_fast_1p32V_m40C.lib``
+``shingle_pg_slow_1p08V_125C.spef`` and     Parasitics that each model was timed with.
+the same for the other corners
+``func.sdc``, ``shift.sdc``                 Constraints of the functional and the scan shift mode.
+==========================================  ===================================================
+
+Each timing model is written in a session of its own, with only its corner's libraries loaded,
+so the fast model never takes the slow corner's clock-to-output times. The models are written
+from the functional constraints without the ports' driving cells, which the model would
+otherwise count into every arc. The kit's extraction rules hold a single model, so the three
+parasitic files carry the same wires. The chip's own sign-off applies its corners' RC to them.
+Both constraint files source the sign-off's port-budget helper (``/opt/signoff/sdc.tcl``) and
+need it at the top too.
+
+
+Pins
+====
+
+Every signal pin is on Metal2, Metal3 or Metal4 at the block's edge, on the side that
+*Shingle-PG interface* gives for it. Signals inside the block stay on Metal1 to Metal5,
+TopMetal1 carries the block's supply pins, and TopMetal2 is left to the chip. The final revision
+keeps every pin at its position and layer.
+
+
+Clocks
+======
+
+The paint clock ``clk`` enters at the centre of the north edge and ``ring_clk`` at the east
+edge. The chip must clock the neighbours' port registers with the same insertion delay as the
+block's own port registers, or the port budgets of *Shingle-PG interface* no longer hold. The
+table gives the mean clock arrival at the block's port registers, measured on the routed
+layout by ``make clock_checks``. Every port register lies within 0.28 ns of that mean.
+
+=======  ===============================  ===================================
+Corner   ``clk`` mean arrival (ns)        ``ring_clk`` mean arrival (ns)
+=======  ===============================  ===================================
+slow     1.251                            0.847
+typical  0.820                            0.557
+fast     0.564                            0.392
+=======  ===============================  ===================================
+
+The latest sink of ``clk``, SRAM clock pins included, sees the edge 1.608 ns after the port at
+the slow corner, against the specification's limit of 3.0 ns.
+
+
+Resets
+======
+
+``rst_n`` and ``ring_rst_n`` are asynchronous and active low, and each must be held low for at
+least 200 ns with both clocks running. A paint reset alone keeps the record of outstanding AXI
+reads and drains their beats. When both resets are asserted together, that record is cleared
+too, so the AXI fabric's port to the block must be reset at the same time whenever reads may be
+outstanding. Otherwise beats of reads that the block has forgotten arrive after the reset and
+are taken as errors.
+
+
+Supplies
+========
+
+The block has one supply, VDD at 1.2 V, and its ground VSS. Its grid has Metal1 rails under
+the cells and vertical TopMetal1 stripes, 3 um wide, every 90 um for each net (VDD centred at
+x = 38.4 um + 90 um k, VSS 6 um to the west of each VDD stripe). The stripes are the block's
+supply pins. The SRAMs' periphery (``VDD!``) and array (``VDDARRAY!``) supplies both take VDD
+and ``VSS!`` takes VSS. The SRAMs' own Metal4 supply pins are crossed by Metal5 stripes every
+20 um, which rise to the TopMetal1 stripes, so the chip needs no connection of its own to the
+SRAMs.
+
+We assume that the chip feeds the block from horizontal TopMetal2 straps in pairs of VDD and
+VSS, one pair every 100 um, with the first VDD strap 40 um above the block's lower edge and each
+VSS strap 20 um above its VDD strap. Every crossing of a strap with a stripe of its own net is
+a feed point, 336 for each net on this outline. The static IR drop of the block is judged at
+these points only, and ``make feed_points`` writes them for the sign-off configuration. Fed there,
+the routed block dropped 1.22 mV (0.10%) on VDD and 1.41 mV (0.12%) on VSS at 151 mW. A chip
+grid with straps further apart gives a larger drop than this. The specification's
+limit of 3% per rail holds for the whole path from the chip's supply, so the chip's own grid
+takes its share from the same budget.
