@@ -33,8 +33,8 @@ set row_height 3.78
 # that the banks, their halos and the channels between them leave. Each bank row blocks its span
 # over the depth of a bank and its halo, in whole rows. The core is sized for that utilization as
 # a strip of 5:1, and is never narrower than a bank row with some logic at either end. The cell
-# area in um2 is that of run 002 and is measured again at RTL freeze, when the outline is frozen.
-set cell_area 1137681.0
+# area in um2 is that of the netlist of commit 1d0fc20 with scan flops, measured at RTL freeze.
+set cell_area 1213714.0
 set utilization 0.60
 set aspect 5.0
 set end_margin 200.0
