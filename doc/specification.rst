@@ -11,7 +11,7 @@ compositor. Three lanes work on three adjacent pixels in lockstep, so the block 
 pixels a cycle while the texels it needs are cached. Missing texels are fetched over an AXI4
 read port, and configuration arrives over the chip's register ring.
 
-The block is one flat level, ``shingle_pg``, in IHP SG13G2 at 158.4 MHz, with about 71,000
+The block is one flat level, ``shingle_pg``, in IHP SG13G2 at 158.4 MHz, with about 74,000
 cells and twelve 256x32 single-port SRAMs. The lane count is the parameter ``LANES``, planned at
 3 and accepted from 1 to 3. A final revision, ``shingle_pg_modulate``, multiplies each filtered
 pixel by a modulate colour and keeps this revision's outline, pins, power grid and latency bound.
@@ -471,28 +471,28 @@ Sizes and utilization
 Utilization is the standard-cell area of the synthesized base netlist, scan flops included,
 divided by the core area less the macros, their halos and the channels. Each SRAM row blocks
 its whole span over the depth of a macro and its halo, rounded up to whole rows of 3.78 um.
-The first synthesis gave 1,137,681 um2 of standard cells with scan flops (about 71,000 cells,
-two thirds of the first estimate of 105,000), and the outline follows from it.
+At RTL freeze the synthesized netlist held 1,213,714 um2 of standard cells with scan flops
+(about 74,000 cells, two thirds of the first estimate of 105,000), and the outline follows from
+it.
 
 =================================================  ==========================
 Item                                               Value
 =================================================  ==========================
-Standard-cell area with scan flops                 1.138 mm2
-Placeable area at 60%                              1.896 mm2
+Standard-cell area with scan flops                 1.214 mm2
+Placeable area at 60%                              2.023 mm2
 Rows blocked by the two SRAM rows, 2 x 2,979.84    0.969 mm2
 x 162.54 um
-Core, placeable plus blocked                       2.865 mm2
-Core at 5:1, width sqrt(2.865 x 5) mm, on sites    3,784.8 x 759.8 um
-Die, one row and five sites around the core        3,789.6 x 767.3 um
+Core, placeable plus blocked                       2.992 mm2
+Core at 5:1, width sqrt(2.992 x 5) mm, on sites    3,867.8 x 774.9 um
+Die, one row and five sites around the core        3,872.6 x 782.5 um
 =================================================  ==========================
 
 The core is never narrower than an SRAM row with 200 um of logic at either end, which leaves
-about 400 um at each end for the west and east zones here. The margin around the core gives the
+about 444 um at each end for the west and east zones here. The margin around the core gives the
 pins on Metal3 and Metal4 room to reach the first row. The middle band between the two blocked
-depths is 759.8 - 2 x 162.54 = 435 um high. At 60% the final revision's 8% more logic gives
+depths is 774.9 - 2 x 162.54 = 450 um high. At 60% the final revision's 8% more logic gives
 about 65%. Placement, clock tree and repair add another 15 to 20%, so the floorplan must route
-at about 75% of the placeable area. The cell area is measured again at RTL freeze, when the
-outline is frozen.
+at about 75% of the placeable area. The placed check measures 59.8% in this outline.
 
 Zones
 -----
@@ -505,12 +505,12 @@ timing-driven placement starts from there.
 ======  ========  ========  ==================================================================
 Zone    Cells     Width     Contents
 ======  ========  ========  ==================================================================
-West    10,400    402 um    AXI port, read tracker, miss queue, tag store, fill converter.
+West    10,400    444 um    AXI port, read tracker, miss queue, tag store, fill converter.
 Lane 0  11,700    993 um    Lane 0 and its banks.
 Lane 1  29,600    993 um    Lane 1 and its banks, with the span input, walker, divider, group
                             broadcast and group control in the centre corridor.
 Lane 2  11,700    993 um    Lane 2 and its banks.
-East    2,600     402 um    Ring node, register file, crossings.
+East    2,600     444 um    Ring node, register file, crossings.
 ======  ========  ========  ==================================================================
 
 The fill bus runs from the west zone along the middle band on Metal3 and Metal5, with a

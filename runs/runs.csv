@@ -25,3 +25,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,uti
 018,2026-12-24,uncommitted,detailed_route,0.472,0.000,0.059,2,0,1388130,93354,,slew and load repaired again on the extracted routes with 15% in hand; sign-off slack and electrical passed
 019,2026-12-24,uncommitted,detailed_route,0.093,0.000,0.060,18,0,,,,RTL of a0f112c with tie cells and the repair of slew and load on the extracted routes; sign-off setup -0.197 ns at a status counter behind a nand2_1 on a long wire
 020,2026-12-24,uncommitted,detailed_route,0.422,0.000,0.060,18,0,1374987,91761,,setup repaired to 0.4 ns on the extracted routes too; sign-off slack and electrical passed; route and clock checks passed; equivalence of its netlist undecided after 23 min
+021,2026-12-24,0957fec,signoff,0.061,0.000,0.068,0,0,1383592,93412,59.8,frozen RTL of 1d0fc20 in the outline derived for 60%; whole sign-off PASS; clock scan and four-state checks pass; routed netlist proved equivalent to the RTL
