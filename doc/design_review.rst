@@ -2,8 +2,9 @@
 Design review
 ===============
 
-Each case below was worked through the plan before the design began and made it fail, except
-P-1 and P-2, which are proposals that were not taken. The table gives the severity, the fix or
+Each DR and R2 case below was worked through the plan before the design began and made it
+fail. The D cases were found later, by the design's own runs and reviews of its RTL. P-1 and P-2
+are proposals that were not taken. The table gives the severity, the fix or
 the reason for none, and the bench run, model or check that covers the case.
 
 .. list-table::
@@ -165,6 +166,30 @@ the reason for none, and the bench run, model or check that covers the case.
      - ``ring_in_ready`` and ``ring_out_ready`` were added. ``ring_in_ready`` is low while the
        node is in reset, and each outgoing message is held until it is accepted.
      - ``+test=resets_ring``, protocol model (messages)
+   * - D-1
+     - The timed copy of a reset was one flop sampling the synchronizer's output, which the
+       assertion clears at any time. That flop can go metastable, and the read tracker, the AR
+       register and the apply handshake could then see a mixed reset for a cycle.
+     - medium
+     - The timed copy takes two flops. The AXI side then enters a paint reset up to three edges
+       late and ``ring_in_ready`` rises five ring cycles after the release, which the interface
+       states.
+     - ``+test=resets_paint``, ``+test=resets_ring``
+   * - D-2
+     - A ring reset that starts 1 ns after a paint reset ends was taken as both resets. The
+       clear compared the own timed reset, which lags its port by several edges, with a
+       two-flop copy of the other port, and the applied configuration was lost.
+     - high
+     - Both ports pass equal two-flop delays, and the clear waits for eight ``clk`` or three
+       ``ring_clk`` cycles of overlap.
+     - ``+test=resets_both``
+   * - D-3
+     - The output FIFO's head select indexed past its last entry for pointer values that never
+       occur. Simulation reads an unknown there and synthesis any value, which kept the
+       equivalence proof from an answer.
+     - low
+     - The select covers only the entries that exist.
+     - equivalence of the routed netlist, run 021
    * - P-1
      - Proposal to lock the size at 105,000 cells, because a ceiling of twice the plan cannot
        catch a netlist far above it.
