@@ -70,3 +70,13 @@ for sixteen cycles, long enough for the both-resets clear to act in both designs
 The setup margin is thin. The router read +0.405 ns on its own extraction, so the sign-off's
 max-RC corner takes about 0.35 ns more on the longest wires. DRC ran without the kit's extra and
 density rules, and the SRAMs are black boxes to DRC and LVS.
+
+A fresh clone of commit dce7e3b (the same RTL and scripts), whose continuous-integration run had
+built the layout, then ran ``make signoff``. It gave the same verdict with the record check
+comparing the figures against ``runs/signoff.csv``, and every own check passed.
+
+::
+
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS shingle_pg: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    checks: 7 passed, 0 failed
