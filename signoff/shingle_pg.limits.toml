@@ -82,3 +82,9 @@ min = 3.0
 [[goal]]
 figure = "bench_max_hit_latency_cycles"
 max = 20
+
+# Outline fixed at RTL freeze: the die of 3,872.6 x 782.5 um that 60% utilization gives for
+# the frozen base netlist. The final revision keeps it.
+[[goal]]
+figure = "die_area_um2"
+max = 3031000
