@@ -11,6 +11,7 @@ all: place
 include tools/tools.mk
 include tb/bench.mk
 include flow/flow.mk
+include flow/handoff.mk
 include tools/equivalence.mk
 include tests/scan/scan.mk
 include tests/xcheck/xcheck.mk
