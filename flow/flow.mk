@@ -133,12 +133,12 @@ $(FLOW_BUILD)/final/$(FLOW_TOP).gds: $(FLOW_BUILD)/7_final.odb $(GDS_SCRIPT)
 
 gds: $(FLOW_BUILD)/final/$(FLOW_TOP).gds
 
-# Picture of the routed layout
+# Picture of the routed block, each unit in a colour of its own, with the banks and ports
 ROUTED_IMAGE ?= runs/shingle_pg_routed.png
-LAYER_PROPERTIES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
 
-$(ROUTED_IMAGE): $(FLOW_BUILD)/final/$(FLOW_TOP).gds scripts/draw_layout.py
-	$(KLAYOUT_PYTHON) scripts/draw_layout.py --width 1200 --layers $(LAYER_PROPERTIES) $< $@
+$(ROUTED_IMAGE): $(FLOW_BUILD)/7_final.odb scripts/draw_routed.py scripts/check_floorplan.py
+	$(KLAYOUT_PYTHON) scripts/draw_routed.py --width 1600 --lef $(TECH_LEF) --lef $(SC_LEF) --lef $(SRAM_LEF) \
+	  $(FLOW_BUILD)/final/$(FLOW_TOP).def $@
 
 routed_image: $(ROUTED_IMAGE)
 
