@@ -3,9 +3,11 @@ Design review
 ===============
 
 Each DR and R2 case below was worked through the plan before the design began and made it
-fail. The D cases were found later, by the design's own runs and reviews of its RTL. P-1 and P-2
-are proposals that were not taken. The table gives the severity, the fix or
-the reason for none, and the bench run, model or check that covers the case.
+fail. The D cases were found later, by the design's own runs and reviews of its RTL. D-4 was
+found by reading the base RTL while the final revision was planned, and is still open. The M
+cases were worked through the plan of the final revision before its RTL was written. P-1 and
+P-2 are proposals that were not taken. The table gives the severity, the fix or the reason for
+none, and the bench run, model or check that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -190,6 +192,57 @@ the reason for none, and the bench run, model or check that covers the case.
      - low
      - The select covers only the entries that exist.
      - equivalence of the routed netlist, run 021
+   * - D-4
+     - A 6-pixel span on resident texels is painted with ``pix_ready`` held low. Both groups are
+       confirmed and wait in the output FIFO, the group control reads the pipeline idle a few
+       cycles after the last confirm, and STATUS.IDLE, which is that flag ANDed with the
+       walker's and the fill path's, reads 1 while ``pix_valid`` is high. The interface says
+       IDLE covers the output FIFO. By the same reading IDLE also reads 1 while an apply's
+       divider runs, which the interface excludes as well.
+     - medium
+     - Open. Proposed: the status snapshot takes IDLE only when every output FIFO credit is back
+       at the group control and no apply is in progress, while the apply's own wait keeps
+       ignoring the output FIFO. The base RTL is frozen, so the change would go into the final
+       revision's patch, and the interface would state what IDLE covers in the base.
+     - a bench case to come that reads STATUS with groups held in the output FIFO and again
+       during an apply, expecting IDLE = 0 (``check_status`` reads IDLE only on an idle block)
+   * - M-1
+     - MODULATE = 0x80402010 is applied and a 1,920-pixel span covers opaque white texels. A
+       ring reset alone of 200 ns about 600 pixels in must leave every pixel at 0x80402010. If
+       the reset reached the applied colour or the lane copies, the rest of the span would come
+       out 0xFFFFFFFF, and no planned case would see it, because the base's reset runs keep the
+       identity colour. A paint reset alone, both resets before an apply, a write of MODULATE
+       while an apply is pending and resets across the colour's transfer were not tested either.
+     - medium
+     - Five reset and collision cases with a colour other than the identity are added to the
+       final revision's bench. The argument that the colour needed no reset test is withdrawn.
+     - final revision's bench, to come: ``modulate_resets_ring``, ``modulate_resets_paint``,
+       ``modulate_resets_both``, ``modulate_apply_pending``, ``modulate_cdc_sweep``
+   * - M-2
+     - The plan judged the drop by the core average alone and put the new lane logic into the
+       lane's band between its banks. Measured on run 021's layout, each lane's band is at 68.1
+       to 69.2% after routing. One lane's drop takes it to 74.5 to 75.7% built for speed and to
+       77.1 to 78.2% at the requirements' 8%, above the 75% at which the floorplan must route.
+       The region beside the pixel output has only 18,600 to 25,300 um2 free, less than one
+       lane's drop.
+     - medium
+     - The plan gives each zone's density from the base layout and budgets the drop at 8% as
+       well as at the trial's figures. S12b and the colour copy go into the band next to the
+       filter's output. The ECO checks every band's density (at most 71.5% placed) and the placed
+       timing, and otherwise places the standard cells again inside the frozen outline, macros,
+       pins and grid, which spreads the drop over the core (73.7% after routing at 8%).
+     - the ECO's placement density check of each lane's band, in a run record to come
+   * - M-3
+     - The plan promised exactly three pixels a cycle. A 1,921-pixel span of conflict-free hits
+       takes 641 groups, 2.997 pixels a cycle from the first pixel to the last, and a 4-pixel
+       span gives 2.0, so the statement could not be met or verified. The base's specification
+       said the same across span boundaries.
+     - low
+     - The rate is one group of three positions a cycle with no empty cycle between spans, so a
+       span of n pixels takes ceil(n/3) cycles at the port. The goal of 3.0 is measured on spans
+       whose length is a multiple of three. Both revisions' documents say so.
+     - ``FIGURE hit_pixels_per_cycle`` of the workload run over 1,920-pixel spans, on each
+       revision
    * - P-1
      - Proposal to lock the size at 105,000 cells, because a ceiling of twice the plan cannot
        catch a netlist far above it.

@@ -6,6 +6,8 @@ Shingle-PG takes span commands on its north edge and delivers filtered pixels on
 edge. It reads texture memory through an AXI4 read port on the west edge and is configured over
 the chip's register ring on the east edge. This document defines what is seen at those ports and
 in the registers. How the block produces it is described in *Shingle-PG specification*.
+Everything up to the section Final revision holds for the base revision, ``shingle_pg``. The final
+revision, ``shingle_pg_modulate``, differs from it only as that section states.
 
 The block has two parameters, ``LANES`` (pixels per transfer, 3 in this revision, 1 to 3
 accepted) and ``NODE_ID`` (the ring node number, 6'h21 by default). The text below assumes
@@ -461,8 +463,102 @@ Where requests meet
 Throughput and latency
 ======================
 
-On hits without bank conflicts and with ``pix_ready`` high, the block delivers exactly three
-pixels a cycle over a stream of 1,920-pixel spans, counted over the cycles from the first
-pixel to the last inclusive. On an idle pipeline with every texel cached and ``pix_ready``
-high, the first pixels of a span leave at most 20 cycles after the edge that accepts it,
-counted to the edge that delivers them.
+On hits without bank conflicts and with ``pix_ready`` high, the block delivers one group of
+three positions a cycle, with no empty cycle between spans, so a span of n pixels takes
+ceil(n/3) cycles at the port. Over a stream of 1,920-pixel spans, whose length is a multiple of
+three, that is exactly three pixels a cycle, counted over the cycles from the first pixel to the
+last inclusive. A span of any other length ends with a part group. On an idle pipeline with
+every texel cached and ``pix_ready`` high, the first pixels of a span leave at most 20 cycles
+after the edge that accepts it, counted to the edge that delivers them.
+
+
+Final revision
+==============
+
+The final revision, ``shingle_pg_modulate``, has the same ports, parameters, messages, handshakes,
+resets and timing as the base revision. It adds the register MODULATE and multiplies every pixel
+by the colour in it. Every statement above holds for it too, except where this section replaces
+it.
+
+Registers
+---------
+
+====  =========  ======  ==========  ==========  ==================================================
+Addr  Name       Access  Reset       Cleared by  Fields
+====  =========  ======  ==========  ==========  ==================================================
+0x00  ID         RO      0x53504702  never       0x53504702, so that software can tell the final
+                                                 revision from the base revision's 0x53504701.
+0x0E  MODULATE   RW      0xFFFFFFFF  ring reset  [31:24] alpha, [23:16] red, [15:8] green, [7:0]
+                                                 blue of a premultiplied ARGB8888 colour.
+====  =========  ======  ==========  ==========  ==================================================
+
+The other registers are those of the base revision, with the same addresses, fields and reset
+values. MODULATE is a configuration register like TEX_BASE to XFORM_F. A write changes only the
+register, and the colour is taken by the next apply together with the rest of the configuration,
+with the same four steps. Its reset value is the identity colour, so software that never writes
+it gets the base revision's pixels.
+
+Pixel values
+------------
+
+The filter's result ``out`` in each channel, as defined under Pixel values, is multiplied by the
+same channel m of the applied colour.
+
+.. code-block:: text
+
+   c = round(out · m / 255)
+     = ((t + (t >> 8)) >> 8)  with  t = out · m + 128
+
+Lane k's pixel is then {A, R, G, B} of the four values c. The two forms agree for every pair of
+8-bit values. No tie can occur, since out · m / 255 = k + 1/2 would need 2 · out · m =
+255 · (2k + 1), an even number equal to an odd one.
+
+With MODULATE = 0xFFFFFFFF every pixel equals the base revision's, bit for bit, and with
+MODULATE = 0 every pixel is 0. The result never falls as either factor rises, so when the colour
+is premultiplied (red, green and blue each at most alpha) every pixel stays premultiplied. The
+block does not check the colour. A colour with a channel above its alpha is multiplied as written,
+and its pixels may have a colour channel above their alpha.
+
+Apply and resets
+----------------
+
+The colour follows the configuration's rules under Configuration and apply and Resets. Spans
+accepted before ``span_ready`` falls for an apply keep the old colour, and spans accepted after
+it get the new one. Every apply, also one that changes only MODULATE, empties the texture cache
+and clears READ_ERROR and ID_ERROR.
+
+=============================  ===============================================================
+Event                          Colour
+=============================  ===============================================================
+Paint reset alone              The applied colour is kept. MODULATE is unchanged.
+Ring reset alone               MODULATE reads 0xFFFFFFFF. The paint side keeps painting with the
+                               applied colour, so software writes MODULATE again before the next
+                               apply.
+Both resets                    MODULATE reads 0xFFFFFFFF. The applied colour is cleared, and no
+                               span is accepted until the first apply, which takes MODULATE.
+Apply                          Takes the value of MODULATE at the write of 1 to CONTROL.
+=============================  ===============================================================
+
+.. list-table:: Where requests meet on the colour
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - MODULATE is written while a span is painted.
+     - The span and every later span keep the applied colour until the next apply completes.
+       A READ of MODULATE returns the new value at once.
+   * - An apply is requested while a span is painted.
+     - The span finishes with the old colour. Spans accepted after the apply get the new one.
+   * - MODULATE is written while an apply is pending.
+     - The apply in progress keeps the colour of its request. The new value is used at the next
+       apply.
+
+Throughput and latency
+----------------------
+
+The limits are those of the base revision. On hits without bank conflicts the block delivers
+one group of three positions a cycle, with no empty cycle between spans, so a span of n pixels
+takes ceil(n/3) cycles at the port. Over the workload's 1,920-pixel spans that is three pixels
+a cycle. The first pixels of a span leave at most 20 cycles after the edge that accepts it, on an
+idle pipeline with every texel cached.

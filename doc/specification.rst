@@ -15,6 +15,7 @@ The block is one flat level, ``shingle_pg``, in IHP SG13G2 at 158.4 MHz, with ab
 cells and twelve 256x32 single-port SRAMs. The lane count is the parameter ``LANES``, planned at
 3 and accepted from 1 to 3. A final revision, ``shingle_pg_modulate``, multiplies each filtered
 pixel by a modulate colour and keeps this revision's outline, pins, power grid and latency bound.
+It is described under Final revision, and the rest of this document describes the base revision.
 The ports, the register map and the exact value of every pixel are defined in *Shingle-PG
 interface*. This document explains how the block produces them and how it is laid out.
 
@@ -96,8 +97,9 @@ Throughput
 S5 produces one group a cycle and spends ceil(L/3) cycles on a span of L pixels. Groups of
 different spans are never merged, so only a span whose length is not a multiple of three sends
 a part group. S1 to S4 prepare the next span's start while S5 steps the current one, so back to
-back spans leave no empty cycle, and hits without bank conflicts keep three pixels a cycle
-across span boundaries.
+back spans leave no empty cycle, and hits without bank conflicts keep one group a cycle across
+span boundaries. That is three pixels a cycle when every span's length is a multiple of three,
+as in the workload's 1,920-pixel spans.
 
 Decision loop
 -------------
@@ -579,3 +581,289 @@ Port environment         Driven by ``sg13g2_buf_4`` and loaded with 20 fF.
 Clock insertion          At most 3.0 ns on every sink of ``clk``, SRAM clock pins included, to
                          match the neighbours' port registers.
 =======================  =======================================================================
+
+
+Final revision
+==============
+
+The final revision, ``shingle_pg_modulate``, multiplies every filtered pixel channel by channel by
+a premultiplied ARGB8888 colour that software writes to the new ring register MODULATE. It keeps
+the base revision's outline, pins, power grid, clocks, scan ports and the bound of 20 cycles on
+hit latency. The base RTL and scripts stay frozen, and the final revision's RTL, model and bench
+changes form a patch that the build applies to a copy of them. Everything above describes the
+base revision, ``shingle_pg``. This section gives what the final revision changes, and all that
+it does not mention is the same in both.
+
+Modulate stage
+--------------
+
+Each lane gets one new stage, S12b, between the filter's rounding (S12) and the output FIFO
+(S13), in a new unit ``pixel_modulate`` beside the lane's filter. It takes the filtered colour
+from the filter's output register and the lane's own copy of the applied colour, and registers
+the product. A lane without a pixel in the group passes its valid flag on and leaves its data
+register unclocked, as the filter does, and a clock gate behind the ``clock_gate`` wrapper
+drives that register.
+
+=====  ===============  ========================================================================
+Stage  Unit             Work
+=====  ===============  ========================================================================
+S10b   bilinear_filter  Quad and fractions registered at the filter's input.
+S11    bilinear_filter  Horizontal blends.
+S12    bilinear_filter  Vertical blend and rounding to 8 bits.
+S12b   pixel_modulate   Four 8 x 8 products with the lane's colour copy, each rounded to 8 bits.
+S13    pixel_output     Output FIFO and the port flops.
+=====  ===============  ========================================================================
+
+Only confirmed groups travel past S10, so the new stage never sees a group that is dropped and
+needs no sequence number. The decision loop, the replay buffer and the walker are unchanged.
+
+Arithmetic
+----------
+
+For a filtered channel f and the same channel m of the colour, both 8 bits, the stage computes
+c = round(f · m / 255) in this exact integer form.
+
+.. code-block:: text
+
+   t = f · m + 128                  16 bits, at most 65,153
+   c = (t + (t >> 8)) >> 8          bits 15 to 8 of a 16-bit sum
+
+The sum t + (t >> 8) is at most 65,407, so 16 bits hold it. Because only bits 15 to 8 are kept,
+the second addition reduces to adding t[15:8] and the carry out of t[7:0] + t[15:8], an 8-bit
+carry chain and an 8-bit increment.
+
+A tie cannot occur. f · m / 255 = k + 1/2 would need 2 · f · m = 255 · (2k + 1), an even number
+equal to an odd one, so the rounding of ties never matters. The reference model compares this
+form with the exact (2 · f · m + 255) // 510 for all 65,536 pairs every time the bench's cases
+are generated, and refuses to write them on a mismatch. The check was seen to fail on the
+truncating form (f · m + ((f · m) >> 8)) >> 8, which is wrong for 33,255 pairs, and on the
+common shortcut (f · m + ((f · m) >> 8) + 128) >> 8, which adds the 128 too late and is wrong
+for 24 pairs (f = 152, m = 229 gives 136 instead of 137).
+
+With m = 255 the result is f for every f, so the identity colour 0xFFFFFFFF gives exactly the
+base revision's pixels. The model checks that on every base case of the bench as well. With
+m = 0 the result is 0. The result never falls as f or m rises, so if f_c <= f_a and m_c <= m_a,
+then f_c · m_c <= f_a · m_a and c_c <= c_a. A filtered pixel is premultiplied, so a premultiplied
+colour keeps every pixel premultiplied. The stage multiplies whatever colour is written, and a
+colour whose red, green or blue exceeds its alpha can give pixels that are not premultiplied.
+
+Latency and throughput
+----------------------
+
+The new stage adds one register between the filter and the port, so the first group of a span
+on an idle pipeline with every texel cached is loaded into the port flops at edge 16 and taken at
+edge 17. The hit latency becomes 17 cycles against the bound of 20. We take one stage because
+its timing (below) leaves more than a nanosecond, and a second stage would cost a cycle of
+latency and 32 more flops per lane for nothing.
+
+The output FIFO credit now returns one cycle later. A credit taken by a confirm in cycle c+1
+can be used again from cycle c+9 instead of c+8, after the group has passed the extra stage. With
+seven credits the block would confirm only seven groups in eight cycles, 2.625 pixels a cycle,
+so the credits and the FIFO depth both go from 7 to 8. The FIFO then holds seven entries beside
+the output register, its pointers stay 3 bits wide and the credit counter grows to 4 bits. On
+hits without bank conflicts the block again confirms one group of three positions a cycle, with
+no empty cycle between spans, so a span of n pixels takes ceil(n/3) output cycles. That is three
+pixels a cycle only on spans whose length is a multiple of three. A 1,921-pixel span takes 641
+cycles, and a 4-pixel span takes two.
+
+The group control's history of confirmed groups grows from three cycles to four, so that the
+pipeline reads idle only once a confirmed group has left S12b. An apply therefore never changes
+the colour under a group that is still being multiplied. The base margin would in fact cover
+the stage, because the idle flag, its register in the apply logic and the load take three more
+cycles, but we do not rely on that.
+
+Nothing else depends on the latency. The span input's skid register, the walker, the replay
+buffer and the decision loop sit ahead of the new stage. The miss queue and the fill path see no
+change, and the group sequence number still spans the three groups between S8 and S10.
+
+Colour registers
+----------------
+
+The colour is a configuration field like the texture and transform registers. It travels from
+the ring register through the shadow registers and the four-phase apply into the applied
+configuration, which gains a 32-bit field ``modulate``. The shadow and the applied configuration
+widen by 32 bits, and the crossing's existing constraint covers the new bits. Each lane
+registers the applied colour every cycle into its own copy beside S12b, without an enable and
+without a reset, because the applied configuration is one register for the whole strip, up to
+about 3 mm from a lane, and the multiply cannot also carry such a wire in one cycle. The path
+from the applied colour to the lane copies is a cross-strip path with repeaters only. The copy
+lags the applied configuration by one cycle, which the apply hides, because no span is accepted
+until the divider has finished.
+
+=========================  ============  =============  ===============  ==============  =======================
+Copy                       Clock         Paint reset    Ring reset       Both resets     Apply
+                                         alone          alone
+=========================  ============  =============  ===============  ==============  =======================
+MODULATE in the ring node  ``ring_clk``  kept           0xFFFFFFFF       0xFFFFFFFF      kept
+Shadow                     ``ring_clk``  kept           kept             0               loaded from MODULATE
+                                                                                         with the request
+Applied colour             ``clk``       kept           kept             0               loaded from the shadow
+                                                                                         once idle
+Lane copies                ``clk``       follow the     follow the       0 within one    follow one cycle after
+                                         applied        applied          cycle           the load
+                                         colour         colour
+=========================  ============  =============  ===============  ==============  =======================
+
+After both resets no span is accepted before the first apply, which loads whatever MODULATE
+holds, so the value 0 of the cleared copies is never seen on a pixel. A colour written while a
+span is painted changes only the ring's register, and the span finishes with the applied colour.
+The apply that follows waits for idle like any other and empties the texture cache, so a colour
+change costs a drain, the apply itself (at most 130 ``clk`` and 48 ``ring_clk`` cycles, about
+1.8 us) and the refill of the tiles in use. That suits a change per frame or per layer but not a
+change per span.
+
+Scan and clock gates
+--------------------
+
+The new flops join the chains of their zone. The paint domain gains 331 flops (99 in each lane,
+32 in the applied configuration and two in the group control), about 22 more in each of the 15
+chains, and the ring chain gains 64 (register and shadow). Each lane gains one clock gate, on
+S12b.
+
+Cells, area and placement
+-------------------------
+
+A trial synthesis of S12b alone at the slow corner, with its input and output registers and the
+colour copy (four channels, one lane), gave 1,419 cells of 17,687 um2, 96 of them flops, when
+built for area. Built for speed it gave 1,809 cells of 21,074 um2. The lane's other additions
+are estimated from the base netlist's cells (a flop of 49 um2, 14.6 um2 more for its scan
+version).
+
+==================================================  ===========  ==============
+Addition                                            Cells        Area (um2)
+==================================================  ===========  ==============
+S12b logic, valid flags and output flops, per lane  about 1,360  about 14,600
+Lane colour copy, 32 flops, per lane                32           1,570
+FIFO entry, head select and clock gate, per lane    about 75     about 2,200
+Three lanes                                         about 4,400  about 55,100
+MODULATE register, read select and shadow           about 100    about 3,600
+Applied colour and group control                    34           1,700
+Scan versions of the 395 new flops                               about 5,800
+Total, built for area                               about 4,530  about 66,200
+Total, built for speed                              about 5,700  about 76,400
+==================================================  ===========  ==============
+
+That is 6.2 to 7.8% more cells than the 72,826 of the frozen netlist, and 5.5 to 6.3% more
+standard-cell area than its 1,213,714 um2. The requirements expect about 8% more logic, so we
+budget the drop at that as well, 97,100 um2, and take all of it to be in the lanes, 32,400 um2 a
+lane. One lane's drop is then 19,800 um2 built for area, 23,200 um2 built for speed and 32,400 um2
+at 8%. Over the whole core the utilization goes from the measured 59.8% to 63.1 to 63.6% with the
+trial's figures and to 64.6% at 8%.
+
+A core average hides where the new logic goes, so we measured the base layout zone by zone. The
+figures below come from run 021's layout, the current build of the frozen base, once after
+placement and once after routing. Density is cell area over the area of the rows in the zone,
+with filler, decap and antenna cells left out. A lane's band spans the width of its four banks
+and the rows between the halos of the two bank rows (y from 162.6 to 619.9 um). The region
+beside a lane's pixel output is the box round its output FIFO cells (5th to 95th percentile of
+their places in the routed layout), grown by 50 um.
+
+==================  ===============  ===========  ===========  =======  =======  =============
+Zone                x (um)           y (um)       Rows (um2)   Placed   Routed   Free after
+                                                               density  density  routing (um2)
+==================  ===============  ===========  ===========  =======  =======  =============
+Lane 0 band         486 to 1,400     163 to 620   410,900      66.0%    69.2%    126,400
+Lane 1 band         1,480 to 2,393   163 to 620   410,700      65.6%    69.2%    126,600
+Lane 2 band         2,473 to 3,386   163 to 620   410,900      65.2%    68.1%    131,100
+Lane 0 output       288 to 808       0 to 281     85,000       67.0%    70.3%    25,300
+Lane 1 output       1,640 to 2,038   135 to 322   62,100       65.6%    70.1%    18,600
+Lane 2 output       2,970 to 3,536   0 to 277     80,300       66.1%    69.1%    24,900
+Whole core                                        2,028,200    65.5%    68.2%    644,600
+==================  ===============  ===========  ===========  =======  =======  =============
+
+The placer spreads the cells evenly at its target density, so every zone lies within about two
+points of the core average and no zone has room of its own. Lanes 0 and 2 keep their output FIFOs
+partly in the end zones beside the bank rows. The region beside each pixel output has only
+18,600 to 25,300 um2 free, less than one lane's drop once placement and repair have added the
+base's 14% (22,600 to 26,400 um2 with the trial's figures and 36,900 um2 at 8%). Placing the
+drop there would take the region to 97 to 130% after routing. The global route of the base
+overflowed by one track at 10 cells of its grid, all of them in lane 1's band, where the span
+walker shares the rows.
+
+S12b and the lane's colour copy therefore go into the lane's band, next to the filter's output
+register, and not beside the pixel output. The FIFO entry joins the lane's output FIFO. The
+MODULATE register and the shadow join the register file in the east zone, and the applied colour
+stays with the rest of the applied configuration. The path from the applied colour to the lane
+copies runs along the middle band, as the fill bus does. The zones' cell counts become about
+13,200 for lanes 0 and 2, 31,100 for lane 1 and 2,700 for the east zone. No pin, macro, halo,
+channel or grid stripe moves.
+
+With the lane's drop placed in its band and grown by the base's 14%, the band's density after
+routing is expected at 73.6 to 74.7% built for area, 74.5 to 75.7% built for speed and 77.1 to
+78.2% at 8%, against the 75% at which the floorplan must route. Only the area-built figure stays
+inside it in every lane. The ECO therefore judges its own placement, by density and by timing,
+before it goes on. Its placed layout is measured as above, and every lane's band must stay at or
+below 71.5% (75% less the largest rise, 3.5 points, that the clock tree and the later repairs
+gave a band in the base), with no negative slack at the slow corner. Otherwise the ECO falls
+back to a full placement of the standard cells inside the frozen outline, with the macros, pins
+and grid where they are. That spreads the drop over the whole core, which then ends at 71.9 to
+72.5% after routing with the trial's figures and 73.7% at 8%. At the requirements' 8% we expect
+the fallback to be needed.
+
+Timing
+------
+
+S12b is closed like every stage, at the slow corner with 5% OCV and a setup uncertainty of
+0.19 ns, which leaves 6.12 ns of the 6.313 ns period for clock to output, logic, wires and setup,
+with every delay raised by 5%. Its worst path is an 8 x 8 multiply followed by the rounding.
+Built as a carry-save tree, the eight rows of partial products need one gate level to form and
+four levels of 3:2 counters to reduce to two, about 0.4 ns each in the slow cells. A 16-bit
+carry-propagate add then takes about 1.2 ns and the rounding carry and increment about 0.8 ns.
+With 0.32 ns from clock to output and 0.22 ns of setup that is about 4.3 ns. The trial synthesis
+above met it with ideal clocks and no wires. Built for area, its worst path was 4.83 ns through
+33 cells, leaving 1.08 ns, and built for speed it was 3.21 ns, leaving 2.72 ns. Both ends of the
+stage and the colour copy lie within about 100 um, so wires take a small part of that margin.
+One stage is therefore enough. The base layout's sign-off setup margin is only 61 ps, so the
+final layout is closed again in full, and the colour copy's new cross-strip path is watched
+there.
+
+The copy of the applied colour into the lanes is a cross-strip path of at most 3.1 mm, flop to
+flop with only repeaters, budgeted like the other cross-strip signals under Timing budgets.
+
+Verification
+------------
+
+The reference model computes the stage when a colour is configured and gives the base pixels
+without one or with the identity colour, on every existing case byte for byte. The bench of the
+final revision runs the cases whose names begin with ``modulate_``. They cover the identity and
+zero colours, pseudo-random colours over every format and wrap mode, an unpremultiplied colour,
+a colour changed by an apply between two spans of one stream and a colour written to the ring
+during a 1,920-pixel span and applied after it.
+
+The base revision's reset runs keep the identity colour, because they never write MODULATE, so
+they would not see a reset that reaches the applied colour or the lane copies. The final
+revision's bench therefore adds the reset and collision cases below. Each uses the colour
+0x80402010 (any colour other than the identity would do), and its spans cover opaque white
+texels, so that every pixel should equal the applied colour. Every reset lasts the minimum of
+200 ns.
+
+=========================  ========================================================================
+Run                        Drives and checks
+=========================  ========================================================================
+modulate_resets_ring       A ring reset alone about 600 pixels into a 1,920-pixel span. Every pixel
+                           of the span must be 0x80402010. A read of MODULATE offered in the first
+                           ``ring_clk`` cycle after the release must be taken when ``ring_in_ready``
+                           rises and return 0xFFFFFFFF. The next span keeps the applied colour.
+modulate_resets_paint      A paint reset alone in the middle of a 1,920-pixel span. A span offered
+                           in the first cycle after the release must be painted with 0x80402010,
+                           and MODULATE must still read 0x80402010.
+modulate_resets_both       Both resets together after the colour was applied, then the texture and
+                           transform written again and applied with MODULATE unwritten. No span may
+                           be taken before that apply, and the spans after it must give the base
+                           revision's pixels.
+modulate_apply_pending     MODULATE written with a second colour between the write of 1 to
+                           CONTROL.APPLY and the apply's acknowledge. Spans after that apply must
+                           get the first colour, and spans after the next apply the second.
+modulate_cdc_sweep         Paint reset alone, ring reset alone and both resets, asserted in each
+                           cycle of the transfer of a new colour from the shadow to the applied
+                           configuration, each trial from a random start state drawn from
+                           ``+seed``. After a paint reset the new colour must be in force, after a
+                           ring reset the old or the new colour whole, never a mix of channels, and
+                           after both resets the identity colour once the configuration is written
+                           again without MODULATE and applied.
+=========================  ========================================================================
+
+The base revision's workload run measures throughput and hit latency again on the final
+revision against the same goals, at least 3.0 pixels a cycle and at most 20 cycles, where 17 is
+expected. Its spans are 1,920 pixels long, a multiple of three, so the figure is the rate of one
+group a cycle.
