@@ -17,8 +17,8 @@ detailed_route -check_only -output_drc $reports/7_final_drc.rpt
 check_antennas -report_file $reports/7_final_antennas.rpt
 check_wiring
 
-# Timing of both modes on extracted wires
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+# Timing of both modes on extracted wires, with the sign-off's corner factors
+extract_corners 7_final
 report_modes 7_final
 report_clock_skew -digits 3 > $reports/7_final_skew.rpt
 

@@ -102,7 +102,7 @@ groute: $(FLOW_BUILD)/5_grt.odb
 
 # Detailed routing
 $(FLOW_BUILD)/6_route.key: $(FLOW_BUILD)/5_grt.odb flow_keys
-	@$(call flow_key,$(FLOW_BUILD)/5_grt.key flow/setup.tcl flow/modes.tcl flow/route.tcl $(ROUTE_REPAIR),)
+	@$(call flow_key,$(FLOW_BUILD)/5_grt.key flow/setup.tcl flow/modes.tcl flow/route.tcl,)
 
 $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/6_route.key
 	FLOW_INPUT=$(FLOW_BUILD)/5_grt.odb $(PNR_ROUTE_CMD) -log $(FLOW_BUILD)/6_route.log flow/route.tcl > /dev/null
@@ -182,19 +182,22 @@ ci_flow: check_floorplan test_check_floorplan
 # Clock checks on the final layout
 # Insertion delay of the paint clock at every sink, banks included, against the specification's
 # 3.0 ns, and the port registers against the mean arrival of their clock within the ports' 500 ps,
-# each at every corner in a session of its own. Any corner over its limit fails the target.
+# each at every corner in a session of its own on the final stage's parasitics of that corner.
+# Any corner over its limit fails the target.
 TYP_LIB ?= $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 SRAM_TYP_LIB ?= $(SRAM_DIR)/lib/$(SRAM_CELL)_typ_1p20V_25C.lib
 CHECK_RULES ?= $(PLATFORM_DIR)/IHP_rcx_patterns.rules
 LATENCY_LIMIT ?= 3.0
 SKEW_LIMIT ?= 0.5
+corner_spef = $(FLOW_BUILD)/7_final$(if $(filter typ,$(1)),,_$(1)).spef
 corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIB) $(SRAM_SLOW_LIB),$(if $(filter fast,$(1)),$(FAST_LIB) $(SRAM_FAST_LIB),$(TYP_LIB) $(SRAM_TYP_LIB)))
 
 # Runs script $(1) at every corner on database $(2), the verdicts into $(3); fails if any corner fails
 define clock_check
 	status=0; for corner in slow typ fast; do \
 	  case $$corner in slow) libs="$(call corner_libs,slow)";; fast) libs="$(call corner_libs,fast)";; *) libs="$(call corner_libs,typ)";; esac; \
-	  CHECK_DB=$(2) CHECK_LIBS="$$libs" CHECK_SDC=$(SDC_FUNC) CHECK_RULES=$(CHECK_RULES) CHECK_CLOCK=clk CHECK_CORNER=$$corner \
+	  CHECK_DB=$(2) CHECK_LIBS="$$libs" CHECK_SDC=$(SDC_FUNC) CHECK_SPEF=$(FLOW_BUILD)/7_final$$(test $$corner = typ || echo _$$corner).spef \
+	  CHECK_CLOCK=clk CHECK_CORNER=$$corner \
 	  LATENCY_LIMIT=$(LATENCY_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) $(PNR_CMD) $(1) > $(3).$$corner.log 2>&1; \
 	  code=$$?; grep -hE '^(PASS|FAIL|over) ' $(3).$$corner.log || echo "FAIL $(1) $$corner: no verdict"; \
 	  if [ $$code -ne 0 ] || ! grep -q '^PASS ' $(3).$$corner.log; then status=1; fi; \
@@ -218,7 +221,7 @@ clock_checks: clock_latency port_skew
 test_clock_checks: $(FLOW_BUILD)/7_final.odb
 	mkdir -p $(FLOW_BUILD)/reports
 	for script in clock_latency port_skew; do \
-	  CHECK_DB=$< CHECK_LIBS="$(call corner_libs,slow)" CHECK_SDC=$(SDC_FUNC) CHECK_RULES=$(CHECK_RULES) CHECK_CLOCK=clk CHECK_CORNER=slow \
+	  CHECK_DB=$< CHECK_LIBS="$(call corner_libs,slow)" CHECK_SDC=$(SDC_FUNC) CHECK_SPEF=$(call corner_spef,slow) CHECK_CLOCK=clk CHECK_CORNER=slow \
 	  LATENCY_LIMIT=0.5 SKEW_LIMIT=0.05 $(PNR_CMD) scripts/$$script.tcl > $(FLOW_BUILD)/reports/$${script}_bad.log 2>&1; \
 	  code=$$?; grep -hE '^(PASS|FAIL) ' $(FLOW_BUILD)/reports/$${script}_bad.log; \
 	  if [ $$code -ne 1 ]; then echo "expected exit 1 from $$script, got $$code"; exit 1; fi; \
@@ -235,7 +238,7 @@ CHECK_ROUTE_LOG = $(FLOW_BUILD)/reports/check_route.log
 .PHONY: ci_route check_route
 check_route: $(FLOW_BUILD)/7_final.odb
 	mkdir -p $(FLOW_BUILD)/reports
-	FLOW_INPUT=$< CHECK_RULES=$(CHECK_RULES) $(PNR_CMD) scripts/check_route.tcl > $(CHECK_ROUTE_LOG) 2>&1; \
+	FLOW_INPUT=$< $(PNR_CMD) scripts/check_route.tcl > $(CHECK_ROUTE_LOG) 2>&1; \
 	  code=$$?; \
 	  unmatched=$$(grep -cE 'STA-(036[0-9])\].* not found|STA-0471\]' $(CHECK_ROUTE_LOG)); \
 	  { grep -E '^(PASS|FAIL) ' $(CHECK_ROUTE_LOG); \

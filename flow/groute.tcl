@@ -19,14 +19,13 @@ global_route -verbose -congestion_report_file $reports/5_grt_congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 
-# Sign-off's extraction of run 011 read slews up to 8% above the estimate here, over the limit on
-# 14 pins, so slew and load keep a fifth of their limits in hand.
-repair_design -slew_margin 20 -cap_margin 20
+# Slew and load keep a tenth of their limits in hand for the estimate's own error.
+repair_design -slew_margin 10 -cap_margin 10
 
-# The sign-off times the slow corner with the largest wire resistance and capacitance, and read a
-# path of run 012 behind weak drivers on long wires 0.38 ns slower than the router's nominal
-# extraction, so setup keeps 0.4 ns in hand here.
-repair_timing -setup -setup_margin 0.4
+# The estimates take the sign-off's corner factors, and still read setup 0.36 ns below the
+# extraction of the same run's routed layout (run 022). The repair on the extracted wires after
+# detailed routing meets what is left, so setup here aims at -0.3 ns.
+repair_timing -setup -setup_margin -0.3
 
 # The global routes price the clock tree and the short paths into the banks differently from the
 # placement's estimate, which took up to 0.07 ns of hold slack at the banks' data inputs in run 010,

@@ -14,6 +14,32 @@ proc read_modes {} {
   define_scene shift_fast -mode shift -liberty $fast
   read_sdc -mode shift $::env(SDC_SHIFT)
   set_mode func
+  foreach {scene factor} $::corner_capacitance {
+    set_corner_rc shift_$scene $factor
+  }
+}
+
+# Extracts the routed wires into FLOW_BUILD/NAME.spef and times every scene on a copy with its
+# corner's capacitance
+proc extract_corners {name} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+  set nominal $::env(FLOW_BUILD)/$name.spef
+  write_spef $nominal
+  foreach {corner factor} $::corner_capacitance {
+    set scaled $::env(FLOW_BUILD)/${name}_$corner.spef
+    set in [open $nominal]
+    set out [open $scaled w]
+    while {[gets $in line] >= 0} {
+      if {[regexp {^\*C_UNIT (\S+) (\S+)} $line -> value unit]} {
+        set line "*C_UNIT [expr {$value * $factor}] $unit"
+      }
+      puts $out $line
+    }
+    close $in
+    close $out
+    read_spef -corner $corner $scaled
+    read_spef -corner shift_$corner $scaled
+  }
 }
 
 # Setup and hold of every scene, and the worst paths of each, into reports/STAGE_*.rpt

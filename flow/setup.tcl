@@ -26,7 +26,37 @@ if {[file extension $::env(FLOW_INPUT)] eq ".odb"} {
 }
 
 read_sdc $::env(SDC_FUNC)
-source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Wires of each corner
+# The sign-off times its slow corner with 12% more capacitance than the kit's extraction rules
+# give, and its fast corner with 12% less (the C_UNIT of its parasitics files). Estimates and
+# extractions here take the same factors, so that every stage times what the sign-off will.
+set ::corner_capacitance {slow 1.12 fast 0.88}
+
+proc set_corner_rc {scene factor} {
+  set platform [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set wires 0
+  while {[gets $platform line] >= 0} {
+    if {[regexp {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)} $line -> layer r c]} {
+      set_layer_rc -corner $scene -layer $layer -resistance $r -capacitance [expr {$c * $factor}]
+      incr wires
+    } elseif {[regexp {^set_layer_rc -via (\S+) -resistance (\S+)} $line -> layer r]} {
+      set_layer_rc -corner $scene -via $layer -resistance $r
+    } elseif {[regexp {^set_wire_rc (-signal|-clock) -resistance (\S+) -capacitance (\S+)} $line -> kind r c]} {
+      set_wire_rc -corner $scene $kind -resistance $r -capacitance [expr {$c * $factor}]
+      incr wires
+    }
+  }
+  close $platform
+  if {$wires < 7} {
+    error "set_corner_rc: $wires wire values in the platform's setRC.tcl, expected the 5 layers and 2 kinds"
+  }
+}
+
+foreach {scene factor} $::corner_capacitance {
+  set_corner_rc $scene $factor
+}
+
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Saves the stage as a database for the next one and as DEF for other tools

@@ -13,7 +13,7 @@ if {[catch {
   source [file join [file dirname [info script]] .. flow setup.tcl]
   source [file join [file dirname [info script]] .. flow modes.tcl]
   read_modes
-  extract_parasitics -for_timing -ext_model_file $::env(CHECK_RULES)
+  extract_corners check_route
 } message]} {
   puts "FAIL check_route: $message"
   exit 2

@@ -1,7 +1,7 @@
 # Insertion delay of a clock at every sink, the banks' clock pins included, at one corner
 #
 # Runs in the router's Tcl on a routed database. The environment gives CHECK_DB, CHECK_LIBS (the
-# corner's Liberty files), CHECK_SDC, CHECK_RULES (extraction rules), CHECK_CLOCK, CHECK_CORNER
+# corner's Liberty files), CHECK_SDC, CHECK_SPEF (the corner's parasitics), CHECK_CLOCK, CHECK_CORNER
 # and LATENCY_LIMIT in ns. Exit 1 if a sink is over the limit, 2 if the check can't run.
 
 proc fail_to_run {message} {
@@ -16,7 +16,7 @@ if {[catch {
   read_db $::env(CHECK_DB)
   set ::clock_tree_built 1
   read_sdc $::env(CHECK_SDC)
-  extract_parasitics -for_timing -ext_model_file $::env(CHECK_RULES)
+  read_spef $::env(CHECK_SPEF)
 } message]} {
   fail_to_run $message
 }

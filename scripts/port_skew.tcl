@@ -1,10 +1,10 @@
 # Clock arrival at the port registers against the mean of all registers of their clock, at one corner
 #
 # Runs in the router's Tcl on a routed database. The environment gives CHECK_DB, CHECK_LIBS,
-# CHECK_SDC, CHECK_RULES, CHECK_CORNER and SKEW_LIMIT in ns. A port register is one that a port
-# reaches or that reaches a port through logic alone. Arrivals are midway between early and late,
-# and the mean leaves out the banks and the clock gates. Exit 1 if a register is further from the
-# mean than the limit, 2 if the check can't run.
+# CHECK_SDC, CHECK_SPEF (the corner's parasitics), CHECK_CORNER and SKEW_LIMIT in ns. A port
+# register is one that a port reaches or that reaches a port through logic alone. Arrivals are
+# midway between early and late, and the mean leaves out the banks and the clock gates. Exit 1 if
+# a register is further from the mean than the limit, 2 if the check can't run.
 
 proc fail_to_run {message} {
   puts "FAIL port_skew: $message"
@@ -18,7 +18,7 @@ if {[catch {
   read_db $::env(CHECK_DB)
   set ::clock_tree_built 1
   read_sdc $::env(CHECK_SDC)
-  extract_parasitics -for_timing -ext_model_file $::env(CHECK_RULES)
+  read_spef $::env(CHECK_SPEF)
 } message]} {
   fail_to_run $message
 }
