@@ -27,8 +27,7 @@ REPAIR_DESIGN_ARGS ?= -case_ports
 # of the mean arrival.
 CTS_ARGS ?= -max_skew 0.25
 
-# Repair of slew and load on the extracted routes after detailed routing, in the router's own
-# command (empty for none)
-ROUTE_REPAIR ?= tools/route_repair.tcl
+# The final revision's netlist taken on by the base's routed database, in the router's own command
+ECO_UPDATE ?= tools/eco_update.tcl
 
-export SYNTH_THREADS REPAIR_DESIGN_ARGS CTS_ARGS ROUTE_REPAIR
+export SYNTH_THREADS REPAIR_DESIGN_ARGS CTS_ARGS
