@@ -26,7 +26,7 @@ With the sign-off's own file the flow's timer gave the sign-off's figure to the 
 clock arrival and derates play no part. The sign-off's slow corner takes 12% more capacitance
 than the kit's extraction rules give, and its fast corner 12% less (the ``C_UNIT`` of its
 parasitics files). That costs 0.24 ns here. The other 0.05 ns is the difference between the two
-extractions on this path. A `-roughly 0.12` extraction in the router raises late capacitance but
+extractions on this path. A ``-roughly 0.12`` extraction in the router raises late capacitance but
 reads the paths otherwise (-0.409 ns), so it was not used.
 
 Every stage now takes these factors. The estimates of placement, clock tree and global routing
@@ -88,7 +88,7 @@ routing instead. Both needed no repair after routing.
      - +0.2%
      - +1.0%
      - +0.1%
-   * - Design area after fillers' removal (um2)
+   * - Cell area in the final report, fillers aside (um2)
      - 1,977,454
      - 1,999,821
      - 1,982,217
