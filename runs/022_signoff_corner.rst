@@ -26,8 +26,8 @@ With the sign-off's own file the flow's timer gave the sign-off's figure to the 
 clock arrival and derates play no part. The sign-off's slow corner takes 12% more capacitance
 than the kit's extraction rules give, and its fast corner 12% less (the ``C_UNIT`` of its
 parasitics files). That costs 0.24 ns here. The other 0.05 ns is the difference between the two
-extractions on this path. A ``-roughly 0.12`` extraction in the router raises late capacitance but
-reads the paths otherwise (-0.409 ns), so it was not used.
+extractions on this path. The router's quick extraction with a 12% rise of late capacitance read
+the paths otherwise (-0.409 ns), so it was not used.
 
 Every stage now takes these factors. The estimates of placement, clock tree and global routing
 get the platform's wire values scaled per corner, and the routed layout is extracted once and
