@@ -4,7 +4,7 @@ TOP := shingle_pg
 BUILD := build
 PYTHON ?= python3
 
-.PHONY: all model cases bench bench-sim synth floorplan place check check-function signoff signoff-run clean
+.PHONY: all model cases bench bench-sim synth floorplan place check check-function check-function-modulate signoff signoff-run clean
 
 all: place
 
@@ -13,6 +13,7 @@ include tb/bench.mk
 include flow/flow.mk
 include flow/handoff.mk
 include tools/equivalence.mk
+include eco/eco.mk
 include tests/scan/scan.mk
 include tests/xcheck/xcheck.mk
 
@@ -31,15 +32,25 @@ CHECK_FUNCTION ?= lock,design,bench,coverage,mutants
 check-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CHECK_FUNCTION) --out $(BUILD)/signoff_function
 
-check:
-	scripts/run_checks.sh check-function ci_flow ci_route equivalence
+check-function-modulate: modulate-src
+	signoff run signoff/shingle_pg_modulate.toml --only $(CHECK_FUNCTION) --out $(BUILD)/signoff_function_modulate
 
-# Sign-off of the block from a clean checkout, with the project's own checks
+# The final revision's layout runs through detailed routing too, with its own checks
+check:
+	scripts/run_checks.sh check-function check-function-modulate ci_flow ci_route equivalence \
+	  modulate-check-floorplan modulate-check-route modulate-equivalence supply_check test_supply_check
+
+# Sign-off of both revisions from a clean checkout, with the project's own checks and hand-off
+BASE_CHECKS = signoff-run clock_checks test_clock_checks scan_check test_scan_check xcheck test_xcheck
+MODULATE_CHECKS = modulate-signoff-run modulate-clock-checks modulate-check-floorplan modulate-scan modulate-xcheck \
+  modulate-equivalence supply_check test_supply_check
+HANDOFF_CHECKS = handoff check_handoff test_check_handoff modulate-check-handoff
+
 signoff-run: gds
 	signoff run $(SIGNOFF_CONFIG)
 
 signoff:
-	scripts/run_checks.sh signoff-run clock_checks test_clock_checks scan_check test_scan_check xcheck test_xcheck
+	scripts/run_checks.sh $(BASE_CHECKS) $(MODULATE_CHECKS) $(HANDOFF_CHECKS)
 
 clean:
 	rm -rf $(BUILD)/*
