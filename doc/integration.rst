@@ -27,7 +27,9 @@ File                                        Content
 ``shingle_pg_fast_1p32V_m40C.lib``
 ``shingle_pg_slow_1p08V_125C.spef`` and     Parasitics that each model was timed with.
 the same for the other corners
-``func.sdc``, ``shift.sdc``                 Constraints of the functional and the scan shift mode.
+``shingle_pg_func_slow_1p08V_125C.sdc``,    Constraints of the functional and the scan shift
+``shingle_pg_shift_slow_1p08V_125C.sdc``    mode for each corner, in plain SDC.
+and the same for the other corners
 ==========================================  ===================================================
 
 Each timing model is written in a session of its own, with only its corner's libraries loaded,
@@ -35,8 +37,22 @@ so the fast model never takes the slow corner's clock-to-output times. The model
 from the functional constraints without the ports' driving cells, which the model would
 otherwise count into every arc. The kit's extraction rules hold a single model, so the three
 parasitic files carry the same wires. The chip's own sign-off applies its corners' RC to them.
-Both constraint files source the sign-off's port-budget helper (``/opt/signoff/sdc.tcl``) and
-need it at the top too.
+
+The constraint files are plain SDC, which any timer reads without a helper: every command has its
+values and objects written out, and nothing is sourced. Our own constraints count the port budgets
+from the mean clock arrival at the block's registers, which only the routed tree decides. For each
+mode and corner, ``make handoff`` reads them on the hand-off netlist with that corner's libraries
+and parasitics, as our sign-off does, and writes each budget with ``-reference_pin`` on the
+register clock pin nearest that corner's mean. The chip's timer then takes that pin's arrival as
+the reference of the budget, so each file belongs to its own corner. The three files of a mode
+differ only in these pins, which their first lines name. Every exception keeps its reason in a
+comment right above it.
+
+``make check_handoff`` times each mode at each corner in a fresh session from the hand-off netlist,
+the kit's Liberty, the parasitics and the plain SDC alone. It fails on any error or warning while
+reading, on an unconstrained endpoint, and on a slack that differs from what our own constraints
+give on the same netlist and parasitics. The slacks that it reports rest on the hand-off
+parasitics, and so differ from the sign-off's, which are extracted with each corner's RC.
 
 
 Pins

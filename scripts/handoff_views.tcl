@@ -27,8 +27,8 @@ read_db $::env(HANDOFF_DB)
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 
-# Parasitics by the kit's extraction rules, timed from the file that is handed off
-extract_parasitics -ext_model_file $::env(HANDOFF_RULES)
-write_spef $out/${top}_$corner.spef
+# Parasitics of the corner as the final stage wrote them, with the sign-off's capacitance factor,
+# timed from the file that is handed off
+file copy -force $::env(HANDOFF_SPEF) $out/${top}_$corner.spef
 read_spef -corner $corner $out/${top}_$corner.spef
 write_timing_model -corner $corner -library_name ${top}_$corner -cell_name $top $out/${top}_$corner.lib
