@@ -1,15 +1,17 @@
--- Shingle-PG tile cache, message model of misses, allocation, reads, fills and tag broadcasts
+-- Shingle-PG tile cache, message model of lane reports, waiting entries, allocation, reads,
+-- fills and tag broadcasts
 
 const
   LANES: 2;
   SLOTS: 4;
   IDS: 2;
   ROWS: 2;
-  BEATS: 2;
+  BEATS: 1;
   GROUPS: 3;
   WINDOW: 3;
   TILES: 5;
-  BROADCAST_DEPTH: 2;
+  REPORT_DEPTH: 2;
+  BUS_DEPTH: 2;
 
 type
   lane_t: 0 .. LANES - 1;
@@ -21,21 +23,45 @@ type
   group_t: 0 .. GROUPS - 1;
   count_t: 0 .. GROUPS;
   state_t: enum { INVALID, PENDING, VALID };
+  message_t: enum { TAG_WRITE, FILL_WRITE };
 
   tag_t: record
     state: state_t;
     tile: tile_t;
   end;
 
-  request_t: record
-    full: boolean;
-    tile: tile_t;
+  -- what one lane's lookup sends to the miss queue
+  lane_report_t: record
+    miss: boolean;
+    matched: boolean;
+    slot: slot_t;
   end;
 
-  broadcast_t: record
+  report_t: record
+    group: group_t;
+    confirm: boolean;
+    lane: array [lane_t] of lane_report_t;
+  end;
+
+  entry_t: record
+    valid: boolean;
+    group: group_t;
+  end;
+
+  issue_t: record
+    valid: boolean;
+    slot: slot_t;
+    row: row_t;
+  end;
+
+  -- one stage of the fill bus carries tag writes and fill writes in one order
+  bus_t: record
+    kind: message_t;
     slot: slot_t;
     tile: tile_t;
     state: state_t;
+    row: row_t;
+    beat: beat_t;
   end;
 
   read_t: record
@@ -51,42 +77,40 @@ type
     id: id_t;
   end;
 
-  fill_t: record
-    valid: boolean;
-    slot: slot_t;
-    row: row_t;
-    beat: beat_t;
-    tile: tile_t;
-  end;
-
 var
   -- group stream and progress
   stream: array [group_t] of array [lane_t] of tile_t;
   issued: count_t;
   oldest: count_t;
   look: count_t;
-  allocations: 0 .. 2 * LANES;
 
   -- lanes
   copy: array [slot_t] of tag_t;
   bank_tile: array [slot_t] of tile_t;
   bank_beats: array [slot_t] of array [row_t] of 0 .. BEATS;
 
+  -- lane reports on their way to the miss queue, in lookup order
+  report: array [0 .. REPORT_DEPTH - 1] of report_t;
+  report_count: 0 .. REPORT_DEPTH;
+
   -- miss queue and tag store
-  master: array [slot_t] of tag_t;
+  current: count_t;
+  entry: array [lane_t] of entry_t;
   lock: array [slot_t] of boolean;
-  request: request_t;
+  allocations: array [group_t] of 0 .. LANES + 1;
+  allocation_valid: boolean;
+  allocation_slot: slot_t;
+  issue: issue_t;
+  master: array [slot_t] of tag_t;
   refill: array [slot_t] of boolean;
-  rows_issued: array [slot_t] of 0 .. ROWS;
-  rows_filled: array [slot_t] of 0 .. ROWS;
-  broadcast: array [0 .. BROADCAST_DEPTH - 1] of broadcast_t;
-  broadcast_count: 0 .. BROADCAST_DEPTH;
+  rows_left: array [slot_t] of 0 .. ROWS;
+  bus: array [0 .. BUS_DEPTH - 1] of bus_t;
+  bus_count: 0 .. BUS_DEPTH;
 
   -- read port
   address: address_t;
   tracker: array [id_t] of read_t;
   accepted: array [id_t] of boolean;
-  fill: fill_t;
 
 function tiles_of(g: group_t): 0 .. LANES;
 var n: 0 .. LANES;
@@ -103,13 +127,53 @@ begin
   return exists s: slot_t do master[s].state != INVALID & master[s].tile = t end;
 end;
 
-procedure push_broadcast(s: slot_t; t: tile_t; st: state_t);
+-- A beat that completes its tile needs room for the VALID write behind it
+function completes(i: id_t): 0 .. 1;
 begin
-  assert broadcast_count < BROADCAST_DEPTH "broadcast register overrun";
-  broadcast[broadcast_count].slot := s;
-  broadcast[broadcast_count].tile := t;
-  broadcast[broadcast_count].state := st;
-  broadcast_count := broadcast_count + 1;
+  if tracker[i].beats = BEATS - 1 & rows_left[tracker[i].slot] = 1 then
+    return 1;
+  end;
+  return 0;
+end;
+
+procedure push_tag(s: slot_t; t: tile_t; st: state_t);
+begin
+  assert bus_count < BUS_DEPTH "fill bus overrun";
+  bus[bus_count].kind := TAG_WRITE;
+  bus[bus_count].slot := s;
+  bus[bus_count].tile := t;
+  bus[bus_count].state := st;
+  undefine bus[bus_count].row;
+  undefine bus[bus_count].beat;
+  bus_count := bus_count + 1;
+end;
+
+procedure push_fill(s: slot_t; t: tile_t; r: row_t; b: beat_t);
+begin
+  assert bus_count < BUS_DEPTH "fill bus overrun";
+  bus[bus_count].kind := FILL_WRITE;
+  bus[bus_count].slot := s;
+  bus[bus_count].tile := t;
+  undefine bus[bus_count].state;
+  bus[bus_count].row := r;
+  bus[bus_count].beat := b;
+  bus_count := bus_count + 1;
+end;
+
+-- Every lane writes its banks; the first write of a new tile leaves no texel of the old one
+procedure write_banks(s: slot_t; t: tile_t; r: row_t; b: beat_t);
+begin
+  assert copy[s].state = PENDING & copy[s].tile = t "fill write to a slot the lanes do not hold pending";
+  assert master[s].state != INVALID & master[s].tile = t "fill write to a slot the miss queue does not hold";
+  if refill[s] then
+    refill[s] := false;
+    bank_tile[s] := t;
+    for k: row_t do
+      bank_beats[s][k] := 0;
+    end;
+  end;
+  assert bank_beats[s][r] = b "fill beats out of order within a row";
+  bank_beats[s][r] := bank_beats[s][r] + 1;
 end;
 
 
@@ -119,15 +183,13 @@ begin
   issued := 0;
   oldest := 0;
   look := 0;
-  allocations := 0;
   for s: slot_t do
     copy[s].state := INVALID;
     undefine copy[s].tile;
     master[s].state := INVALID;
     undefine master[s].tile;
     lock[s] := false;
-    rows_issued[s] := 0;
-    rows_filled[s] := 0;
+    rows_left[s] := 0;
     refill[s] := false;
   end;
   undefine bank_tile;
@@ -136,10 +198,23 @@ begin
       bank_beats[s][r] := 0;
     end;
   end;
-  request.full := false;
-  undefine request.tile;
-  undefine broadcast;
-  broadcast_count := 0;
+  undefine report;
+  report_count := 0;
+  current := 0;
+  for l: lane_t do
+    entry[l].valid := false;
+    undefine entry[l].group;
+  end;
+  for g: group_t do
+    allocations[g] := 0;
+  end;
+  allocation_valid := false;
+  undefine allocation_slot;
+  issue.valid := false;
+  undefine issue.slot;
+  undefine issue.row;
+  undefine bus;
+  bus_count := 0;
   address.valid := false;
   undefine address.id;
   for i: id_t do
@@ -150,11 +225,6 @@ begin
     undefine tracker[i].beats;
     accepted[i] := false;
   end;
-  fill.valid := false;
-  undefine fill.slot;
-  undefine fill.row;
-  undefine fill.beat;
-  undefine fill.tile;
 end;
 
 -- Walker issues the next group into the speculative window
@@ -169,58 +239,52 @@ ruleset t0: tile_t; t1: tile_t do
   end;
 end;
 
--- Every lane looks up the group in lockstep. The miss queue takes the reports at once:
--- the oldest group locks every slot it matched, and its first new tile is queued for
--- allocation. Lookups cycle through the window in order, oldest first, as the replay
--- buffer does.
+-- Every lane looks up the group in lockstep, and group control decides on the oldest group.
+-- Lookups cycle through the window in order, oldest first, as the replay does. The lanes'
+-- reports reach the miss queue later, in lookup order.
 rule "lanes look up a group"
-  look < issued
+  look < issued & report_count < REPORT_DEPTH
 ==>
 var g: group_t;
     t: tile_t;
-    found: boolean;
+    hit: boolean;
     all_hit: boolean;
 begin
   g := look;
   all_hit := true;
+  report[report_count].group := g;
   for l: lane_t do
     t := stream[g][l];
-    found := false;
+    hit := false;
+    report[report_count].lane[l].matched := false;
+    undefine report[report_count].lane[l].slot;
     for s: slot_t do
       if copy[s].state != INVALID then
         if copy[s].tile = t then
-          assert !found "two lane tags hold one tile";
-          found := true;
-          if g = oldest then
-            lock[s] := true;
-          end;
+          assert !report[report_count].lane[l].matched "two lane tags hold one tile";
+          report[report_count].lane[l].matched := true;
+          report[report_count].lane[l].slot := s;
           if copy[s].state = VALID then
+            hit := true;
             assert !isundefined(bank_tile[s]) "hit reads a bank never filled";
             assert bank_tile[s] = t "hit reads another tile's texels";
             for r: row_t do
               assert bank_beats[s][r] = BEATS "hit reads a bank before its last fill write";
             end;
-          else
-            found := false;
           end;
         end;
       end;
     end;
-    if !found then
+    report[report_count].lane[l].miss := !hit;
+    if !hit then
       all_hit := false;
-      if g = oldest & !in_master(t) & !request.full then
-        request.full := true;
-        request.tile := t;
-      end;
     end;
   end;
 
+  report[report_count].confirm := g = oldest & all_hit;
+  report_count := report_count + 1;
   if g = oldest & all_hit then
     oldest := oldest + 1;
-    allocations := 0;
-    for s: slot_t do
-      lock[s] := false;
-    end;
   end;
 
   if g >= oldest + WINDOW - 1 | g + 1 >= GROUPS then
@@ -230,76 +294,148 @@ begin
   end;
 end;
 
--- Allocation takes any victim that is neither pending nor locked
+-- The miss queue takes the oldest report. Only the oldest group's report counts: it locks
+-- every slot its lanes matched or merged with, and each new tile waits in its lane's entry
+-- unless that entry is already waiting. A confirm retires the group's locks and entries.
+rule "miss queue takes a lane report"
+  report_count > 0
+==>
+var g: group_t;
+    t: tile_t;
+    merged: boolean;
+begin
+  g := report[0].group;
+  if g = current then
+    for l: lane_t do
+      if report[0].lane[l].matched then
+        lock[report[0].lane[l].slot] := true;
+      end;
+    end;
+    for l: lane_t do
+      if report[0].lane[l].miss then
+        t := stream[g][l];
+        merged := false;
+        for s: slot_t do
+          if master[s].state != INVALID & master[s].tile = t then
+            merged := true;
+            lock[s] := true;
+          end;
+        end;
+        for j: lane_t do
+          if entry[j].valid then
+            if stream[entry[j].group][j] = t then
+              merged := true;
+            end;
+          end;
+          if j < l & report[0].lane[j].miss then
+            if stream[g][j] = t then
+              merged := true;
+            end;
+          end;
+        end;
+        if !merged & !entry[l].valid then
+          entry[l].valid := true;
+          entry[l].group := g;
+        end;
+      end;
+    end;
+  end;
+
+  if report[0].confirm then
+    assert g = current "miss queue confirms a group that is not its oldest";
+    current := current + 1;
+    for s: slot_t do
+      lock[s] := false;
+    end;
+    for l: lane_t do
+      entry[l].valid := false;
+      undefine entry[l].group;
+    end;
+  end;
+
+  for k: 0 .. REPORT_DEPTH - 1 do
+    if k + 1 < REPORT_DEPTH then
+      report[k] := report[k + 1];
+    end;
+  end;
+  undefine report[REPORT_DEPTH - 1];
+  report_count := report_count - 1;
+end;
+
+-- Allocation takes the lowest lane's waiting entry into a victim that is neither PENDING nor
+-- locked. The allocation register holds it until the row issue takes it.
 ruleset v: slot_t do
   rule "miss queue allocates a victim"
-    request.full & master[v].state != PENDING & !lock[v]
-    & broadcast_count < BROADCAST_DEPTH
+    (entry[0].valid | entry[1].valid) & !allocation_valid & bus_count < BUS_DEPTH
+    & master[v].state != PENDING & !lock[v]
   ==>
+  var l: lane_t;
+      g: group_t;
+      t: tile_t;
   begin
-    assert !in_master(request.tile) "tile allocated to a second slot";
+    if entry[0].valid then
+      l := 0;
+    else
+      l := 1;
+    end;
+    g := entry[l].group;
+    t := stream[g][l];
+    assert g = oldest "allocation for a group that is not the oldest";
+    assert !in_master(t) "tile allocated to a second slot";
+    allocations[g] := allocations[g] + 1;
+    assert allocations[g] <= tiles_of(g) "oldest group allocated a tile twice";
     master[v].state := PENDING;
-    master[v].tile := request.tile;
+    master[v].tile := t;
     lock[v] := true;
     refill[v] := true;
-    rows_issued[v] := 0;
-    rows_filled[v] := 0;
-    push_broadcast(v, request.tile, PENDING);
-    allocations := allocations + 1;
-    assert allocations <= tiles_of(oldest) "oldest group allocated a tile twice";
-    request.full := false;
-    undefine request.tile;
+    rows_left[v] := ROWS;
+    push_tag(v, t, PENDING);
+    allocation_valid := true;
+    allocation_slot := v;
+    entry[l].valid := false;
+    undefine entry[l].group;
   end;
 end;
 
 rule "miss queue finds no victim"
-  request.full & forall v: slot_t do master[v].state = PENDING | lock[v] end
+  (entry[0].valid | entry[1].valid) & forall v: slot_t do master[v].state = PENDING | lock[v] end
 ==>
 begin
   error "no victim for the oldest group";
 end;
 
--- Tag broadcast reaches every lane copy in the same cycle
-rule "lanes take a tag broadcast"
-  broadcast_count > 0
+rule "row issue takes the allocation"
+  allocation_valid & !issue.valid
 ==>
-var s: slot_t;
 begin
-  s := broadcast[0].slot;
-  if broadcast[0].state = PENDING then
-    assert copy[s].state != PENDING "pending slot victimized";
-  elsif broadcast[0].state = VALID then
-    assert copy[s].state = PENDING & copy[s].tile = broadcast[0].tile "VALID for a slot the lanes do not hold pending";
-    assert bank_tile[s] = broadcast[0].tile "VALID over another tile's texels";
-    for r: row_t do
-      assert bank_beats[s][r] = BEATS "VALID before the last fill write";
-    end;
-  end;
-  copy[s].state := broadcast[0].state;
-  copy[s].tile := broadcast[0].tile;
-  for k: 0 .. BROADCAST_DEPTH - 2 do
-    broadcast[k] := broadcast[k + 1];
-  end;
-  undefine broadcast[BROADCAST_DEPTH - 1];
-  broadcast_count := broadcast_count - 1;
+  issue.valid := true;
+  issue.slot := allocation_slot;
+  issue.row := 0;
+  allocation_valid := false;
+  undefine allocation_slot;
 end;
 
--- AR issue waits until the lanes hold the slot as pending, and for a drained read ID
-ruleset v: slot_t; i: id_t do
+-- Each row is one read on a drained ID
+ruleset i: id_t do
   rule "miss queue issues a row read"
-    master[v].state = PENDING & rows_issued[v] < ROWS
-    & copy[v].state = PENDING & copy[v].tile = master[v].tile
-    & !address.valid & !tracker[i].busy
+    issue.valid & !address.valid & !tracker[i].busy
   ==>
   begin
+    assert master[issue.slot].state = PENDING "row read for a slot that is not pending";
     address.valid := true;
     address.id := i;
     tracker[i].busy := true;
-    tracker[i].slot := v;
-    tracker[i].row := rows_issued[v];
-    tracker[i].tile := master[v].tile;
+    tracker[i].slot := issue.slot;
+    tracker[i].row := issue.row;
+    tracker[i].tile := master[issue.slot].tile;
     tracker[i].beats := 0;
-    rows_issued[v] := rows_issued[v] + 1;
+    if issue.row = ROWS - 1 then
+      issue.valid := false;
+      undefine issue.slot;
+      undefine issue.row;
+    else
+      issue.row := issue.row + 1;
+    end;
   end;
 end;
 
@@ -313,18 +449,20 @@ begin
   undefine address.id;
 end;
 
--- R beats of different IDs interleave in any order
+-- R beats of different IDs interleave in any order. Each beat leaves the converter as a
+-- fill write, and the last write of a tile's last row makes the master tag VALID, whose
+-- broadcast follows it on the bus.
 ruleset i: id_t do
   rule "fabric returns a beat"
-    accepted[i] & !fill.valid
+    accepted[i] & bus_count < BUS_DEPTH - completes(i)
   ==>
+  var s: slot_t;
+      t: tile_t;
   begin
     assert tracker[i].busy "beat for a read ID that is not outstanding";
-    fill.valid := true;
-    fill.slot := tracker[i].slot;
-    fill.row := tracker[i].row;
-    fill.beat := tracker[i].beats;
-    fill.tile := tracker[i].tile;
+    s := tracker[i].slot;
+    t := tracker[i].tile;
+    push_fill(s, t, tracker[i].row, tracker[i].beats);
     tracker[i].beats := tracker[i].beats + 1;
     if tracker[i].beats = BEATS then
       accepted[i] := false;
@@ -333,41 +471,43 @@ ruleset i: id_t do
       undefine tracker[i].row;
       undefine tracker[i].tile;
       undefine tracker[i].beats;
+      assert master[s].state = PENDING & master[s].tile = t "row completes a slot that is not pending";
+      rows_left[s] := rows_left[s] - 1;
+      if rows_left[s] = 0 then
+        master[s].state := VALID;
+        push_tag(s, t, VALID);
+      end;
     end;
   end;
 end;
 
--- Fill bus writes every lane; the last beat of the last row makes the tile VALID
-rule "fill bus writes the banks"
-  fill.valid & (fill.beat < BEATS - 1 | rows_filled[fill.slot] < ROWS - 1 | broadcast_count < BROADCAST_DEPTH)
+-- Every lane takes the head of the fill bus in the same cycle
+rule "lanes take the fill bus"
+  bus_count > 0
 ==>
 var s: slot_t;
 begin
-  s := fill.slot;
-  assert copy[s].state = PENDING & copy[s].tile = fill.tile "fill write to a slot the lanes do not hold pending";
-  assert master[s].state = PENDING & master[s].tile = fill.tile "fill write to a slot the miss queue does not hold pending";
-  -- The first write of a new tile leaves no texel of the old one usable
-  if refill[s] then
-    refill[s] := false;
-    bank_tile[s] := fill.tile;
-    for r: row_t do
-      bank_beats[s][r] := 0;
+  s := bus[0].slot;
+  if bus[0].kind = FILL_WRITE then
+    write_banks(s, bus[0].tile, bus[0].row, bus[0].beat);
+  else
+    if bus[0].state = PENDING then
+      assert copy[s].state != PENDING "pending slot victimized";
+    elsif bus[0].state = VALID then
+      assert copy[s].state = PENDING & copy[s].tile = bus[0].tile "VALID for a slot the lanes do not hold pending";
+      assert bank_tile[s] = bus[0].tile "VALID over another tile's texels";
+      for r: row_t do
+        assert bank_beats[s][r] = BEATS "VALID before the last fill write";
+      end;
     end;
+    copy[s].state := bus[0].state;
+    copy[s].tile := bus[0].tile;
   end;
-  assert bank_beats[s][fill.row] = fill.beat "fill beats out of order within a row";
-  bank_beats[s][fill.row] := bank_beats[s][fill.row] + 1;
-  if fill.beat = BEATS - 1 then
-    rows_filled[s] := rows_filled[s] + 1;
-    if rows_filled[s] = ROWS then
-      master[s].state := VALID;
-      push_broadcast(s, fill.tile, VALID);
-    end;
+  for k: 0 .. BUS_DEPTH - 2 do
+    bus[k] := bus[k + 1];
   end;
-  fill.valid := false;
-  undefine fill.slot;
-  undefine fill.row;
-  undefine fill.beat;
-  undefine fill.tile;
+  undefine bus[BUS_DEPTH - 1];
+  bus_count := bus_count - 1;
 end;
 
 -- Ownership
@@ -381,7 +521,7 @@ invariant "pending slots belong to the oldest group"
 
 -- Order
 invariant "groups confirmed in order"
-  oldest <= issued;
+  oldest <= issued & current <= oldest;
 
 -- Progress
 liveness "every group confirmed"

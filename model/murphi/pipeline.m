@@ -1,23 +1,27 @@
--- Shingle-PG S8 lookup, decision loop and replay, one rule per paint clock cycle
+-- Shingle-PG S8 lookup, decision loop, replay and miss queue, one rule per paint clock cycle
 
 const
   LANES: 2;
   SLOTS: 2;
-  ROWS: 2;
+  ROWS: 1;
   GROUPS: 3;
   TILES: 3;
-  BUFFER: 3;
-  CREDITS: 2;
+  HISTORY: 2;
+  CREDITS: 1;
+  BUS_STAGES: 3;
 
 type
   lane_t: 0 .. LANES - 1;
   slot_t: 0 .. SLOTS - 1;
+  pointer_t: 0 .. SLOTS;
   row_t: 0 .. ROWS - 1;
   tile_t: scalarset(TILES);
   group_t: 0 .. GROUPS - 1;
   count_t: 0 .. GROUPS;
   phase_t: 0 .. 1;
+  stage_index_t: 0 .. BUS_STAGES - 1;
   state_t: enum { INVALID, PENDING, VALID };
+  slot_set_t: array [slot_t] of boolean;
 
   tag_t: record
     state: state_t;
@@ -37,6 +41,11 @@ type
     tile: tile_t;
   end;
 
+  bus_stage_t: record
+    tag: tag_write_t;
+    fill: fill_t;
+  end;
+
   -- what one lane read in one lookup; data names the tile whose texels each row held
   read_t: record
     done: boolean;
@@ -50,13 +59,18 @@ type
     read: array [lane_t] of read_t;
   end;
 
+  slot_record_t: record
+    valid: boolean;
+    group: group_t;
+  end;
+
+  -- lane registers; the miss tile is the lane's tile of the group
   lane_out_t: record
     valid: boolean;
     group: group_t;
     ok: array [lane_t] of boolean;
     miss: array [lane_t] of boolean;
-    tile: array [lane_t] of tile_t;
-    hit: array [lane_t] of array [slot_t] of boolean;
+    hit: array [lane_t] of slot_set_t;
   end;
 
   fold_t: record
@@ -73,14 +87,35 @@ type
     group: group_t;
   end;
 
+  oldest_view_t: record
+    valid: boolean;
+    oldest: count_t;
+  end;
+
+  -- miss queue report register, one compare stage after the input register
+  report_t: record
+    group: group_t;
+    eligible: array [lane_t] of boolean;
+    master: array [lane_t] of slot_set_t;
+    allocated: array [lane_t] of boolean;
+    merged_slots: slot_set_t;
+    merged_allocated: boolean;
+    hits: slot_set_t;
+  end;
+
 var
   -- stream: one tile per lane and group; lane 0's quad may fold (two phases)
   stream: array [group_t] of array [lane_t] of tile_t;
   folded: array [group_t] of boolean;
 
-  -- walker and lanes
+  -- S6 to S10
   next_entry: count_t;
-  s8: stage_t;
+  s8: slot_record_t;
+  history: array [0 .. HISTORY - 1] of slot_record_t;
+  replay_second: boolean;
+  replay_third: boolean;
+  grp_hold: boolean;
+  hold_third: boolean;
   s9: stage_t;
   s10: stage_t;
   lane_out: lane_out_t;
@@ -90,23 +125,35 @@ var
   fill_lane: fill_t;
   bank: array [slot_t] of array [row_t] of tile_t;
 
-  -- group control and replay buffer
+  -- group control
   decision: decision_t;
   oldest: count_t;
-  buffer: array [0 .. BUFFER - 1] of group_t;
-  buffer_count: 0 .. BUFFER;
-  replay_step: 0 .. BUFFER;
-  reserved: 0 .. CREDITS;
+  oldest_valid: boolean;
+  credits: 0 .. CREDITS;
+  pop: boolean;
   fifo: 0 .. CREDITS;
   delivered: count_t;
 
-  -- miss queue, tag store and fill bus
-  miss_in: lane_out_t;
+  -- miss queue
+  input: lane_out_t;
+  input_current: oldest_view_t;
+  report: report_t;
+  current: oldest_view_t;
+  changed: slot_set_t;
+  entry: array [lane_t] of slot_record_t;
+  lock_held: slot_set_t;
+  lock_kept: boolean;
+  round_pointer: pointer_t;
+  allocation: slot_record_t;
+  allocation_slot: slot_t;
+  allocations: array [group_t] of 0 .. LANES + 1;
+
+  -- tag store, fill source and fill bus
   master: array [slot_t] of tag_t;
-  lock: array [slot_t] of boolean;
-  broadcast: tag_write_t;
   row_sent: array [slot_t] of array [row_t] of boolean;
-  fill_bus: fill_t;
+  broadcast: tag_write_t;
+  fill_source: fill_t;
+  bus: array [stage_index_t] of bus_stage_t;
 
 function last_phase(g: group_t; l: lane_t): phase_t;
 begin
@@ -116,10 +163,18 @@ begin
   return 0;
 end;
 
-function seq_equal(a: group_t; b: count_t): boolean;
+function seq_equal(a: count_t; b: count_t): boolean;
 begin
   -- the hardware compares two-bit sequence numbers
   return (a % 4) = (b % 4);
+end;
+
+function tiles_of(g: group_t): 0 .. LANES;
+begin
+  if stream[g][0] = stream[g][1] then
+    return 1;
+  end;
+  return 2;
 end;
 
 function in_master(t: tile_t): boolean;
@@ -134,14 +189,40 @@ begin
   undefine x.read;
 end;
 
+procedure clear_record(var x: slot_record_t);
+begin
+  x.valid := false;
+  undefine x.group;
+end;
+
 procedure clear_lane_out(var x: lane_out_t);
 begin
   x.valid := false;
   undefine x.group;
   undefine x.ok;
-  undefine x.miss;
-  undefine x.tile;
-  undefine x.hit;
+  for l: lane_t do
+    x.miss[l] := false;
+    for s: slot_t do
+      x.hit[l][s] := false;
+    end;
+  end;
+end;
+
+procedure clear_report(var x: report_t);
+begin
+  undefine x.group;
+  x.merged_allocated := false;
+  for l: lane_t do
+    x.eligible[l] := false;
+    x.allocated[l] := false;
+    for s: slot_t do
+      x.master[l][s] := false;
+    end;
+  end;
+  for s: slot_t do
+    x.merged_slots[s] := false;
+    x.hits[s] := false;
+  end;
 end;
 
 procedure clear_fill(var x: fill_t);
@@ -182,20 +263,28 @@ ruleset a0: tile_t; a1: tile_t; b0: tile_t; b1: tile_t; c0: tile_t; c1: tile_t;
     folded[1] := fb;
     folded[2] := fc;
     next_entry := 0;
-    clear_stage(s8);
+    clear_record(s8);
+    for h: 0 .. HISTORY - 1 do
+      clear_record(history[h]);
+    end;
+    replay_second := false;
+    replay_third := false;
+    grp_hold := false;
+    hold_third := false;
     clear_stage(s9);
     clear_stage(s10);
     clear_lane_out(lane_out);
-    clear_lane_out(miss_in);
     for l: lane_t do
       clear_fold(fold[l]);
+      clear_record(entry[l]);
     end;
     for s: slot_t do
       copy[s].state := INVALID;
       undefine copy[s].tile;
       master[s].state := INVALID;
       undefine master[s].tile;
-      lock[s] := false;
+      lock_held[s] := false;
+      changed[s] := false;
       for r: row_t do
         row_sent[s][r] := false;
       end;
@@ -204,50 +293,90 @@ ruleset a0: tile_t; a1: tile_t; b0: tile_t; b1: tile_t; c0: tile_t; c1: tile_t;
     clear_tag_write(tag_write);
     clear_tag_write(broadcast);
     clear_fill(fill_lane);
-    clear_fill(fill_bus);
+    clear_fill(fill_source);
+    for k: stage_index_t do
+      clear_tag_write(bus[k].tag);
+      clear_fill(bus[k].fill);
+    end;
     decision.valid := false;
     undefine decision.confirm;
     undefine decision.group;
     oldest := 0;
-    undefine buffer;
-    buffer_count := 0;
-    replay_step := 0;
-    reserved := 0;
+    oldest_valid := false;
+    credits := CREDITS;
+    pop := false;
     fifo := 0;
     delivered := 0;
+    clear_lane_out(input);
+    input_current.valid := false;
+    input_current.oldest := 0;
+    clear_report(report);
+    current.valid := false;
+    current.oldest := 0;
+    lock_kept := false;
+    round_pointer := 0;
+    clear_record(allocation);
+    undefine allocation_slot;
+    for g: group_t do
+      allocations[g] := 0;
+    end;
   end;
 end;
 
--- One paint clock cycle. The fabric chooses the next fill bus row and the compositor pix_ready.
-ruleset fill_go: boolean; fill_slot: slot_t; fill_row: row_t; ready: boolean do
+-- One paint clock cycle. The fabric chooses the next converted row, if any, and whether the
+-- row issue takes the allocation register; the compositor chooses pix_ready.
+ruleset fill_go: boolean; fill_slot: slot_t; fill_row: row_t; take: boolean; ready: boolean do
   rule "cycle"
-    (fill_go -> (master[fill_slot].state = PENDING & !row_sent[fill_slot][fill_row]))
+    (fill_go -> (master[fill_slot].state = PENDING & !row_sent[fill_slot][fill_row]
+                 & !(allocation.valid & allocation_slot = fill_slot)))
     & (!fill_go -> (fill_slot = 0 & fill_row = 0))
+    & (take -> allocation.valid)
     & delivered < GROUPS
   ==>
   var
     view: array [slot_t] of tag_t;
-    s8_next: stage_t;
-    s9_next: stage_t;
     lane_out_next: lane_out_t;
+    s8_next: slot_record_t;
+    s9_next: stage_t;
     decision_next: decision_t;
     broadcast_next: tag_write_t;
-    fill_bus_next: fill_t;
+    fill_source_next: fill_t;
+    report_next: report_t;
     oldest_next: count_t;
+    replay_load: boolean;
+    dec_replay: boolean;
+    issue: boolean;
     phase: phase_t;
     hit: boolean;
     found: boolean;
     port_busy: boolean;
     conflict: boolean;
     slot: slot_t;
-    victim: slot_t;
-    victim_found: boolean;
-    allocated: boolean;
     t: tile_t;
     all_ok: boolean;
+    judge: boolean;
     confirm: boolean;
-    commit: boolean;
+    replay: boolean;
+    advance: boolean;
     g: group_t;
+    input_oldest: boolean;
+    master_match: slot_set_t;
+    report_merged: boolean;
+    report_insert: array [lane_t] of boolean;
+    merged_slots: slot_set_t;
+    lock_now: slot_set_t;
+    entry_current: array [lane_t] of boolean;
+    pick_valid: boolean;
+    pick: lane_t;
+    pick_tile: tile_t;
+    pick_group: group_t;
+    victim_found: boolean;
+    victim: slot_t;
+    empty_found: boolean;
+    after_found: boolean;
+    alloc_valid: boolean;
+    tile_complete: boolean;
+    replace: boolean;
   begin
     -- S8 lookup against the lane copy with the bypass of tag_write
     for s: slot_t do
@@ -273,14 +402,13 @@ ruleset fill_go: boolean; fill_slot: slot_t; fill_row: row_t; ready: boolean do
         t := stream[g][l];
         phase := 0;
         if fold[l].valid then
-          if fold[l].group = g then
+          if seq_equal(fold[l].group, g) then
             phase := fold[l].phase;
           end;
         end;
         found := false;
         hit := false;
         for s: slot_t do
-          lane_out_next.hit[l][s] := false;
           if view[s].state != INVALID then
             if view[s].tile = t then
               assert !found "two lane tags hold one tile";
@@ -303,18 +431,17 @@ ruleset fill_go: boolean; fill_slot: slot_t; fill_row: row_t; ready: boolean do
         end;
         lane_out_next.ok[l] := hit & !conflict & phase = last_phase(g, l);
         lane_out_next.miss[l] := !hit;
-        if !hit then
-          lane_out_next.tile[l] := t;
-        end;
       end;
     end;
 
-    -- S10: write on to S11 on a confirm of its own sequence number, else kill
+    -- S10: confirm or commit by sequence number, else the group is killed
     confirm := false;
-    commit := false;
+    replay := false;
     if s10.valid & decision.valid then
-      confirm := decision.confirm & seq_equal(s10.group, decision.group);
-      commit := !decision.confirm & seq_equal(s10.group, decision.group);
+      if seq_equal(s10.group, decision.group) then
+        confirm := decision.confirm;
+        replay := !decision.confirm;
+      end;
     end;
     if confirm then
       g := s10.group;
@@ -333,19 +460,23 @@ ruleset fill_go: boolean; fill_slot: slot_t; fill_row: row_t; ready: boolean do
             assert fold[l].hold[r] = stream[g][l] "holding register carries another tile's texels";
           end;
         end;
-        clear_fold(fold[l]);
+        fold[l].valid := false;
+        undefine fold[l].group;
+        undefine fold[l].phase;
       end;
       delivered := delivered + 1;
       fifo := fifo + 1;
     end;
 
-    -- Fold phase commit, only for the oldest group on replay
-    if commit then
+    -- Fold phase of the judged group on replay; the holding register only on an advance
+    if replay then
       g := s10.group;
       for l: lane_t do
-        if s10.read[l].done & s10.read[l].phase < last_phase(g, l) then
-          fold[l].valid := true;
-          fold[l].group := g;
+        advance := s10.read[l].done & s10.read[l].phase < last_phase(g, l);
+        fold[l].valid := true;
+        fold[l].group := g;
+        fold[l].phase := s10.read[l].phase;
+        if advance then
           fold[l].phase := s10.read[l].phase + 1;
           fold[l].hold_group := g;
           fold[l].hold := s10.read[l].data;
@@ -353,134 +484,228 @@ ruleset fill_go: boolean; fill_slot: slot_t; fill_row: row_t; ready: boolean do
       end;
     end;
 
-    -- Group control registers the AND of lane_ok and decides for the oldest group only
+    -- Group control judges the lane registers of the oldest group only
     decision_next.valid := false;
     undefine decision_next.confirm;
     undefine decision_next.group;
     oldest_next := oldest;
+    judge := false;
     if lane_out.valid then
-      if seq_equal(lane_out.group, oldest) then
-        all_ok := forall l: lane_t do lane_out.ok[l] end;
-        decision_next.valid := true;
-        decision_next.group := lane_out.group;
-        decision_next.confirm := all_ok & reserved < CREDITS;
-        if decision_next.confirm then
-          reserved := reserved + 1;
-          oldest_next := oldest + 1;
-        end;
+      judge := seq_equal(lane_out.group, oldest);
+    end;
+    if judge then
+      all_ok := forall l: lane_t do lane_out.ok[l] end;
+      decision_next.valid := true;
+      decision_next.group := lane_out.group;
+      decision_next.confirm := all_ok & (credits > 0 | pop);
+      if decision_next.confirm then
+        oldest_next := oldest + 1;
       end;
     end;
 
-    -- Replay buffer frees the confirmed group at the edge that may load a new one
-    if decision.valid & decision.confirm then
-      assert buffer_count > 0 & seq_equal(buffer[0], decision.group) "confirmed group is not the buffer head";
-      for k: 0 .. BUFFER - 2 do
-        if k + 1 < buffer_count then
-          buffer[k] := buffer[k + 1];
-        else
-          undefine buffer[k];
-        end;
+    -- S7 input: the lanes' history during a replay, else S6
+    dec_replay := decision.valid & !decision.confirm;
+    replay_load := dec_replay | replay_second | replay_third;
+    assert replay_load = grp_hold "S6 held in a cycle without a replay load";
+    issue := !grp_hold & next_entry < GROUPS;
+    clear_record(s8_next);
+    if replay_load then
+      if dec_replay then
+        assert history[HISTORY - 1].valid & history[HISTORY - 1].group = decision.group
+          "replayed group is not the oldest";
       end;
-      undefine buffer[BUFFER - 1];
-      buffer_count := buffer_count - 1;
-    end;
-
-    -- S8 input: replay buffer for three cycles after a replay, else S7
-    clear_stage(s8_next);
-    if decision.valid & !decision.confirm then
-      assert buffer_count > 0 & seq_equal(buffer[0], decision.group) "replayed group is not the buffer head";
-      replay_step := 1;
+      s8_next := history[HISTORY - 1];
+    elsif issue then
       s8_next.valid := true;
-      s8_next.group := buffer[0];
-    elsif replay_step > 0 & replay_step < BUFFER then
-      if replay_step < buffer_count then
-        s8_next.valid := true;
-        s8_next.group := buffer[replay_step];
-      end;
-      replay_step := replay_step + 1;
-    else
-      replay_step := 0;
-      if next_entry < GROUPS then
-        assert buffer_count < BUFFER "replay buffer overflow";
-        s8_next.valid := true;
-        s8_next.group := next_entry;
-        buffer[buffer_count] := next_entry;
-        buffer_count := buffer_count + 1;
-        next_entry := next_entry + 1;
-      end;
+      s8_next.group := next_entry;
+      next_entry := next_entry + 1;
     end;
-    clear_tag_write(broadcast_next);
 
-    -- Tag store: the last row of a tile makes it VALID at the edge that loads fill_lane.
-    -- VALID has the broadcast register first; a miss that loses is reported again.
-    if fill_bus.valid then
-      slot := fill_bus.slot;
-      if forall r: row_t do row_sent[slot][r] end then
-        master[slot].state := VALID;
-        broadcast_next.valid := true;
-        broadcast_next.slot := slot;
-        broadcast_next.tag := master[slot];
-      end;
-    end;
-    -- Miss queue: lock and allocate for the oldest group only
-    if miss_in.valid then
-      if seq_equal(miss_in.group, oldest) then
-        for l: lane_t do
-          for s: slot_t do
-            if miss_in.hit[l][s] then
-              lock[s] := true;
+    -- Miss queue, report stage: merge, lock and pick
+    for l: lane_t do
+      report_insert[l] := false;
+      if report.eligible[l] then
+        t := stream[report.group][l];
+        report_merged := false;
+        for s: slot_t do
+          if changed[s] then
+            master_match[s] := report.allocated[l];
+          else
+            master_match[s] := report.master[l][s];
+          end;
+          if master_match[s] then
+            report_merged := true;
+          end;
+        end;
+        for j: lane_t do
+          if entry[j].valid then
+            if stream[entry[j].group][j] = t then
+              report_merged := true;
+            end;
+          end;
+          if j < l & report.eligible[j] then
+            if stream[report.group][j] = t then
+              report_merged := true;
             end;
           end;
         end;
+        report_insert[l] := !report_merged;
       end;
     end;
-    allocated := false;
-    if miss_in.valid then
-      if seq_equal(miss_in.group, oldest) then
-        for l: lane_t do
-          if miss_in.miss[l] & !allocated & !broadcast_next.valid then
-            if !in_master(miss_in.tile[l]) then
-              victim_found := false;
-              for s: slot_t do
-                if !victim_found & master[s].state = INVALID & !lock[s] then
-                  victim_found := true;
-                  victim := s;
-                end;
-              end;
-              for s: slot_t do
-                if !victim_found & master[s].state != PENDING & !lock[s] then
-                  victim_found := true;
-                  victim := s;
-                end;
-              end;
-              assert victim_found "no victim for the oldest group";
-              allocated := true;
-              master[victim].state := PENDING;
-              master[victim].tile := miss_in.tile[l];
-              lock[victim] := true;
-              for r: row_t do
-                row_sent[victim][r] := false;
-              end;
-              broadcast_next.valid := true;
-              broadcast_next.slot := victim;
-              broadcast_next.tag := master[victim];
-            end;
-          end;
-        end;
+    for s: slot_t do
+      if changed[s] then
+        merged_slots[s] := report.merged_allocated;
+      else
+        merged_slots[s] := report.merged_slots[s];
       end;
+      lock_now[s] := merged_slots[s] | report.hits[s] | (lock_kept & lock_held[s]);
     end;
-    if oldest_next != oldest then
+    if current.valid then
       for s: slot_t do
-        lock[s] := false;
+        assert master[s].state != PENDING | lock_now[s] "pending slot without a lock";
       end;
     end;
 
-    clear_fill(fill_bus_next);
+    pick_valid := false;
+    for l: lane_t do
+      entry_current[l] := false;
+      if entry[l].valid & current.valid then
+        entry_current[l] := seq_equal(entry[l].group, current.oldest);
+      end;
+      if entry_current[l] & !pick_valid then
+        pick_valid := true;
+        pick := l;
+        pick_group := entry[l].group;
+        pick_tile := stream[pick_group][l];
+      end;
+    end;
+
+    -- Victim: an INVALID slot first, else the next free one from the round pointer
+    empty_found := false;
+    after_found := false;
+    victim_found := false;
+    for s: slot_t do
+      if master[s].state = INVALID & !lock_now[s] & !empty_found then
+        empty_found := true;
+        victim := s;
+      end;
+    end;
+    for s: slot_t do
+      if master[s].state != PENDING & !lock_now[s] & s >= round_pointer & !empty_found & !after_found then
+        after_found := true;
+        victim := s;
+      end;
+    end;
+    for s: slot_t do
+      if master[s].state != PENDING & !lock_now[s] then
+        if !empty_found & !after_found & !victim_found then
+          victim := s;
+        end;
+        victim_found := true;
+      end;
+    end;
+    assert !pick_valid | victim_found "no victim for the oldest group";
+
+    tile_complete := false;
+    if fill_source.valid then
+      tile_complete := forall r: row_t do row_sent[fill_source.slot][r] end;
+    end;
+    alloc_valid := pick_valid & victim_found & !tile_complete & !allocation.valid;
+
+    -- Miss queue, input stage: eligibility and the compare with the master tags
+    clear_report(report_next);
+    input_oldest := false;
+    if input.valid & input_current.valid then
+      input_oldest := seq_equal(input.group, input_current.oldest);
+    end;
+    if input_oldest then
+      report_next.group := input.group;
+      for l: lane_t do
+        report_next.eligible[l] := input.miss[l];
+        for s: slot_t do
+          report_next.hits[s] := report_next.hits[s] | input.hit[l][s];
+        end;
+        if input.miss[l] then
+          t := stream[input.group][l];
+          for s: slot_t do
+            report_next.master[l][s] := master[s].state != INVALID & master[s].tile = t;
+            report_next.merged_slots[s] := report_next.merged_slots[s] | report_next.master[l][s];
+          end;
+          if alloc_valid then
+            report_next.allocated[l] := pick_tile = t;
+            report_next.merged_allocated := report_next.merged_allocated | report_next.allocated[l];
+          end;
+        end;
+      end;
+    end;
+
+    -- Miss queue registers
+    for l: lane_t do
+      replace := !entry_current[l] | (alloc_valid & pick = l);
+      if replace then
+        clear_record(entry[l]);
+        if report_insert[l] then
+          entry[l].valid := true;
+          entry[l].group := report.group;
+        end;
+      end;
+    end;
+    lock_held := lock_now;
+    for s: slot_t do
+      changed[s] := false;
+    end;
+    lock_kept := current.valid & input_current.valid & seq_equal(current.oldest, input_current.oldest);
+    if alloc_valid then
+      g := pick_group;
+      assert g = oldest "allocation for a group that is not the oldest";
+      allocations[g] := allocations[g] + 1;
+      assert allocations[g] <= tiles_of(g) "oldest group allocated a tile twice";
+      assert !in_master(pick_tile) "tile allocated to a second slot";
+      lock_held[victim] := true;
+      changed[victim] := true;
+      if master[victim].state = VALID then
+        round_pointer := victim + 1;
+      end;
+      allocation.valid := true;
+      allocation.group := g;
+      allocation_slot := victim;
+    elsif take then
+      clear_record(allocation);
+      undefine allocation_slot;
+    end;
+    current := input_current;
+    input_current.valid := oldest_valid;
+    input_current.oldest := oldest;
+    report := report_next;
+    input := lane_out;
+
+    -- Tag store: the last row of a tile makes it VALID as it leaves the converter, and an
+    -- allocation waits for that cycle's broadcast register
+    clear_tag_write(broadcast_next);
+    if tile_complete then
+      slot := fill_source.slot;
+      master[slot].state := VALID;
+      broadcast_next.valid := true;
+      broadcast_next.slot := slot;
+      broadcast_next.tag := master[slot];
+    elsif alloc_valid then
+      assert master[victim].state != PENDING "pending slot victimized";
+      master[victim].state := PENDING;
+      master[victim].tile := pick_tile;
+      for r: row_t do
+        row_sent[victim][r] := false;
+      end;
+      broadcast_next.valid := true;
+      broadcast_next.slot := victim;
+      broadcast_next.tag := master[victim];
+    end;
+
+    clear_fill(fill_source_next);
     if fill_go then
-      fill_bus_next.valid := true;
-      fill_bus_next.slot := fill_slot;
-      fill_bus_next.row := fill_row;
-      fill_bus_next.tile := master[fill_slot].tile;
+      fill_source_next.valid := true;
+      fill_source_next.slot := fill_slot;
+      fill_source_next.row := fill_row;
+      fill_source_next.tile := master[fill_slot].tile;
       row_sent[fill_slot][fill_row] := true;
     end;
 
@@ -497,20 +722,49 @@ ruleset fill_go: boolean; fill_slot: slot_t; fill_row: row_t; ready: boolean do
       bank[fill_lane.slot][fill_lane.row] := fill_lane.tile;
     end;
 
-    -- Output FIFO
+    -- Output FIFO and credits
+    if decision_next.valid then
+      if decision_next.confirm then
+        if !pop then
+          credits := credits - 1;
+        end;
+      elsif pop then
+        credits := credits + 1;
+      end;
+    elsif pop then
+      credits := credits + 1;
+    end;
+    pop := false;
     if ready & fifo > 0 then
       fifo := fifo - 1;
-      reserved := reserved - 1;
+      pop := true;
     end;
 
     -- Clock edge
-    tag_write := broadcast;
+    tag_write := bus[BUS_STAGES - 1].tag;
+    fill_lane := bus[BUS_STAGES - 1].fill;
+    for k: stage_index_t do
+      if k < BUS_STAGES - 1 then
+        bus[BUS_STAGES - 1 - k] := bus[BUS_STAGES - 2 - k];
+      end;
+    end;
+    bus[0].tag := broadcast;
+    bus[0].fill := fill_source;
     broadcast := broadcast_next;
-    fill_lane := fill_bus;
-    fill_bus := fill_bus_next;
-    miss_in := lane_out;
+    fill_source := fill_source_next;
     lane_out := lane_out_next;
     decision := decision_next;
+    for h: 0 .. HISTORY - 1 do
+      if h < HISTORY - 1 then
+        history[HISTORY - 1 - h] := history[HISTORY - 2 - h];
+      end;
+    end;
+    history[0] := s8;
+    grp_hold := (decision_next.valid & !decision_next.confirm) | dec_replay | hold_third;
+    hold_third := dec_replay;
+    replay_third := replay_second;
+    replay_second := dec_replay;
+    oldest_valid := next_entry - (oldest_next) != 0;
     oldest := oldest_next;
     s10 := s9;
     s9 := s9_next;
@@ -528,9 +782,6 @@ invariant "one slot per tile in the master tags"
   forall a: slot_t do forall b: slot_t do
     (a != b & master[a].state != INVALID & master[b].state != INVALID) -> master[a].tile != master[b].tile
   end end;
-
-invariant "pending slots belong to the oldest group"
-  forall s: slot_t do master[s].state = PENDING -> lock[s] end;
 
 liveness "every group delivered"
   delivered = GROUPS;
