@@ -11,10 +11,11 @@ MOD_PATCH ?= eco/modulate.patch
 MOD_COPY = rtl tb model tests design.json
 MOD_BASE_ROUTE = $(FLOW_BUILD)/6_route.odb
 MOD_HANDOFF = $(BUILD)/handoff/shingle_pg_modulate
+MOD_PINS = $(MOD_BUILD)/base_pins.tcl
 
 # Runs make on the copy's flow folder; the final database is taken as built, never remade there
 MOD_MAKE = rtl="$(MOD_SRC)/rtl/shingle_pg_pkg.sv $$(ls $(MOD_SRC)/rtl/*.sv | grep -v /shingle_pg_pkg.sv | tr '\n' ' ')"; \
-  $(MAKE) --no-print-directory FLOW_BUILD=$(MOD_FLOW) FLOW_RTL="$$rtl" BENCH_RTL="$$rtl" \
+  $(MAKE) --no-print-directory FLOW_BUILD=$(MOD_FLOW) FLOW_RTL="$$rtl" BENCH_RTL="$$rtl" FLOORPLAN_PINS=$(MOD_PINS) \
   SCAN_BUILD=$(MOD_BUILD)/scan XCHECK_BUILD=$(MOD_BUILD)/xcheck -o $(MOD_FLOW)/7_final.odb
 
 .PHONY: modulate-src modulate-synth modulate-route modulate-final modulate-gds
@@ -47,16 +48,22 @@ modulate-synth: modulate-src
 # of repair. The standard cells are therefore placed again with the base flow's scripts, which
 # keep the outline, the banks, the pins and the grid, since the floorplan's outline comes from the
 # cell area frozen with the base RTL and not from the netlist.
+# Every pin goes where the base's final layout has it.
 MOD_FLOW_MAKE = rtl="$(MOD_SRC)/rtl/shingle_pg_pkg.sv $$(ls $(MOD_SRC)/rtl/*.sv | grep -v /shingle_pg_pkg.sv | tr '\n' ' ')"; \
-  $(MAKE) --no-print-directory FLOW_BUILD=$(MOD_FLOW) FLOW_RTL="$$rtl"
+  $(MAKE) --no-print-directory FLOW_BUILD=$(MOD_FLOW) FLOW_RTL="$$rtl" FLOORPLAN_PINS=$(MOD_PINS)
 
-modulate-route: modulate-src
+$(MOD_PINS): $(FLOW_BUILD)/7_final.odb eco/base_pins.py
+	mkdir -p $(@D)
+	$(PYTHON) eco/base_pins.py $(FLOW_BUILD)/final/$(FLOW_TOP).def > $@.new
+	cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+modulate-route: modulate-src $(MOD_PINS)
 	$(MOD_FLOW_MAKE) route
 
-modulate-final: modulate-src
+modulate-final: modulate-src $(MOD_PINS)
 	$(MOD_FLOW_MAKE) final
 
-modulate-gds: modulate-src
+modulate-gds: modulate-src $(MOD_PINS)
 	$(MOD_FLOW_MAKE) gds
 
 # The incremental ECO of run 024, kept to repeat that judgement: the base's routed database takes

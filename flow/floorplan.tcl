@@ -195,6 +195,13 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
 
 place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -corner_avoidance 10
 
+# Pins of a frozen layout
+# A later revision puts every pin where the frozen layout has it, since the placer above also
+# weighs the netlist (FLOORPLAN_PINS, place_pin commands written from that layout's DEF).
+if {[info exists ::env(FLOORPLAN_PINS)] && $::env(FLOORPLAN_PINS) ne ""} {
+  source $::env(FLOORPLAN_PINS)
+}
+
 # Channel mouths
 # The wires from the pins fan out where a channel between banks opens into the middle band, so
 # cells there are held to half density over the depth of a halo.

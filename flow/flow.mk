@@ -31,8 +31,11 @@ CLOCK_GATE_CELL ?= sg13g2_slgcp_1
 PYTHON ?= python3
 RESET_PORTS ?= rst_n ring_rst_n
 
+# Pins taken from a frozen layout, for a later revision (empty for the base)
+FLOORPLAN_PINS ?=
+
 export FLOW_TOP FLOW_BUILD PLACE_DENSITY SDC_FUNC SDC_SHIFT PLATFORM_DIR TECH_LEF SC_LEF SRAM_LEF SLOW_LIB FAST_LIB
-export SRAM_CELL SRAM_SLOW_LIB SRAM_FAST_LIB SIGNOFF_SDC_DIR DONT_USE_CELLS CLOCK_GATE_CELL RESET_PORTS
+export SRAM_CELL SRAM_SLOW_LIB SRAM_FAST_LIB SIGNOFF_SDC_DIR DONT_USE_CELLS CLOCK_GATE_CELL RESET_PORTS FLOORPLAN_PINS
 
 # Writes the key $@ from the checksums of files $(1) and the words $(2), touching it only on change
 flow_key = { echo '$(2)'; sha256sum $(1); } > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
@@ -57,7 +60,7 @@ synth: $(FLOW_BUILD)/synth/$(FLOW_TOP).v
 
 # Floorplan, with the scan flops
 $(FLOW_BUILD)/1_floorplan.key: $(FLOW_BUILD)/synth/$(FLOW_TOP).v flow_keys
-	@$(call flow_key,$< flow/setup.tcl flow/floorplan.tcl flow/scan.tcl $(SDC_FUNC),)
+	@$(call flow_key,$< flow/setup.tcl flow/floorplan.tcl flow/scan.tcl $(SDC_FUNC) $(FLOORPLAN_PINS),)
 
 $(FLOW_BUILD)/1_floorplan.odb: $(FLOW_BUILD)/1_floorplan.key
 	FLOW_INPUT=$(FLOW_BUILD)/synth/$(FLOW_TOP).v $(PNR_CMD) -log $(FLOW_BUILD)/1_floorplan.log flow/floorplan.tcl > /dev/null
