@@ -16,6 +16,7 @@ include tools/equivalence.mk
 include eco/eco.mk
 include tests/scan/scan.mk
 include tests/xcheck/xcheck.mk
+include tests/formal/formal.mk
 
 # Protocol models, outside CI
 model:
@@ -37,7 +38,7 @@ check-function-modulate: modulate-src
 
 # The final revision's layout runs through detailed routing too, with its own checks
 check:
-	scripts/run_checks.sh check-function check-function-modulate ci_flow ci_route equivalence \
+	scripts/run_checks.sh check-function check-function-modulate mutant_proofs test_mutant_proofs ci_flow ci_route equivalence \
 	  modulate-check-floorplan modulate-check-route modulate-equivalence supply_check test_supply_check
 
 # Sign-off of both revisions from a clean checkout, with the project's own checks and hand-off

@@ -179,7 +179,11 @@ apply         A new texture and transform applied under a continuous stream of 1
 axi_errors    Whole rows and single beats answered with SLVERR must paint          DR-9, rule 7
               transparent black texels and set READ_ERROR. A stray beat on an
               idle port and stray beats among real ones must be dropped and set
-              ID_ERROR. An apply clears both.
+              ID_ERROR. An apply clears both. Then twelve status order trials:
+              the beats are held until a row with an error waits, a stray beat
+              is sent, and eight cycles later the error row goes first, while
+              STATUS is read back to back. No read may show READ_ERROR without
+              ID_ERROR, since a read shows the paint side at one moment.
 random_start  Five cases in an order drawn from ``+seed``, each with random        resets from
               ``pix_ready``, span gaps, ARREADY stalls, latency and interleaving,  random state
               and random ``ring_out_ready``. Random start states of the design's   (with the
@@ -249,10 +253,14 @@ resets_ring   pass    0.2 s      0.7 s
 resets_both   fail    0.2 s      0.8 s      See below.
 cdc_sweep     pass    1.1 s      1.4 s      264 trials over a 680 ns transfer.
 apply         pass    0.1 s      0.3 s      7 spans with the old settings and 7 with the new.
-axi_errors    pass    0.0 s      0.2 s      21 stray beats and 18 error beats.
+axi_errors    pass    0.1 s      0.5 s      21 stray beats and 18 error beats, then 96
+                                             STATUS reads in the status order trials.
 random_start  pass    0.1 s      0.5 s      seed 7
 All runs              2.9 s      7.2 s
 ============  ======  =========  =========  ===============================================
+
+The times of axi_errors are those of its run with the status order trials, the others predate
+them. With those trials all runs took 2.8 s in Verilator and 9.2 s in the simulator.
 
 Both simulators give the same results and the same failing cycles. resets_both fails in its two
 last trials, where one reset starts 1 ns after the other ends. A ring reset right after a paint
@@ -271,24 +279,52 @@ cycles of a replay load, so no input reaches it. The two ``test_mode`` arms of r
 to scan test, and the testbench holds ``test_mode`` at 0 as the interface requires in functional
 operation.
 
-Three mutants survive. No test can catch them at the ports.
+Three mutants survived the mutants check on the base revision. The table gives what became of
+each. Numbers are those of the check's draw.
 
 ============================================  ==================================================
-Mutant                                        Why no run can see it
+Mutant                                        Outcome
 ============================================  ==================================================
-coord_unit, lane 0: the S7 pixel bit always   Lane 0 carries a pixel in every group, so the bit
-taken from the replay history                 is 1 after the first group in both designs. It
-                                              differs only from a start state of 0, and the
-                                              mutant runs start from ones.
-miss_queue: an entry allocated in the cycle   Only a report of the oldest group can be
-of a new report keeps its old sequence        inserted, and only an entry of the oldest group
-number                                        is allocated, so the old and the new number are
-                                              the same.
-config_sync: the ring's copy of READ_ERROR    The copy then follows the snapshot a handshake
-loaded in every ``ring_clk`` cycle            earlier. It is never older than the interface
-                                              allows, and zero-delay simulation cannot show a
-                                              crossing that is sampled while it changes.
+15, coord_unit, lane 0: the S7 pixel bit      A real fault, which the check's start state hides.
+always taken from the replay history          Still a survivor of the check.
+93, miss_queue: an entry allocated in the     Proved equal to the design at the ports of
+cycle of a new report keeps its old sequence  miss_queue, for all time from a reset, by
+number                                        k-induction in SBY with smtbmc and Z3
+                                              (``make mutant_proofs``, 34 s).
+101, config_sync: the ring's copy of          Caught by axi_errors, in two of the twelve status
+READ_ERROR loaded in every ``ring_clk``       order trials.
+cycle
 ============================================  ==================================================
+
+In mutant 15 the pixel bit of lane 0 only circulates between the S7 register and the two history
+entries of the lookup, and no reset clears these three flops. Lane 0 then keeps whatever they held
+at power-up. From a start of all ones, which the check's runs use, no input can change them and
+the mutant paints exactly like the design. From any start with a 0 among them, lane 0 drops its
+pixel. Built from a copy of the RTL with the mutant applied and run from a start of zeros, which
+is Verilator's default in ``make bench``, every one of the twelve runs fails on it (the first
+error is a mask of 110 where 111 is expected), while all twelve pass on the design from zeros and
+from ones. No run can catch it under the check's start state, because nothing at the ports
+reaches those flops.
+
+Mutant 101 copies READ_ERROR from the newest snapshot in every ring cycle, while the other bits
+wait for the handshake, so one read can mix two snapshots. When a stray beat and an error beat
+arrive between two snapshots, the mutant shows READ_ERROR without ID_ERROR (STATUS 0x09), a state
+the paint side never had.
+
+The proof of mutant 93 compares two copies of miss_queue, the design and the mutant, with all
+inputs shared and free. Both copies power up in the same state, with the registers that no reset
+sets free, and ``rst_timed_n`` is low in the first cycle only. The outputs must be equal in every
+cycle. To make the claim inductive, three more claims are proved with it: every flip-flop equals
+its partner except entry_seq, entry_seq equals its partner wherever entry_valid is set, and a
+report that is eligible for the oldest group carries the current sequence number. The proof needs
+no assumption on the unit's inputs, so nothing about the surrounding design has to be shown.
+The equivalence checker, given the same pair from a reset with the unreset registers coupled,
+found no answer within 600 s, so the proof is made with SBY.
+``tests/formal/mutate.py`` writes the mutated copy into the build folder at run time, and
+``tests/formal/mutant_miter.py`` builds the miter. The same proof was run on mutant 96 of the
+draw (miss_queue, an entry that is not current marked as picked once another is picked, which
+axi_errors catches): it fails in the first cycle after the reset, and a bounded check of the
+outputs alone finds them different in that cycle too (``make test_mutant_proofs``).
 
 Two earlier survivors are now caught by the lock rounds of misses: a lane copy that loses the
 PENDING or VALID mark of one slot from the hit mask (lane 1, slot 13), and a slot that counts as

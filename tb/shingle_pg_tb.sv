@@ -1264,6 +1264,11 @@ module shingle_pg_tb;
     check_status(3);
   endtask
 
+  // Status order trials
+  localparam int STATUS_ORDER_TRIALS = 12;
+  localparam int STATUS_ORDER_GAP = 8;
+  int status_order_reads = 0;
+
   task automatic run_axi_errors();
     logic [31:0] value;
     int strays;
@@ -1302,6 +1307,71 @@ module shingle_pg_tb;
       fail($sformatf("STATUS %h after %0d stray beats", value, u_memory.strays_sent - strays - 1));
     end
     $display("bench: %0d stray beats, %0d error beats", u_memory.strays_sent, u_memory.error_beats_sent);
+
+    // One STATUS read shows the paint side at one moment. A stray beat that arrives well before
+    // an error beat sets ID_ERROR first, so no read may show READ_ERROR without ID_ERROR. The
+    // trials move the two beats across the phases of the status copy.
+    for (int trial = 0; trial < STATUS_ORDER_TRIALS; trial++) begin
+      status_order_trial(trial);
+    end
+    $display("bench: %0d status reads while a stray beat and an error beat arrived", status_order_reads);
+  endtask
+
+  task automatic status_order_trial(input int shift);
+    int strays;
+    int waited;
+    int indices[$];
+    bit releasing;
+    start_case(0);
+    u_memory.r_block = 1'b1;
+    u_memory.ar_limit = 6;
+    push_spans(0, 0, 1);
+
+    // Beats held until a row with an error waits, with two IDs left free for the stray beat
+    waited = 0;
+    while (!u_memory.error_waiting() && waited < 2000) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!u_memory.error_waiting()) begin
+      fail("status order: no read of an error row");
+    end
+    repeat (shift) @(posedge clk);
+
+    releasing = 1'b1;
+    fork
+      begin
+        strays = u_memory.strays_sent;
+        u_memory.stray_request = 1'b1;
+        wait_for("status order stray beat", 200, 2, strays + 1);
+        repeat (STATUS_ORDER_GAP) @(posedge clk);
+        u_memory.errors_first = 1'b1;
+        u_memory.r_block = 1'b0;
+        repeat (40) @(posedge clk);
+        releasing = 1'b0;
+      end
+      begin
+        while (releasing) begin
+          int index;
+          u_ring.send(u_ring.message(RING_READ, NODE_ID, REG_STATUS, 32'h0), index);
+          indices.push_back(index);
+        end
+      end
+    join
+
+    foreach (indices[position]) begin
+      bit lost;
+      logic [31:0] value;
+      u_ring.wait_result(indices[position], lost, value);
+      status_order_reads++;
+      if (!lost && value[STATUS_READ_ERROR] === 1'b1 && value[STATUS_ID_ERROR] !== 1'b1) begin
+        fail($sformatf("status order trial %0d: STATUS %h shows READ_ERROR without the earlier ID_ERROR",
+                       shift, value));
+      end
+    end
+    u_memory.errors_first = 1'b0;
+    u_memory.ar_limit = 64;
+    wait_done("status order");
   endtask
 
   task automatic run_random_start();

@@ -27,6 +27,7 @@ module tb_axi_memory
   int ar_stall_percent = 20;
   bit interleave = 1'b1;
   bit oldest_first = 1'b0;
+  bit errors_first = 1'b0;
   bit ar_block = 1'b0;
   bit r_block = 1'b0;
   int ar_limit = 64;
@@ -98,6 +99,19 @@ module tb_axi_memory
       end
     end
     return -1;
+  endfunction
+
+  function automatic bit error_next(input int index);
+    return error_beat.exists(requests[index].address + 32'(8 * requests[index].beat));
+  endfunction
+
+  function automatic bit error_waiting();
+    foreach (requests[index]) begin
+      if (error_next(index)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
   endfunction
 
   // A request may send when its latency has passed and no older one has its ID
@@ -216,7 +230,15 @@ module tb_axi_memory
             end
           end
           if (choices.size() > 0) begin
-            if (oldest_first) begin
+            if (errors_first) begin
+              chosen = choices[0];
+              foreach (choices[index]) begin
+                if (error_next(choices[index])) begin
+                  chosen = choices[index];
+                  break;
+                end
+              end
+            end else if (oldest_first) begin
               chosen = choices[0];
             end else if (!interleave && find(burst_order) >= 0 && eligible(find(burst_order))) begin
               chosen = find(burst_order);

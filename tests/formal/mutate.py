@@ -1,0 +1,107 @@
+#!/usr/bin/env python3
+"""Copies rtl/ into a build folder with one mutant of the mutants check applied."""
+
+import argparse
+import pathlib
+import shutil
+import sys
+
+# Each edit is (file, old text, new text). The old text must occur exactly once.
+MUTANTS = {
+    # coord_unit, lane 0: the S7 pixel bit always taken from the replay history
+    15: [
+        ("coord_unit.sv",
+         "module coord_unit (",
+         "module coord_unit #(\n  parameter bit MUTANT = 1'b0\n) ("),
+        ("coord_unit.sv",
+         "      quad_pixel <= grp_pixel;",
+         "      quad_pixel <= MUTANT ? replay_pixel : grp_pixel;"),
+        ("paint_lane.sv",
+         "module paint_lane (",
+         "module paint_lane #(\n  parameter bit MUTANT = 1'b0\n) ("),
+        ("paint_lane.sv",
+         "  coord_unit u_coord (",
+         "  coord_unit #(.MUTANT(MUTANT)) u_coord ("),
+        ("shingle_pg.sv",
+         "    paint_lane u_lane (",
+         "    paint_lane #(.MUTANT(lane == 0)) u_lane ("),
+    ],
+
+    # miss_queue: an entry allocated in the cycle of a new report keeps its old sequence number
+    93: [
+        ("miss_queue.sv",
+         "      if (report_insert[k] && (!entry_current[k] || (alloc_valid && pick_onehot[k]))) begin\n"
+         "        entry_seq[k] <= report_seq[k];\n"
+         "        entry_tile[k] <= report_tile[k];\n"
+         "      end\n",
+         "      if (report_insert[k] && (!entry_current[k] || 1'b0)) begin\n"
+         "        entry_seq[k] <= report_seq[k];\n"
+         "      end\n"
+         "      if (report_insert[k] && (!entry_current[k] || (alloc_valid && pick_onehot[k]))) begin\n"
+         "        entry_tile[k] <= report_tile[k];\n"
+         "      end\n"),
+    ],
+
+    # config_sync: the ring's copy of READ_ERROR loaded in every ring_clk cycle
+    101: [
+        ("config_sync.sv",
+         "      status_read_error <= 1'b0;\n",
+         ""),
+        ("config_sync.sv",
+         "      status_read_error <= snapshot_read_error;\n",
+         ""),
+        ("config_sync.sv",
+         "  // Both resets, paint side\n",
+         "  always_ff @(posedge ring_clk) begin\n"
+         "    if (ring_both_clear) begin\n"
+         "      status_read_error <= 1'b0;\n"
+         "    end else if (1'b1) begin\n"
+         "      status_read_error <= snapshot_read_error;\n"
+         "    end\n"
+         "  end\n"
+         "\n"
+         "  // Both resets, paint side\n"),
+    ],
+
+    # miss_queue: an entry that is not current marked as picked once another entry is picked.
+    # The bench catches this one, so it shows that the proof can fail.
+    96: [
+        ("miss_queue.sv",
+         "      if (entry_current[k] && !pick_valid) begin\n"
+         "        pick_valid = 1'b1;\n"
+         "        pick_tile = entry_tile[k];\n"
+         "        pick_onehot[k] = 1'b1;\n"
+         "      end\n",
+         "      if (entry_current[k] && pick_valid) begin\n"
+         "        pick_onehot[k] = 1'b1;\n"
+         "      end\n"
+         "      if (entry_current[k] && !pick_valid) begin\n"
+         "        pick_valid = 1'b1;\n"
+         "        pick_tile = entry_tile[k];\n"
+         "      end\n"),
+    ],
+}
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("mutant", type=int, choices=sorted(MUTANTS))
+    parser.add_argument("source", type=pathlib.Path)
+    parser.add_argument("target", type=pathlib.Path)
+    arguments = parser.parse_args()
+
+    if arguments.target.exists():
+        shutil.rmtree(arguments.target)
+    shutil.copytree(arguments.source, arguments.target)
+
+    for name, old, new in MUTANTS[arguments.mutant]:
+        path = arguments.target / name
+        text = path.read_text()
+        count = text.count(old)
+        if count != 1:
+            sys.exit(f"mutant {arguments.mutant}: {count} matches in {name} for {old.splitlines()[0]!r}")
+        path.write_text(text.replace(old, new))
+
+
+if __name__ == "__main__":
+    main()
