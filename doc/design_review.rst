@@ -4,7 +4,8 @@ Design review
 
 Each DR and R2 case below was worked through the plan before the design began and made it
 fail. The D cases were found later, by the design's own runs and reviews of its RTL. D-4 was
-found by reading the base RTL while the final revision was planned, and is still open. The M
+found by reading the base RTL while the final revision was planned, and is fixed in the final
+revision only. The M
 cases were worked through the plan of the final revision before its RTL was written. P-1 and
 P-2 are proposals that were not taken. The table gives the severity, the fix or the reason for
 none, and the bench run, model or check that covers the case.
@@ -200,12 +201,12 @@ none, and the bench run, model or check that covers the case.
        IDLE covers the output FIFO. By the same reading IDLE also reads 1 while an apply's
        divider runs, which the interface excludes as well.
      - medium
-     - Open. Proposed: the status snapshot takes IDLE only when every output FIFO credit is back
-       at the group control and no apply is in progress, while the apply's own wait keeps
-       ignoring the output FIFO. The base RTL is frozen, so the change would go into the final
-       revision's patch, and the interface would state what IDLE covers in the base.
-     - a bench case to come that reads STATUS with groups held in the output FIFO and again
-       during an apply, expecting IDLE = 0 (``check_status`` reads IDLE only on an idle block)
+     - Fixed in the final revision: the status snapshot takes IDLE only when every output FIFO
+       credit is back at the group control and no apply is in progress, while the apply's own
+       wait still ignores the output FIFO, so an apply under a low ``pix_ready`` still ends. The
+       base RTL is frozen, so the base keeps the fault, and the interface states what its IDLE
+       covers.
+     - final revision's bench, ``+test=modulate_idle``
    * - M-1
      - MODULATE = 0x80402010 is applied and a 1,920-pixel span covers opaque white texels. A
        ring reset alone of 200 ns about 600 pixels in must leave every pixel at 0x80402010. If

@@ -319,6 +319,12 @@ Bit  Name           Cleared by                  Set when
                                                 and no apply is running.
 ===  =============  ==========================  ==============================================
 
+In the base revision IDLE leaves out two of these conditions (finding D-4 of *Shingle-PG design
+review*). It reads 1 while confirmed pixels still wait in the output FIFO behind a low
+``pix_ready``, and while an apply's divider runs. Software that needs the block empty in the base
+revision must also see ``pix_valid`` low, and must wait for APPLY_PENDING to clear. The final
+revision meets the definition above.
+
 Every STATUS bit except APPLY_PENDING, and every counter, is a copy that the paint side sends to
 the ring domain. A read shows the paint side as it was at most 16 ``ring_clk`` cycles earlier.
 A ring reset alone keeps these copies. After a paint reset the ring keeps the last copy until
