@@ -30,3 +30,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,uti
 023,2026-12-24,e1f3dc1,detailed_route,0.305,0.000,0.071,,0,,,,global-route setup target -0.3 ns; no repair needed after routing; sign-off setup +0.355 hold +0.070 (slack and electrical passed); flow within 50 ps of the sign-off
 024,2026-12-24,uncommitted,eco_route,-7.099,,0.095,,0,,,,final revision as an incremental ECO on run 023: 8107 cells added; 1288 new cells unplaceable with the base locked; setup -7.1 ns after three repair rounds; not used
 025,2026-12-24,d4a84f2,signoff,0.355,0.000,0.070,,0,1388400,,59.8,whole sign-off of the base from a clone with the flow timed at the sign-off's corners: every check passed but record (setup moved from the recorded +0.061 to +0.355); worst paths by class recorded
+026,2026-12-24,d961469,detailed_route,0.091,0.000,0.085,,0,,77753,63.2,final revision placed again with the base scripts and the base's pins; sign-off frozen slack and electrical passed (setup +0.155 hold +0.085); supply wires equal to the base; clock scan four-state and equivalence checks passed

@@ -12,6 +12,7 @@ CLASSES = [
     ("bank read to capture", r"u_sram/A_DOUT.*->.*g_bank\[\d\]\.u_bank\.|->.*u_gather\.captured"),
     ("bank write and address", r"->.*u_sram/A_"),
     ("capture to filter", r"(u_gather|u_bank)\..*->.*u_filter\."),
+    ("modulate stage", r"->.*u_modulate\."),
     ("filter and output", r"(u_filter|u_output)\..*->.*(u_filter|u_output)\."),
     ("tag decision loop", r"(u_coord|u_lookup|u_tag_store|u_miss_queue|u_gather)\..*->.*(u_lookup|u_tag_store|u_gather|u_coord)\."),
     ("fill bus", r"(u_fill_bus|u_fill_convert|u_read_tracker)\."),
