@@ -47,8 +47,11 @@ MODULATE_CHECKS = modulate-signoff-run modulate-clock-checks modulate-check-floo
   modulate-equivalence supply_check test_supply_check
 HANDOFF_CHECKS = handoff check_handoff test_check_handoff modulate-check-handoff
 
+# SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
+SIGNOFF_ARGS ?=
+
 signoff-run: gds
-	signoff run $(SIGNOFF_CONFIG)
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
 signoff:
 	scripts/run_checks.sh $(BASE_CHECKS) $(MODULATE_CHECKS) $(HANDOFF_CHECKS)

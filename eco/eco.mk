@@ -101,7 +101,7 @@ test_supply_check: $(FLOW_BUILD)/7_final.odb
 # The project's own checks on the final revision's layout and sources
 .PHONY: modulate-signoff-run modulate-check-handoff modulate-check-floorplan modulate-clock-checks modulate-check-route modulate-scan modulate-xcheck modulate-equivalence
 modulate-signoff-run: modulate-gds
-	signoff run signoff/shingle_pg_modulate.toml
+	signoff run signoff/shingle_pg_modulate.toml $(SIGNOFF_ARGS)
 
 modulate-clock-checks: modulate-final
 	$(MOD_MAKE) clock_checks
