@@ -217,8 +217,9 @@ none, and the bench run, model or check that covers the case.
      - medium
      - Five reset and collision cases with a colour other than the identity are added to the
        final revision's bench. The argument that the colour needed no reset test is withdrawn.
-     - final revision's bench, to come: ``modulate_resets_ring``, ``modulate_resets_paint``,
-       ``modulate_resets_both``, ``modulate_apply_pending``, ``modulate_cdc_sweep``
+     - final revision's bench, ``+test=modulate``: the ring reset, paint reset and both resets in
+       mid-span with a colour applied, a write of MODULATE while an apply is pending, and 300
+       reset trials across a colour-only transfer
    * - M-2
      - The plan judged the drop by the core average alone and put the new lane logic into the
        lane's band between its banks. Measured on run 021's layout, each lane's band is at 68.1
@@ -232,7 +233,8 @@ none, and the bench run, model or check that covers the case.
        filter's output. The ECO checks every band's density (at most 71.5% placed) and the placed
        timing, and otherwise places the standard cells again inside the frozen outline, macros,
        pins and grid, which spreads the drop over the core (73.7% after routing at 8%).
-     - the ECO's placement density check of each lane's band, in a run record to come
+     - run 024: with the base cells locked, 1,288 new cells found no site, and with them free the
+       stage missed setup by 7 ns, so the standard cells were placed again (run 026)
    * - M-3
      - The plan promised exactly three pixels a cycle. A 1,921-pixel span of conflict-free hits
        takes 641 groups, 2.997 pixels a cycle from the first pixel to the last, and a 4-pixel

@@ -3,8 +3,10 @@ Shingle-PG integration notes
 ============================
 
 Shingle-PG is handed to chip integration as one flat hard block, ``shingle_pg``, with twelve
-texel SRAMs inside. This note lists the views, and what the chip must provide at the block's
-pins, clocks, resets and supplies. The ports and their behaviour are defined in *Shingle-PG
+texel SRAMs inside, in two revisions: the base revision and the final revision with the
+modulate colour (``shingle_pg_modulate``). Both have the module name ``shingle_pg``, the same
+ports, outline, pins and power grid, so a chip can take either. This note lists the views, and
+what the chip must provide at the block's pins, clocks, resets and supplies. The ports and their behaviour are defined in *Shingle-PG
 interface*, section Ports, which is the pin list of the block. The outline, the pin sides and
 the power grid are derived in *Shingle-PG specification*.
 
@@ -12,7 +14,9 @@ the power grid are derived in *Shingle-PG specification*.
 Views
 =====
 
-``make handoff`` builds every view from the routed database into ``build/handoff/``.
+``make handoff`` builds every view of each revision from its routed database, the base revision's
+into ``build/handoff/shingle_pg/`` and the final revision's into
+``build/handoff/shingle_pg_modulate/``, with the same file names.
 
 ==========================================  ===================================================
 File                                        Content
@@ -35,8 +39,9 @@ and the same for the other corners
 Each timing model is written in a session of its own, with only its corner's libraries loaded,
 so the fast model never takes the slow corner's clock-to-output times. The models are written
 from the functional constraints without the ports' driving cells, which the model would
-otherwise count into every arc. The kit's extraction rules hold a single model, so the three
-parasitic files carry the same wires. The chip's own sign-off applies its corners' RC to them.
+otherwise count into every arc. The parasitic files come from one extraction by the kit's rules,
+with the capacitance taken 12% higher at the slow corner and 12% lower at the fast corner, as our
+sign-off takes it.
 
 The constraint files are plain SDC, which any timer reads without a helper: every command has its
 values and objects written out, and nothing is sourced. Our own constraints count the port budgets
@@ -52,7 +57,8 @@ comment right above it.
 the kit's Liberty, the parasitics and the plain SDC alone. It fails on any error or warning while
 reading, on an unconstrained endpoint, and on a slack that differs from what our own constraints
 give on the same netlist and parasitics. The slacks that it reports rest on the hand-off
-parasitics, and so differ from the sign-off's, which are extracted with each corner's RC.
+parasitics, which are the flow's own extraction. They lie within about 50 ps of the sign-off's
+(runs 022 to 026).
 
 
 Pins
@@ -70,19 +76,22 @@ Clocks
 The paint clock ``clk`` enters at the centre of the north edge and ``ring_clk`` at the east
 edge. The chip must clock the neighbours' port registers with the same insertion delay as the
 block's own port registers, or the port budgets of *Shingle-PG interface* no longer hold. The
-table gives the mean clock arrival at the block's port registers, measured on the routed
-layout by ``make clock_checks``. Every port register lies within 0.28 ns of that mean.
+table gives the mean clock arrival at the block's registers, as the sign-off of run 028 measured
+it on the routed base revision. ``make clock_checks`` of the same run found every port register
+within 0.295 ns of the mean of its clock at the slow corner (0.177 ns typical, 0.117 ns fast),
+against the specification's 0.5 ns.
 
 =======  ===============================  ===================================
 Corner   ``clk`` mean arrival (ns)        ``ring_clk`` mean arrival (ns)
 =======  ===============================  ===================================
-slow     1.251                            0.847
-typical  0.820                            0.557
-fast     0.564                            0.392
+slow     1.300                            0.565
+typical  0.833                            0.361
+fast     0.566                            0.246
 =======  ===============================  ===================================
 
-The latest sink of ``clk``, SRAM clock pins included, sees the edge 1.608 ns after the port at
-the slow corner, against the specification's limit of 3.0 ns.
+The latest sink of ``clk``, SRAM clock pins included, sees the edge 1.685 ns after the port at
+the slow corner in run 028, against the specification's limit of 3.0 ns. The final revision's
+figures are in the section Final revision below.
 
 
 Resets
@@ -112,7 +121,44 @@ VSS, one pair every 100 um, with the first VDD strap 40 um above the block's low
 VSS strap 20 um above its VDD strap. Every crossing of a strap with a stripe of its own net is
 a feed point, 336 for each net on this outline. The static IR drop of the block is judged at
 these points only, and ``make feed_points`` writes them for the sign-off configuration. Fed there,
-the routed block dropped 1.22 mV (0.10%) on VDD and 1.41 mV (0.12%) on VSS at 151 mW. A chip
+the routed base revision dropped 1.37 mV (0.114%) on VDD and 1.34 mV (0.112%) on VSS at 149 mW
+in the sign-off of run 028. A chip
 grid with straps further apart gives a larger drop than this. The specification's
 limit of 3% per rail holds for the whole path from the chip's supply, so the chip's own grid
 takes its share from the same budget.
+
+
+Final revision
+==============
+
+The final revision, ``shingle_pg_modulate``, is a drop-in replacement for the base revision.
+Its outline, pins, pin layers and power grid are the base's: the sign-off's frozen check of run
+028 found no change of ports, pins, pin order, outline or TopMetal1 against the base's final DEF,
+and ``make supply_check`` found every supply wire and via of the base on every layer. Its views
+have the same names in their own folder. What differs is given below, and in *Shingle-PG
+interface*, section Final revision.
+
+=====================================  ==========================  ==========================
+Item                                   Base revision               Final revision
+=====================================  ==========================  ==========================
+ID register                            0x53504701                  0x53504702
+MODULATE register (0x0E)               absent, reads 0             modulate colour, reset
+                                                                   0xFFFFFFFF
+Hit latency (cycles)                   16                          17
+STATUS.IDLE                            leaves out the output FIFO  as the interface defines
+                                       and a running apply (D-4)   it
+``clk`` mean arrival, slow/typ/fast    1.300 / 0.833 / 0.566       1.346 / 0.858 / 0.578
+(ns)
+``ring_clk`` mean arrival,             0.565 / 0.361 / 0.246       0.956 / 0.615 / 0.422
+slow/typ/fast (ns)
+Port registers from the mean, slow     0.295                       0.406
+(ns, at most)
+Latest ``clk`` sink, slow (ns)         1.685                       1.842
+IR drop, VDD / VSS                     1.37 / 1.34 mV at 149 mW    1.22 / 1.31 mV at 156 mW
+=====================================  ==========================  ==========================
+
+The mean arrivals are the sign-off's of run 028, the port registers and the latest sink come
+from ``make clock_checks`` of that run. The ring clock arrives about 0.39 ns later in the final
+revision, whose tree has the MODULATE register and more shadow bits to drive, so a chip that
+takes the final revision must balance its ring neighbours' port registers to that revision's
+figure.

@@ -800,6 +800,13 @@ and grid where they are. That spreads the drop over the whole core, which then e
 72.5% after routing with the trial's figures and 73.7% at 8%. At the requirements' 8% we expect
 the fallback to be needed.
 
+The fallback was needed (run 024). With the base cells locked, legalization found no site for
+1,288 of the 8,107 new cells, and with the base cells free to shift the multiplier's cells spread
+over the full bands, so the stage missed setup by 7 ns after three rounds of repair. The final
+revision therefore places its standard cells again with the base flow's scripts. The outline
+follows from the cell area frozen with the base RTL, so the die, rows, banks and grid stay, and
+every pin is put where the base's final DEF has it (run 026).
+
 Timing
 ------
 

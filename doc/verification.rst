@@ -219,81 +219,238 @@ interleaved_rows           every run with misses, with interleaved beats, and th
 =========================  ====================================================================
 
 
+Final revision
+==============
+
+The final revision, ``shingle_pg_modulate``, is tested by the same testbench with the changes of
+its patch, which ``make modulate-src`` applies to a copy of the RTL, testbench, model and cases
+under ``build/modulate/src``. In the copy the model multiplies every pixel by the applied colour,
+the testbench writes MODULATE where a case gives a colour, expects the ID 0x53504702 and reads its
+cases from the folder that ``+cases`` names, and ``tb_pixel_checker`` also takes expected pixels
+that the testbench computes itself. The copy's sign-off names the patched cases with ``+cases`` on
+every run.
+
+The cases whose names begin with ``modulate_`` come with the patch. They are the files that the
+command of ``make cases`` (``python3 model/make_cases.py --out tests/cases``) writes in the patched
+copy, which first checks the modulate arithmetic against round(f · m / 255) for all 65,536 pairs
+of 8-bit values and writes nothing on a mismatch. Written again in the patched copy of commit
+ad28286, they are identical to the patch's files. Every other case leaves MODULATE at its reset
+value, the identity colour, so its files are the same for both revisions.
+
+``make check-function-modulate`` runs the sign-off's bench, coverage and mutants checks on the
+patched copy. The final revision has twelve runs too. folds and reduction run one after the other
+in one simulation (``+test=folds,reduction``), and the twelfth run is
+``+test=modulate,modulate_idle``. The other runs are those of the base revision, with the final
+revision's ID.
+
+=============  ===================================================================  ==============
+Run            Drives and checks                                                    Covers
+=============  ===================================================================  ==============
+modulate       MODULATE reads 0xFFFFFFFF after power-on and reads back six written  R7, M-1,
+               patterns, and writes of XFORM_F and of the unmapped address 0x0F     DR-7
+               leave it unchanged. Cases with the identity colour, which gives the
+               base revision's pixels, with the zero colour, with the identity
+               written again over another colour, with three pseudo-random
+               premultiplied colours over the formats and wrap modes, and with a
+               colour whose channels exceed its alpha. A 13 x 13 ARGB1555 wrap
+               case with a fourth such colour, ``pix_ready`` at 50% and span gaps.
+               Every filtered value from 0 to 255 (an A8 ramp) under 64 colours,
+               so that each of the 65,536 pairs of filtered value and colour
+               channel is met once and checked against round(f · m / 255), which
+               the testbench computes itself. A new colour, and only the colour,
+               applied between two spans of a stream, where each span must show
+               the old or the new colour as a whole. MODULATE written 600 pixels
+               into a 1,920-pixel span, and written again while an apply is held
+               open by outstanding reads. A READ returns the new value at once,
+               and the pixels change colour only at the next apply, which takes
+               the value of its own request. Resets with a colour applied, 600
+               pixels into a 1,920-pixel span. After a ring reset alone the span
+               keeps its colour, and a READ of MODULATE offered in the first ring
+               cycle after the release is taken within 5 ring cycles and returns
+               0xFFFFFFFF. After a paint reset alone a span offered in the first
+               cycle after the release is taken and painted with the applied
+               colour, and MODULATE keeps a write made before the reset. After
+               both resets MODULATE reads 0xFFFFFFFF, APPLIED is 0, no span is
+               taken for 200 cycles, and the first apply paints with the identity
+               colour. Last, each reset alone at the offsets of cdc_sweep across a
+               transfer that changes only the colour, and both resets together at
+               offsets from 0.3 ns to 900 ns into it, each followed by the same
+               checks as after both resets.
+modulate_idle  A 6-pixel span on resident texels with ``pix_ready`` held low, so    D-4
+               that both groups wait in the output FIFO. STATUS must read IDLE 0
+               then, also in every read during an apply, which must still end
+               within the bound of *Shingle-PG interface*, section Configuration
+               and apply, and leave the six pixels waiting. Once ``pix_ready``
+               rises exactly six pixels must leave, checked against the model,
+               and IDLE must read 1 again. During an apply on an empty block at
+               least one STATUS read must show IDLE 0.
+=============  ===================================================================  ==============
+
+Checks of the final revision
+----------------------------
+
+Besides its sign-off, ``make signoff`` runs the project's own checks on the final revision's RTL
+and layout. Each is a make target that can also run alone.
+
+============================  ====================================================================
+Target                        Checks
+============================  ====================================================================
+modulate-xcheck               Four-state simulation of the patched RTL. No control output may be
+                              unknown after reset.
+modulate-scan                 Scan shift through every chain of the final revision's routed
+                              netlist.
+modulate-equivalence          The final revision's routed netlist against its RTL.
+supply_check                  The supply wires and vias of the final revision's layout against
+                              those of the base, layer by layer. ``test_supply_check`` must see
+                              it fail on a copy of the base with one Metal5 stripe moved.
+modulate-clock-checks         Insertion delay at every paint-clock sink and skew of the port
+                              registers, with the base's limits.
+modulate-check-floorplan      Utilization, keep-outs, pin sides, macro orientation, chains and
+                              routing layers against the floorplan.
+============================  ====================================================================
+
+
 Results
 =======
 
-Each figure below names the run that gave it. Times are those of ``make bench`` (Verilator) and
-``make bench-sim`` (the simulator). Coverage and mutants are the sign-off checks of those names,
-which repeat all twelve runs.
+Every figure in the tables below comes from run 028, the whole ``make signoff`` of commit 1a030d8
+from a clean clone, and names the check that gave it. The base revision's figures are the same in
+run 027 (commit ad28286), whose bench logs give the run times below. The bench check runs every
+run of the revision in Verilator. The coverage and mutants checks repeat all twelve runs and need
+every one of them to pass.
 
-=========================  ==========================  ===========  ============================
-Figure                     Measured                    Limit        Run
-=========================  ==========================  ===========  ============================
-hit_pixels_per_cycle       3.0000                      at least 3   workload
-hit_latency_cycles         16                          at most 20   workload
-Lines covered              100 % (1,322 of 1,322)      at least 90  coverage check, twelve runs
-Branches covered           99.4 % (517 of 520)         at least 90  coverage check, twelve runs
-Mutants caught, all        29 of 30                    26 of 30     mutants check, twelve runs
-Mutants caught, control    18 of 20                    14 of 20     mutants check, twelve runs
-=========================  ==========================  ===========  ============================
+Base revision
+-------------
 
-The coverage and mutant figures were taken before the last two trials of resets_both were
-added. Both checks need every run to pass, and those trials fail on the design as it stands.
+The base revision's sign-off gave SIGNOFF PASS in run 028.
 
-============  ======  =========  =========  ===============================================
-Run           Result  Verilator  Simulator  Note
-============  ======  =========  =========  ===============================================
-workload      pass    0.1 s      0.3 s
-misses        pass    0.6 s      1.2 s      48 rounds of the lock cases.
-folds         pass    0.0 s      0.3 s
-reduction     pass    0.1 s      0.5 s
-formats       pass    0.1 s      0.5 s
-resets_paint  pass    0.2 s      0.6 s
-resets_ring   pass    0.2 s      0.7 s
-resets_both   fail    0.2 s      0.8 s      See below.
-cdc_sweep     pass    1.1 s      1.4 s      264 trials over a 680 ns transfer.
-apply         pass    0.1 s      0.3 s      7 spans with the old settings and 7 with the new.
-axi_errors    pass    0.1 s      0.5 s      21 stray beats and 18 error beats, then 96
-                                             STATUS reads in the status order trials.
-random_start  pass    0.1 s      0.5 s      seed 7
-All runs              2.9 s      7.2 s
-============  ======  =========  =========  ===============================================
+=========================  ==========================  =============  ==========================
+Figure                     Measured                    Limit          Check in run 028
+=========================  ==========================  =============  ==========================
+hit_pixels_per_cycle       3.0000                      at least 3     bench, workload
+hit_latency_cycles         16                          at most 20     bench, workload
+Lines covered              100 % (1,331 of 1,331)      at least 90 %  coverage, twelve runs
+Branches covered           99.4 % (519 of 522)         at least 90 %  coverage, twelve runs
+Mutants caught, all        96.7 % (29 of 30)           at least 85 %  mutants, twelve runs
+Mutants caught, control    95 % (19 of 20)             at least 70 %  mutants, twelve runs
+=========================  ==========================  =============  ==========================
 
-The times of axi_errors are those of its run with the status order trials, the others predate
-them. With those trials all runs took 2.8 s in Verilator and 9.2 s in the simulator.
+Final revision
+--------------
 
-Both simulators give the same results and the same failing cycles. resets_both fails in its two
-last trials, where one reset starts 1 ns after the other ends. A ring reset right after a paint
-reset is taken by the paint side as both resets: ``axi_rready`` falls in cycles 28,363 and
-28,364, and at cycle 28,459 STATUS reads 0x20, so APPLIED and the applied configuration were
-cleared and spans are no longer taken. The paint side compares its clock-timed reset, which
-releases four edges after ``rst_n`` rises, with a two-flop copy of ``ring_rst_n``, so it sees an
-overlap that the ports never had. In the other order the ring side does the same with its own
-timed reset, and a STATUS read during the paint reset returns 0 at cycle 33,493 instead of the
-last copy. The interface defines both resets as both low together for at least 200 ns, so each
-of these resets acts alone.
+The final revision's sign-off gave SIGNOFF PASS in run 028. In run 027 it had failed on its
+crossings check alone: synthesis had merged ``rst_n`` past the reset synchronizers' scan bypass
+into the logic of 845 paint registers. The bypass muxes of the final revision are kit cells since
+then, so its two ``test_mode`` branches of reset_sync are no longer counted as branches.
 
-Three branches stay uncovered. The hold arm of the S7 valid register in coord_unit needs
-``grp_hold`` high without a replay load, but group control raises ``grp_hold`` in exactly the
-cycles of a replay load, so no input reaches it. The two ``test_mode`` arms of reset_sync belong
-to scan test, and the testbench holds ``test_mode`` at 0 as the interface requires in functional
-operation.
+=========================  ==========================  =============  ==========================
+Figure                     Measured                    Limit          Check in run 028
+=========================  ==========================  =============  ==========================
+hit_pixels_per_cycle       3.0000                      at least 3     bench, workload
+hit_latency_cycles         17                          at most 20     bench, workload
+Lines covered              100 % (1,355 of 1,355)      at least 90 %  coverage, twelve runs
+Branches covered           99.8 % (523 of 524)         at least 90 %  coverage, twelve runs
+Mutants caught, all        96.7 % (29 of 30)           at least 85 %  mutants, twelve runs
+Mutants caught, control    95 % (19 of 20)             at least 70 %  mutants, twelve runs
+=========================  ==========================  =============  ==========================
 
-Three mutants survived the mutants check on the base revision. The table gives what became of
-each. Numbers are those of the check's draw.
+The hit latency is one cycle longer than the base's, as the modulate stage adds one register
+between the filter and the port (*Shingle-PG specification*, section Final revision).
+
+Checks of the final revision in run 028
+---------------------------------------
+
+The project's own checks of the final revision ran in run 028 after its sign-off. Their lines
+below come from the log of ``make signoff``.
+
+========================  ======  ==============================================================
+Target                    Result  From the log
+========================  ======  ==============================================================
+modulate-xcheck           pass    Every control output known after reset (``axi_arvalid`` from
+                                  73.6 ns, the others from 4.2 ns or earlier), 8 row reads, 7
+                                  pixels, 0 unknown values.
+modulate-scan             pass    16 chains with 9,959 flops, all on chains: 613 or 614 flops on
+                                  each paint chain and 750 on the ring chain, 0 wrong bits.
+modulate-equivalence      pass    The routed netlist equal to the RTL from a reset of both
+                                  domains, with ``scan_en`` and ``test_mode`` held at 0 and the 12
+                                  SRAMs compared at their pins, in 85 s.
+supply_check              pass    VDD and VSS on Metal1 to TopMetal1 with no piece missing or
+                                  added against the base (43 TopMetal1 pieces of each).
+test_supply_check         pass    The check fails as it must on the moved Metal5 stripe (VDD, 1
+                                  missing, 1 added).
+modulate-clock-checks     pass    Latest paint-clock sink 1.842 ns at the slow corner, 1.180 ns
+                                  typical and 0.794 ns fast, of 9,221 sinks. 777 port registers
+                                  within 500 ps at every corner (0.406 ns at most, slow).
+modulate-check-floorplan  pass    Utilization 63.3 %, 9,959 scan flops with their scan pins
+                                  connected, pins, layers, halos and macro orientation as
+                                  planned.
+========================  ======  ==============================================================
+
+Bench runs
+----------
+
+Results are those of the bench check in run 027, and times are the wall times that its run logs
+give (Verilator, one thread). The simulator's times are not from run 027 and are left out.
+
+=============  ======  =======  ======  =======  ==================================================
+Run            Base    Base     Final   Final    Note
+               result  time     result  time
+=============  ======  =======  ======  =======  ==================================================
+workload       pass    0.06 s   pass    0.07 s   13,440 pixels checked in each revision.
+misses         pass    0.81 s   pass    0.92 s   1,210 spans and 13,672 row reads in each.
+folds          pass    0.05 s   pass    0.27 s   In the final revision folds and reduction run in
+                                                 one simulation, timed here.
+reduction      pass    0.13 s   pass
+formats        pass    0.13 s   pass    0.14 s
+resets_paint   pass    0.22 s   pass    0.18 s
+resets_ring    pass    0.15 s   pass    0.19 s
+resets_both    pass    0.31 s   pass    0.37 s
+cdc_sweep      pass    1.28 s   pass    1.70 s   264 trials over a 680 ns transfer in each.
+apply          pass    0.05 s   pass    0.05 s   7 spans with the old settings and 7 with the new
+                                                 in each.
+axi_errors     pass    0.10 s   pass    0.12 s   21 stray beats and 18 error beats, then 96
+                                                 STATUS reads in the status order trials, in
+                                                 each.
+random_start   pass    0.12 s   pass    0.14 s   seed 7
+modulate                        pass    6.72 s   Final revision only, in one simulation with
+                                                 modulate_idle (below).
+modulate_idle                   pass
+All runs               3.40 s           10.87 s
+=============  ======  =======  ======  =======  ==================================================
+
+The log of the twelfth run shows how far its trials went. The rounding trial met 65,536 pairs
+under 64 colours. The colour apply under a stream painted 7 spans with the old colour and 3 with
+the new. Each reset alone was tried 228 times across a 680 ns transfer of the colour, and both
+resets together 72 times. In modulate_idle, 4 STATUS reads were made with the six pixels waiting
+and 9 during the apply that followed, all with IDLE 0, and 4 of 9 reads during the apply on an
+empty block showed IDLE 0.
+
+The same three branches stay uncovered in both revisions. The hold arm of the S7 valid register in
+coord_unit needs ``grp_hold`` high without a replay load, but group control raises ``grp_hold``
+in exactly the cycles of a replay load, so no input reaches it. The two ``test_mode`` arms of
+reset_sync belong to scan test, and the testbench holds ``test_mode`` at 0 as the interface
+requires in functional operation.
+
+Surviving mutants
+-----------------
+
+Two mutants survived the base revision's mutants check in run 028, as in run 027. The table gives what became
+of each, and of mutant 101, which survived the check until the status order trials were added to
+axi_errors. Numbers are those of the check's draw.
 
 ============================================  ==================================================
 Mutant                                        Outcome
 ============================================  ==================================================
 15, coord_unit, lane 0: the S7 pixel bit      A real fault, which the check's start state hides.
 always taken from the replay history          Still a survivor of the check.
+(``rtl/coord_unit.sv`` line 141)
 93, miss_queue: an entry allocated in the     Proved equal to the design at the ports of
 cycle of a new report keeps its old sequence  miss_queue, for all time from a reset, by
-number                                        k-induction in SBY with smtbmc and Z3
-                                              (``make mutant_proofs``, 34 s).
-101, config_sync: the ring's copy of          Caught by axi_errors, in two of the twelve status
-READ_ERROR loaded in every ``ring_clk``       order trials.
-cycle
+number (``rtl/miss_queue.sv`` line 334)       k-induction in SBY with smtbmc and Z3
+                                              (``make mutant_proofs``).
+101, config_sync: the ring's copy of          Caught by axi_errors in run 028. The status
+READ_ERROR loaded in every ``ring_clk``       order trials of that run were added to catch it.
+cycle (``rtl/config_sync.sv`` line 296)
 ============================================  ==================================================
 
 In mutant 15 the pixel bit of lane 0 only circulates between the S7 register and the two history
@@ -323,12 +480,37 @@ found no answer within 600 s, so the proof is made with SBY.
 ``tests/formal/mutate.py`` writes the mutated copy into the build folder at run time, and
 ``tests/formal/mutant_miter.py`` builds the miter. The same proof was run on mutant 96 of the
 draw (miss_queue, an entry that is not current marked as picked once another is picked, which
-axi_errors catches): it fails in the first cycle after the reset, and a bounded check of the
-outputs alone finds them different in that cycle too (``make test_mutant_proofs``).
+the mutants check catches, with apply in run 028): it fails in the first cycle after the reset,
+and a bounded check of the outputs alone finds them different in that cycle too (``make
+test_mutant_proofs``).
+
+The final revision's mutants check in run 028 left the same two survivors, under the numbers of
+its own draw. Each makes the same change on the same line of the same file as a base survivor,
+and no new survivor appeared.
+
+=======================================  ===========================  ==========================
+Final revision's survivor                Same as the base's           Outcome
+=======================================  ===========================  ==========================
+16 (all), ``rtl/coord_unit.sv`` line     15                           Real fault hidden by the
+141, ``replay_load`` stuck at 1 for                                   start state, still a
+``quad_pixel`` of lane 0                                              survivor.
+93 (control), ``rtl/miss_queue.sv``      93                           Proved equal by
+line 334, the term                                                    ``make mutant_proofs``.
+``alloc_valid && pick_onehot[k]``
+stuck at 0 for ``entry_seq``
+=======================================  ===========================  ==========================
+
+The patch does not touch ``rtl/miss_queue.sv`` or ``rtl/coord_unit.sv``. With the patch applied,
+both files are identical to the base's, so the proof of mutant 93 holds for the final revision
+as well, and so does the account of mutant 15 above. The run of that mutant from a start of zeros
+was made on the base only. The final revision's draw also holds mutant 101, with the same change at
+line 299 of its ``rtl/config_sync.sv`` (the patch adds three lines above it), and axi_errors
+catches it there too.
 
 Two earlier survivors are now caught by the lock rounds of misses: a lane copy that loses the
 PENDING or VALID mark of one slot from the hit mask (lane 1, slot 13), and a slot that counts as
-PENDING for ever (slot 5).
+PENDING for ever (slot 5). In run 028 both revisions' draws hold the second as mutant 100, which
+misses catches.
 
 Before any of this ran on the design, every check was seen to fail on a purpose-made faulty
 design with the same ports, one fault at a time: a withdrawn read address in a paint reset, no

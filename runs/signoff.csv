@@ -1,16 +1,31 @@
 name,figure,value
 shingle_pg,bench_hit_latency_cycles,16
 shingle_pg,bench_hit_pixels_per_cycle,3
-shingle_pg,cell_area_um2,1.38359e+06
+shingle_pg,cell_area_um2,1.38836e+06
 shingle_pg,core_area_um2,2.99719e+06
 shingle_pg,die_area_um2,3.03019e+06
 shingle_pg,excepted_endpoints,5156
 shingle_pg,exceptions,20
-shingle_pg,hold_slack_ns,0.067649
+shingle_pg,hold_slack_ns,0.070221
 shingle_pg,max_delays_ns,6.3
 shingle_pg,period_ns,6.313
-shingle_pg,power_mw,148.228
-shingle_pg,setup_slack_ns,0.060659
+shingle_pg,power_mw,149.203
+shingle_pg,setup_slack_ns,0.354852
 shingle_pg,synth_cells,72826
 shingle_pg,timed_endpoints,40008
-shingle_pg,wire_length_um,4.63427e+06
+shingle_pg,wire_length_um,4.67052e+06
+shingle_pg_modulate,bench_hit_latency_cycles,17
+shingle_pg_modulate,bench_hit_pixels_per_cycle,3
+shingle_pg_modulate,cell_area_um2,1.46678e+06
+shingle_pg_modulate,core_area_um2,2.99719e+06
+shingle_pg_modulate,die_area_um2,3.03019e+06
+shingle_pg_modulate,excepted_endpoints,5496
+shingle_pg_modulate,exceptions,20
+shingle_pg_modulate,hold_slack_ns,0.094785
+shingle_pg_modulate,max_delays_ns,6.3
+shingle_pg_modulate,period_ns,6.313
+shingle_pg_modulate,power_mw,155.881
+shingle_pg_modulate,setup_slack_ns,0.366623
+shingle_pg_modulate,synth_cells,77881
+shingle_pg_modulate,timed_endpoints,41626
+shingle_pg_modulate,wire_length_um,4.99261e+06
