@@ -33,3 +33,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,uti
 026,2026-12-24,d961469,detailed_route,0.091,0.000,0.085,,0,,77753,63.2,final revision placed again with the base scripts and the base's pins; sign-off frozen slack and electrical passed (setup +0.155 hold +0.085); supply wires equal to the base; clock scan four-state and equivalence checks passed
 027,2026-12-24,ad28286,signoff,0.355,0.000,0.070,0,0,1388355,92849,59.8,make signoff of both revisions from a clean clone: base SIGNOFF PASS and all own checks and hand-off passed; final revision failed crossings (845 from rst_n through a merged reset bypass)
 028,2026-12-24,1a030d8,signoff,0.367,0.000,0.095,0,0,1466779,98780,63.3,make signoff of both revisions from a clean clone with the bypass muxes as kit cells: both SIGNOFF PASS and 19 of 19 own steps passed; figures recorded; base release run PASS (final revision's figures in this row)
+029,2026-12-24,1a030d8,release,0.367,0.000,0.095,0,0,,,,signoff run --release on run 028's builds: base SIGNOFF PASS (30 checks) and final revision SIGNOFF PASS (31 checks); record 17 of 17 within 2% for each
