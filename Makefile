@@ -14,6 +14,7 @@ include flow/flow.mk
 include flow/handoff.mk
 include tools/equivalence.mk
 include eco/eco.mk
+include eco/idle.mk
 include tests/scan/scan.mk
 include tests/xcheck/xcheck.mk
 include tests/formal/formal.mk
@@ -36,16 +37,18 @@ check-function:
 check-function-modulate: modulate-src
 	signoff run signoff/shingle_pg_modulate.toml --only $(CHECK_FUNCTION) --out $(BUILD)/signoff_function_modulate
 
-# The final revision's layout runs through detailed routing too, with its own checks
+# The later revisions' layouts run through detailed routing too, with their own checks
 check:
-	scripts/run_checks.sh check-function check-function-modulate mutant_proofs test_mutant_proofs ci_flow ci_route equivalence \
-	  modulate-check-floorplan modulate-check-route modulate-equivalence supply_check test_supply_check
+	scripts/run_checks.sh check-function check-function-modulate check-function-idle mutant_proofs test_mutant_proofs \
+	  ci_flow ci_route equivalence modulate-check-floorplan modulate-check-route modulate-equivalence supply_check \
+	  test_supply_check idle-check-route idle-equivalence
 
-# Sign-off of both revisions from a clean checkout, with the project's own checks and hand-off
+# Sign-off of all three revisions from a clean checkout, with the project's own checks and hand-off
 BASE_CHECKS = signoff-run clock_checks test_clock_checks scan_check test_scan_check xcheck test_xcheck
 MODULATE_CHECKS = modulate-signoff-run modulate-clock-checks modulate-check-floorplan modulate-scan modulate-xcheck \
   modulate-equivalence supply_check test_supply_check
-HANDOFF_CHECKS = handoff check_handoff test_check_handoff modulate-check-handoff
+IDLE_CHECKS = idle-signoff-run idle-clock-checks idle-check-floorplan idle-scan idle-xcheck idle-equivalence idle-supply-check
+HANDOFF_CHECKS = handoff check_handoff test_check_handoff modulate-check-handoff idle-check-handoff
 
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
@@ -54,7 +57,7 @@ signoff-run: gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
 signoff:
-	scripts/run_checks.sh $(BASE_CHECKS) $(MODULATE_CHECKS) $(HANDOFF_CHECKS)
+	scripts/run_checks.sh $(BASE_CHECKS) $(MODULATE_CHECKS) $(IDLE_CHECKS) $(HANDOFF_CHECKS)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -24,11 +24,12 @@ handoff_corner_libs = case $$corner in slow*) libs="$(call corner_libs,slow)"; s
 
 .PHONY: handoff handoff-revision check_handoff test_check_handoff
 
-# Both revisions, each in a folder of its own
+# Every revision, each in a folder of its own
 handoff:
 	$(MAKE) --no-print-directory handoff-revision
 	$(MOD_MAKE) -o $(MOD_FLOW)/final/$(FLOW_TOP).gds -o $(MOD_FLOW)/final/$(FLOW_TOP).v handoff-revision \
 	  HANDOFF_DIR=$(MOD_HANDOFF) HANDOFF_SIGNOFF_REPORT=$(BUILD)/signoff/shingle_pg_modulate/report.json
+	$(MAKE) --no-print-directory idle-handoff
 
 handoff-revision: $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_DB)
 	rm -rf $(HANDOFF_DIR)
