@@ -14,6 +14,21 @@ shingle_pg,setup_slack_ns,0.354852
 shingle_pg,synth_cells,72826
 shingle_pg,timed_endpoints,40008
 shingle_pg,wire_length_um,4.67052e+06
+shingle_pg_idle,bench_hit_latency_cycles,16
+shingle_pg_idle,bench_hit_pixels_per_cycle,3
+shingle_pg_idle,cell_area_um2,1.38853e+06
+shingle_pg_idle,core_area_um2,2.99719e+06
+shingle_pg_idle,die_area_um2,3.03019e+06
+shingle_pg_idle,excepted_endpoints,5160
+shingle_pg_idle,exceptions,20
+shingle_pg_idle,hold_slack_ns,0.07022
+shingle_pg_idle,max_delays_ns,6.3
+shingle_pg_idle,period_ns,6.313
+shingle_pg_idle,power_mw,149.222
+shingle_pg_idle,setup_slack_ns,0.354853
+shingle_pg_idle,synth_cells,72643
+shingle_pg_idle,timed_endpoints,40018
+shingle_pg_idle,wire_length_um,4.67562e+06
 shingle_pg_modulate,bench_hit_latency_cycles,17
 shingle_pg_modulate,bench_hit_pixels_per_cycle,3
 shingle_pg_modulate,cell_area_um2,1.46678e+06
