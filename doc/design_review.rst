@@ -205,8 +205,10 @@ none, and the bench run, model or check that covers the case.
        credit is back at the group control and no apply is in progress, while the apply's own
        wait still ignores the output FIFO, so an apply under a low ``pix_ready`` still ends. The
        base RTL is frozen, so the base keeps the fault, and the interface states what its IDLE
-       covers.
-     - final revision's bench, ``+test=modulate_idle``
+       covers. Revision 1.1 of the base takes the same fix alone, without the final revision's
+       longer confirm history, as an ECO on the base layout.
+     - final revision's bench, ``+test=modulate_idle``; revision 1.1's bench, ``+test=idle``,
+       which fails on the base RTL (``make test_idle_case``)
    * - M-1
      - MODULATE = 0x80402010 is applied and a 1,920-pixel span covers opaque white texels. A
        ring reset alone of 200 ns about 600 pixels in must leave every pixel at 0x80402010. If

@@ -162,3 +162,29 @@ from ``make clock_checks`` of that run. The ring clock arrives about 0.39 ns lat
 revision, whose tree has the MODULATE register and more shadow bits to drive, so a chip that
 takes the final revision must balance its ring neighbours' port registers to that revision's
 figure.
+
+
+Revision 1.1
+============
+
+Revision 1.1, ``shingle_pg_idle``, is the base revision's layout with the fix of finding D-4 made
+as an ECO. It keeps every base cell where it was, with its size, and adds 8 cells on free sites:
+two flip-flops and six gates (the sign-off's frozen check of run 031). Its ports, pins, outline,
+grid, clock tree and scan chains are the base's, but for two flops that join chains 3 and 7 and
+two leaves of the paint clock. Its views have the base's names in their own folder. A chip that
+takes the base revision takes revision 1.1 without other changes.
+
+=====================================  ==========================  ==========================
+Item                                   Base revision               Revision 1.1
+=====================================  ==========================  ==========================
+ID register                            0x53504701                  0x53504701
+STATUS.IDLE                            leaves out the output FIFO  as the interface defines
+                                       and a running apply (D-4)   it
+Scan chains 3 and 7 (flops)            591 each                    592 each
+Clock arrivals, port registers,        as above                    the same figures, run 031
+insertion, IR drop
+=====================================  ==========================  ==========================
+
+Software that reads IDLE to know that the block is empty can rely on it in revision 1.1 and in
+the final revision only. Both base revisions read the same ID, so a driver that must also run
+on the base revision keeps its check of ``pix_valid`` and APPLY_PENDING.

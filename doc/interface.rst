@@ -323,7 +323,7 @@ In the base revision IDLE leaves out two of these conditions (finding D-4 of *Sh
 review*). It reads 1 while confirmed pixels still wait in the output FIFO behind a low
 ``pix_ready``, and while an apply's divider runs. Software that needs the block empty in the base
 revision must also see ``pix_valid`` low, and must wait for APPLY_PENDING to clear. The final
-revision meets the definition above.
+revision and revision 1.1 of the base (section Revision 1.1) meet the definition above.
 
 Every STATUS bit except APPLY_PENDING, and every counter, is a copy that the paint side sends to
 the ring domain. A read shows the paint side as it was at most 16 ``ring_clk`` cycles earlier.
@@ -568,3 +568,22 @@ one group of three positions a cycle, with no empty cycle between spans, so a sp
 takes ceil(n/3) cycles at the port. Over the workload's 1,920-pixel spans that is three pixels
 a cycle. The first pixels of a span leave at most 20 cycles after the edge that accepts it, on an
 idle pipeline with every texel cached.
+
+
+Revision 1.1
+============
+
+Revision 1.1, ``shingle_pg_idle``, is the base revision with the fix of finding D-4 alone. It has
+the base revision's ports, registers, ID, timing and pixels. Only STATUS.IDLE differs: it reads 1
+only when no span, group or pixel is in the block, the output FIFO included, no read is
+outstanding and no apply is running, as the STATUS table defines it. An apply still ends while
+pixels wait behind a low ``pix_ready``, and IDLE reads 0 during that apply and after it, until
+the pixels have left.
+
+IDLE is a copy like the other STATUS bits, so a read shows the block as it was up to 16
+``ring_clk`` cycles earlier. A read that follows the last pixel at ``pix_valid`` by more than that
+shows IDLE 1 once the walker, the fill path and any apply are done.
+
+The ID register still reads 0x53504701, so software can't tell revision 1.1 from the base by its
+registers. Software that must run on both waits for ``pix_valid`` low and APPLY_PENDING clear as
+well, as the base revision needs.

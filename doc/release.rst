@@ -1,6 +1,17 @@
 =======================
-Shingle-PG release 1.0
+Shingle-PG release 1.1
 =======================
+
+Release 1.1 adds revision 1.1 of the base, ``shingle_pg_idle``, to the two revisions of release
+1.0. It is the base revision with the fix of finding D-4, so that STATUS.IDLE reads 0 while pixels
+wait in the output FIFO or an apply runs, made as an ECO on the base's routed database. The fix
+added 8 cells to the base layout, routed 29 changed nets again and moved no base cell. The base ships
+first, and the final revision waits for approval of its modulate colour, so revision 1.1 is the
+base that a chip takes until then. Release 1.0's two revisions are built and signed off as they
+were.
+
+Release 1.0
+===========
 
 Release 1.0 delivers both revisions of Shingle-PG as hard blocks with the same outline, pins and
 power grid. The base revision, ``shingle_pg``, is the frozen RTL without the modulate colour. The
@@ -16,33 +27,40 @@ Everything is built from the repository by make. Nothing that the table lists is
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 35 35
+   :widths: 25 25 25 25
 
    * - Deliverable
      - Base revision
+     - Revision 1.1
      - Final revision
    * - RTL
      - ``rtl/``
+     - ``build/idle/src/rtl/``, the base with ``eco/idle.patch`` (``make idle-src``)
      - ``build/modulate/src/rtl/``, the base with ``eco/modulate.patch``
        (``make modulate-src``)
    * - Layout (GDS)
      - ``make gds``
+     - ``make idle-gds``, the ECO stage on the base's final database
      - ``make modulate-gds``
    * - Hand-off views: GDS, LEF abstract, routed netlist, Liberty and SPEF for each corner,
        plain SDC for each mode and corner
      - ``make handoff``, into ``build/handoff/shingle_pg/``
+     - ``make handoff``, into ``build/handoff/shingle_pg_idle/``
      - ``make handoff``, into ``build/handoff/shingle_pg_modulate/``
    * - Sign-off
      - ``signoff run signoff/shingle_pg.toml``
+     - ``signoff run signoff/shingle_pg_idle.toml``
      - ``signoff run signoff/shingle_pg_modulate.toml``
-   * - Both revisions from a clean checkout, with every check
+   * - All three revisions from a clean checkout, with every check
+     - ``make signoff``
      - ``make signoff``
      - ``make signoff``
 
 The final revision's layout is built by the base flow's scripts with its pins taken from the
 base's final DEF. ``make signoff`` checks that its outline, pins and pin order are the base's
 (the sign-off's frozen check) and that its supply wires on every layer are the base's
-(``make supply_check``).
+(``make supply_check``). Revision 1.1's sign-off also holds every base cell's place and the
+clock tree to the base's final DEF, and ``make idle-supply-check`` compares its supply wires.
 
 Status
 ======

@@ -310,6 +310,30 @@ modulate-check-floorplan      Utilization, keep-outs, pin sides, macro orientati
 ============================  ====================================================================
 
 
+Revision 1.1
+------------
+
+Revision 1.1 runs the base revision's bench with one more run, idle, which is modulate_idle
+without the colour: the same spans, reads, applies and checks on the base case
+format_argb8888, with the base's latency of 16 cycles and 7 credits. Folds and reduction share
+one run, as in the final revision, so that the revision keeps the twelve runs that the limits
+allow. ``make test_idle_case`` runs idle on the base RTL and must see it fail. It fails with
+seven errors, every one on IDLE: four reads with the six pixels waiting, the ten reads during
+the apply, the read after it, and the apply on an empty block, where none of nine reads showed
+IDLE 0.
+
+Its own checks are those of the final revision, named ``idle-xcheck``, ``idle-scan``,
+``idle-equivalence``, ``idle-supply-check``, ``idle-clock-checks``, ``idle-check-floorplan`` and
+``idle-check-route``. The floorplan check reads the final DEF, since the ECO has no placement
+stage of its own.
+
+The idle run has known limits. Its waits of 40 cycles and 17 ``ring_clk`` cycles pass, but how
+close they lie to what the design needs was not measured. A status copy slower than 17 ring
+cycles alone would still pass the reads with the pixels waiting. During the apply on an empty
+block one read with IDLE 0 is enough, so a fix that cleared IDLE only briefly there would pass
+too. It runs at one seed and the nominal period only.
+
+
 Results
 =======
 
@@ -383,6 +407,38 @@ modulate-clock-checks     pass    Latest paint-clock sink 1.842 ns at the slow c
                                   within 500 ps at every corner (0.406 ns at most, slow).
 modulate-check-floorplan  pass    Utilization 63.3 %, 9,959 scan flops with their scan pins
                                   connected, pins, layers, halos and macro orientation as
+                                  planned.
+========================  ======  ==============================================================
+
+Revision 1.1 in run 031
+-----------------------
+
+Revision 1.1's sign-off gave SIGNOFF PASS in run 031, a release run of commit d8e674e from a
+clean clone. Its bench check passed all twelve runs, idle among them, with the base's figures
+(3.0000 pixels a cycle, latency 16). Coverage was 100% of lines and 99.4% of branches, the same
+three branches as the base's. The mutants check caught 29 of 30 and 19 of 20 control mutants.
+Its two survivors make the same changes on the same lines of ``coord_unit.sv`` and
+``miss_queue.sv`` as the base's survivors 15 and 93, files that the patch does not touch, so the
+accounts of both above hold for them, and no new survivor appeared. The idle run's log gives 4
+STATUS reads with the pixels waiting and 10 during the apply, all with IDLE 0, and 4 of 9 reads
+during the apply on an empty block with IDLE 0.
+
+========================  ======  ==============================================================
+Target                    Result  From the log of run 031
+========================  ======  ==============================================================
+idle-xcheck               pass    Every control output known after reset (``axi_arvalid`` from
+                                  73.6 ns, the others from 4.2 ns or earlier), 0 unknown values.
+idle-scan                 pass    16 chains with 9,564 flops, all on chains: 591 or 592 flops on
+                                  each paint chain and 686 on the ring chain, 0 wrong bits.
+idle-equivalence          pass    The routed netlist equal to the patched RTL from a reset of
+                                  both domains, with ``scan_en`` and ``test_mode`` held at 0 and
+                                  the 12 SRAMs compared at their pins, in 69 s.
+idle-supply-check         pass    VDD and VSS on Metal1 to TopMetal1 with no piece missing or
+                                  added against the base.
+idle-clock-checks         pass    Latest paint-clock sink 1.685 ns at the slow corner, of 8,890
+                                  sinks, and 746 port registers within 500 ps at every corner.
+idle-check-floorplan      pass    Utilization 59.8 % on the final DEF, 9,564 scan flops with
+                                  their scan pins connected, pins, layers, halos and macros as
                                   planned.
 ========================  ======  ==============================================================
 
