@@ -15,6 +15,7 @@ include flow/handoff.mk
 include tools/equivalence.mk
 include eco/eco.mk
 include eco/idle.mk
+include flow/breakdown.mk
 include tests/scan/scan.mk
 include tests/xcheck/xcheck.mk
 include tests/formal/formal.mk

@@ -36,3 +36,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,uti
 029,2026-12-24,1a030d8,release,0.367,0.000,0.095,0,0,,,,signoff run --release on run 028's builds: base SIGNOFF PASS (30 checks) and final revision SIGNOFF PASS (31 checks); record 17 of 17 within 2% for each
 030,2026-12-24,d8e674e,signoff,0.355,0.000,0.070,,0,1388529,92857,59.8,revision 1.1 as an ECO on the base's final database: 8 cells added with no base cell moved removed or resized; 29 nets routed again and no repair; sign-off of the development build SIGNOFF PASS (frozen 8/8 with placement and clock tree; 33 nets rerouted) and figures recorded
 031,2026-12-24,d8e674e,release,0.355,0.000,0.070,,0,1388529,92857,59.8,make signoff of all three revisions from a clean clone with every sign-off a release run: base revision 1.1 and final SIGNOFF PASS with record 17 of 17 each; every own check and hand-off passed (revision 1.1's figures in this row)
+032,2026-12-24,d8e674e,breakdown,0.367,0.000,0.095,,0,1466779,98780,63.3,breakdown of run 031 final revision by class unit and power group: 10900 tie cells; 7200 slew and load buffers from placement repair; 40 mW of register clock power in ungated units that hold their values

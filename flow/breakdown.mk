@@ -1,0 +1,24 @@
+# Placed cells, area and workload power of each revision by class and unit, included by the top Makefile
+# The targets read a finished layout and its sign-off and build neither, so they fail where one
+# is missing.
+
+.PHONY: breakdown modulate-breakdown
+
+# Breakdowns of flow folder $(1), with top $(2), and sign-off folder $(3), into $(1)/reports
+define breakdown_reports
+	@for input in $(1)/7_final.odb $(1)/synth/$(2).v $(1)/final/$(2).v $(3)/report.json $(3)/power/power.tcl \
+	  $(3)/power/instances.tsv $(3)/activity/activity.tcl; do \
+	  test -f $$input || { echo "breakdown: no $$input, so the layout or its sign-off has not run"; exit 1; }; \
+	done
+	mkdir -p $(1)/reports
+	BREAKDOWN_DB=$(1)/7_final.odb BREAKDOWN_SYNTH=$(1)/synth/$(2).v BREAKDOWN_OUT=$(1)/reports/cell_breakdown.txt \
+	  $(PNR_CMD) -log $(1)/reports/cell_breakdown.log scripts/cell_breakdown.tcl > /dev/null
+	$(PYTHON) scripts/power_breakdown.py $(3) $(1)/final/$(2).v --out $(1)/reports/power_breakdown.txt
+	cat $(1)/reports/cell_breakdown.txt $(1)/reports/power_breakdown.txt
+endef
+
+breakdown:
+	$(call breakdown_reports,$(FLOW_BUILD),$(FLOW_TOP),$(BUILD)/signoff/shingle_pg)
+
+modulate-breakdown:
+	$(call breakdown_reports,$(MOD_FLOW),$(MOD_TOP),$(BUILD)/signoff/shingle_pg_modulate)
