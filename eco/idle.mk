@@ -107,6 +107,13 @@ idle-equivalence: idle-final
 idle-supply-check: idle-final
 	$(PYTHON) scripts/check_supply.py $(FLOW_BUILD)/final/$(FLOW_TOP).def $(IDLE_FLOW)/final/$(FLOW_TOP).def
 
+# Nets whose pins or wires differ from the base's, for the run record
+.PHONY: idle-route-diff
+idle-route-diff: idle-final
+	mkdir -p $(IDLE_FLOW)/reports
+	$(PYTHON) scripts/route_diff.py $(FLOW_BUILD)/final/$(FLOW_TOP).def $(IDLE_FLOW)/final/$(FLOW_TOP).def > $(IDLE_FLOW)/reports/route_diff.txt
+	grep -v '^pins\|^new' $(IDLE_FLOW)/reports/route_diff.txt
+
 idle-handoff: idle-gds
 	$(IDLE_MAKE) -o $(IDLE_FLOW)/final/$(FLOW_TOP).gds -o $(IDLE_FLOW)/final/$(FLOW_TOP).v handoff-revision \
 	  HANDOFF_DIR=$(IDLE_HANDOFF) HANDOFF_SIGNOFF_REPORT=$(BUILD)/signoff/shingle_pg_idle/report.json

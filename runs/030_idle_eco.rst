@@ -63,11 +63,13 @@ reported as 9 loads on ``rebuffer11095``. Each now takes the nearest net of the 
 with a free load, 7 to 108 um away.
 
 The new flops go into the nearest chain of their clock among the shortest ones. The nearest
-chains overall, 6 and 9 um away, held 592 flops already, and a flop there would have made the
-longest chain 593 flops, which sets the shift cycles of every test pattern, and broke the
-project's rule of paint chains within one flop of each other (``make idle-scan`` failed with
-591 to 593 on that trial). The flops joined chains 3 and 7 instead, 273 and 280 um from their
-neighbours, and every paint chain now holds 591 or 592 flops.
+chains overall, 6 and 9 um away, held 592 flops already, and a flop there would have made a
+paint chain of 593 flops. That would not have lengthened a test pattern, since the ring clock's
+chain of 686 flops is the longest and sets the shift cycles of every pattern. It would have
+broken the project's rule that the paint chains stay within one flop of each other, which the
+scan check holds (``make idle-scan`` failed with 591 to 593 on that trial). The flops joined
+chains 3 and 7 instead, 273 and 280 um from their neighbours, and every paint chain now holds
+591 or 592 flops. The longer scan wires cost nothing at the 25 MHz shift clock.
 
 The 29 changed nets lost their wires and were routed again incrementally. Timing on the
 extracted wires needed no repair, so the repair limited to the changed nets did not run.
@@ -112,8 +114,19 @@ only allowed change.
      - 4 paint chains of 591 flops and 11 of 592, 686 on the ring clock
      - 2 paint chains of 591 flops and 13 of 592, 686 on the ring clock
 
-The frozen check counts 33 nets whose wires differ from the base's, four more than the 29 nets
-whose pins changed. The four were not traced further. The clock,
+The frozen check counts 33 nets whose wires differ from the base's. The ECO stage's 29 changed
+nets include the supplies VDD and VSS, whose pin lists grow with every new cell while their
+rails and stripes stay as they were, so 27 signal nets changed pins and lost their wires (8 of
+them new). A comparison of every signal net's pins and routing between the two final DEFs
+(``make idle-route-diff``) finds 34 nets
+that differ: these 27, and 7 whose pins are the base's but whose wires the detailed router
+changed too (its first pass left 3 violations, which the next iteration cleared). The 7 are
+``net11095``, ``net26911`` and ``net3024``, the reset and scan-enable nets on which the netlist
+update first hung new pins before the ECO moved those pins to other nets of the same trees, and
+``g_lane[0].u_lane.u_lookup._0165_``,
+``u_group_control.outstanding[1]``, ``u_span_walker.u_reduce_v._2047_`` and
+``u_span_walker.u_reduce_v._2050_``. The frozen check's count of 33 is one below this
+comparison's 34, and which net it leaves out was not traced. The clock,
 scan flush, four-state, floorplan, route, supply-wire and equivalence checks passed on it, as did
 the hand-off with the check of its plain constraints.
 
