@@ -37,6 +37,27 @@ foreach iterm $bank_pins {
   $iterm disconnect
 }
 
+# Clock gates of the paint clock, which join the early branches below. Gates of the ring clock
+# stay on its own tree. A gate whose registers spread along more than one and a half quarters
+# of the strip is wide: its tree is as long as the trunk's, so it hangs beside the root.
+set paint_gates {}
+set wide_gates {}
+foreach iterm [$clock_net getITerms] {
+  set gate [$iterm getInst]
+  if {[[$gate getMaster] getName] ne $::env(CLOCK_GATE_CELL)} continue
+  set xs {}
+  foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$sink isInputSignal]} {
+      lappend xs [lindex [[$sink getInst] getLocation] 0]
+    }
+  }
+  if {[llength $xs] && ([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / $dbu > 1.5 * $quarter} {
+    lappend wide_gates $gate
+  } else {
+    lappend paint_gates $gate
+  }
+}
+
 # Taps, one for each quarter of the strip
 # A tap stands at the middle of its quarter and takes every sink of the paint clock there: the
 # registers and the clock gates. The taps lie at 1/8 and 3/8 of the strip on either side of the
@@ -83,8 +104,38 @@ foreach tap $taps {
 foreach inst [get_cells -hierarchical -filter "ref_name == $::env(CLOCK_GATE_CELL)" *] {
   lappend tree_nets [get_name [get_nets -of_objects [get_pins [get_name $inst]/GCLK]]]
 }
-lappend tree_nets [get_name [get_nets -of_objects [get_ports ring_clk]]]
+
+# Gates of the ring clock leave its tree while it is built and join it again at its root below,
+# so that their registers come about when the others do.
+set ring_net [[$block findBTerm ring_clk] getNet]
+set ring_gates {}
+foreach iterm [$ring_net getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] eq $::env(CLOCK_GATE_CELL)} {
+    lappend ring_gates $iterm
+  }
+}
+foreach iterm $ring_gates {
+  $iterm disconnect
+}
+lappend tree_nets [$ring_net getName]
 clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size 8 {*}$::env(CTS_ARGS)
+
+set ring_buffers {}
+for {set first 0} {$first < [llength $ring_gates]} {incr first 8} {
+  set part [lrange $ring_gates $first [expr {$first + 7}]]
+  set xs {}
+  set ys {}
+  foreach iterm $part {
+    $iterm connect $ring_net
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs [expr {double($x) / $dbu}]
+    lappend ys [expr {double($y) / $dbu}]
+  }
+  set x [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+  set y [expr {([tcl::mathop::+ {*}$ys]) / [llength $ys]}]
+  lappend ring_buffers [insert_buffer -buffer_cell $bank_cell -load_pins [lmap iterm $part { sta_pin $iterm }] \
+    -location [list $x $y] -buffer_name ring_gate_clk -net_name ring_gate_clk]
+}
 
 # Bank clocks
 # Each bank gets a buffer at the middle of its pin edge, in the rows beyond the halo.
@@ -113,7 +164,7 @@ foreach iterm $bank_pins {
 # nearest together.
 set early_loads {{} {} {} {}}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $::env(CLOCK_GATE_CELL)} {
+  if {$inst in $paint_gates} {
     set clock_pin [$inst findITerm CLK]
   } elseif {[[$inst getMaster] getName] eq $bank_cell && [string match clk_bank* [$inst getName]]} {
     set clock_pin [$inst findITerm A]
@@ -140,7 +191,23 @@ for {set index 0} {$index < 4} {incr index} {
       -location [list $x $middle_y] -buffer_name clk_early -net_name clk_early]
   }
 }
-set_dont_touch [concat $bank_buffers $early_buffers]
+
+# Wide gates
+# Their registers came 0.3 ns after their neighbours behind an early buffer (run 033), so they
+# take their clock from a buffer beside the root, fed by the clock pin.
+set wide_buffers {}
+for {set first 0} {$first < [llength $wide_gates]} {incr first 8} {
+  set wide_pins {}
+  foreach gate [lrange $wide_gates $first [expr {$first + 7}]] {
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect [[$block findBTerm clk] getNet]
+    lappend wide_pins [sta_pin $clock_pin]
+  }
+  lappend wide_buffers [insert_buffer -buffer_cell $trunk_cell -load_pins $wide_pins \
+    -location [list $centre_x $middle_y] -buffer_name clk_wide -net_name clk_wide]
+}
+set_dont_touch [concat $bank_buffers $early_buffers $wide_buffers $ring_buffers]
 detailed_placement
 
 # Constraints again, now against the built tree, in both modes
@@ -150,9 +217,15 @@ estimate_parasitics -placement
 
 # Setup and hold repair in both modes
 # Every end is held to 0.1 ns of hold slack at the fast corner, which the banks' inputs needed on
-# this kit and which covers the change from estimated to extracted wires elsewhere.
+# this kit and which covers the change from estimated to extracted wires elsewhere. HOLD_MARGIN
+# sets another margin, and RECOVER_POWER a recovery as at placement.
+set hold_margin [flow_setting HOLD_MARGIN 0.1]
 repair_timing -setup
-repair_timing -hold -hold_margin 0.1
+set recover [flow_setting RECOVER_POWER 0]
+if {$recover > 0} {
+  repair_timing -recover_power $recover -setup_margin [flow_setting RECOVER_MARGIN 0.3]
+}
+repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
 

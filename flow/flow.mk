@@ -37,6 +37,21 @@ FLOORPLAN_PINS ?=
 export FLOW_TOP FLOW_BUILD PLACE_DENSITY SDC_FUNC SDC_SHIFT PLATFORM_DIR TECH_LEF SC_LEF SRAM_LEF SLOW_LIB FAST_LIB
 export SRAM_CELL SRAM_SLOW_LIB SRAM_FAST_LIB SIGNOFF_SDC_DIR DONT_USE_CELLS CLOCK_GATE_CELL RESET_PORTS FLOORPLAN_PINS
 
+# Settings of the stages, left empty for the base and revision 1.1, whose stages then take the
+# defaults that built their releases
+# REMOVE_SYNTH_BUFFERS: 1 takes synthesis's buffers out before placement
+# TIE_FANOUT, TIE_SPAN: pins that one tie cell holds, and their extent in um
+# CONTROL_TREES: nets whose buffer trees placement builds by zone before repair
+# RECOVER_POWER, RECOVER_MARGIN: share of paths, and the setup slack they keep, for power recovery
+# HOLD_MARGIN, ROUTE_HOLD_MARGIN: hold slack that repair aims at before and after detailed routing
+# ROUTE_SETUP_MARGIN: setup slack that the repair on extracted wires aims at
+# SPEND_SLACK: 1 lets placement and setup repair give slack beyond their aim for area and power
+PLACE_SETTINGS = REMOVE_SYNTH_BUFFERS TIE_FANOUT TIE_SPAN CONTROL_TREES RECOVER_POWER RECOVER_MARGIN SPEND_SLACK
+CLOCK_SETTINGS = HOLD_MARGIN RECOVER_POWER RECOVER_MARGIN
+ROUTE_SETTINGS = ROUTE_HOLD_MARGIN ROUTE_SETUP_MARGIN
+export $(sort $(PLACE_SETTINGS) $(CLOCK_SETTINGS) $(ROUTE_SETTINGS))
+settings_words = $(foreach name,$(1),$(if $($(name)),$(name)=$($(name))))
+
 # Writes the key $@ from the checksums of files $(1) and the words $(2), touching it only on change
 flow_key = { echo '$(2)'; sha256sum $(1); } > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 
@@ -78,7 +93,7 @@ pdn: $(FLOW_BUILD)/2_pdn.odb
 
 # Placement, with the scan chains stitched after the first global placement
 $(FLOW_BUILD)/3_place.key: $(FLOW_BUILD)/2_pdn.odb flow_keys
-	@$(call flow_key,$(FLOW_BUILD)/2_pdn.key flow/setup.tcl flow/place.tcl flow/scan.tcl flow/ties.tcl,)
+	@$(call flow_key,$(FLOW_BUILD)/2_pdn.key flow/setup.tcl flow/place.tcl flow/scan.tcl flow/ties.tcl flow/control_trees.tcl,$(call settings_words,$(PLACE_SETTINGS)))
 
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_place.key
 	FLOW_INPUT=$(FLOW_BUILD)/2_pdn.odb $(PNR_CMD) -log $(FLOW_BUILD)/3_place.log flow/place.tcl > /dev/null
@@ -87,7 +102,7 @@ place: $(FLOW_BUILD)/3_place.odb
 
 # Clock trees, with setup and hold repair behind them
 $(FLOW_BUILD)/4_cts.key: $(FLOW_BUILD)/3_place.odb flow_keys
-	@$(call flow_key,$(FLOW_BUILD)/3_place.key flow/setup.tcl flow/modes.tcl flow/clock.tcl $(SDC_SHIFT),$(CTS_ARGS))
+	@$(call flow_key,$(FLOW_BUILD)/3_place.key flow/setup.tcl flow/modes.tcl flow/clock.tcl $(SDC_SHIFT),$(CTS_ARGS) $(call settings_words,$(CLOCK_SETTINGS)))
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.key
 	FLOW_INPUT=$(FLOW_BUILD)/3_place.odb $(PNR_CMD) -log $(FLOW_BUILD)/4_cts.log flow/clock.tcl > /dev/null
@@ -96,7 +111,7 @@ clock: $(FLOW_BUILD)/4_cts.odb
 
 # Global routing and antenna diodes
 $(FLOW_BUILD)/5_grt.key: $(FLOW_BUILD)/4_cts.odb flow_keys
-	@$(call flow_key,$(FLOW_BUILD)/4_cts.key flow/setup.tcl flow/modes.tcl flow/groute.tcl,)
+	@$(call flow_key,$(FLOW_BUILD)/4_cts.key flow/setup.tcl flow/modes.tcl flow/groute.tcl,$(call settings_words,HOLD_MARGIN))
 
 $(FLOW_BUILD)/5_grt.odb: $(FLOW_BUILD)/5_grt.key
 	FLOW_INPUT=$(FLOW_BUILD)/4_cts.odb $(PNR_CMD) -log $(FLOW_BUILD)/5_grt.log flow/groute.tcl > /dev/null
@@ -105,7 +120,7 @@ groute: $(FLOW_BUILD)/5_grt.odb
 
 # Detailed routing
 $(FLOW_BUILD)/6_route.key: $(FLOW_BUILD)/5_grt.odb flow_keys
-	@$(call flow_key,$(FLOW_BUILD)/5_grt.key flow/setup.tcl flow/modes.tcl flow/route.tcl,)
+	@$(call flow_key,$(FLOW_BUILD)/5_grt.key flow/setup.tcl flow/modes.tcl flow/route.tcl,$(call settings_words,$(ROUTE_SETTINGS)))
 
 $(FLOW_BUILD)/6_route.odb: $(FLOW_BUILD)/6_route.key
 	FLOW_INPUT=$(FLOW_BUILD)/5_grt.odb $(PNR_ROUTE_CMD) -log $(FLOW_BUILD)/6_route.log flow/route.tcl > /dev/null

@@ -30,7 +30,7 @@ repair_timing -setup -setup_margin -0.3
 # The global routes price the clock tree and the short paths into the banks differently from the
 # placement's estimate, which took up to 0.07 ns of hold slack at the banks' data inputs in run 010,
 # so hold is repaired again to the same 0.1 ns.
-repair_timing -hold -hold_margin 0.1
+repair_timing -hold -hold_margin [flow_setting HOLD_MARGIN 0.1]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_grt_congestion.rpt
 

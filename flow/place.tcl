@@ -3,9 +3,26 @@
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 source [file join [file dirname [info script]] ties.tcl]
+source [file join [file dirname [info script]] control_trees.tcl]
 
 # Target density a little above the utilization the floorplan aims at, so cells spread evenly
 set density $::env(PLACE_DENSITY)
+
+# Synthesis buffers
+# REMOVE_SYNTH_BUFFERS 1 takes out the buffers that synthesis drew for fanout on its own estimate,
+# so that repair buffers the placed nets only where slew, load and timing ask for it.
+if {[flow_setting REMOVE_SYNTH_BUFFERS 0]} {
+  set synth_buffers {}
+  foreach inst [get_cells -hierarchical -filter "is_buffer == 1" *] {
+    if {![[[ord::get_db_block] findInst [get_name $inst]] isDoNotTouch]} {
+      lappend synth_buffers [get_name $inst]
+    }
+  }
+  puts "synthesis buffers: [llength $synth_buffers]"
+  if {[llength $synth_buffers]} {
+    remove_buffers {*}$synth_buffers
+  }
+}
 
 # Lanes
 # The lanes are alike to the placer, which left one lane's logic under another lane's banks and
@@ -56,6 +73,11 @@ foreach fence $fences {
 }
 
 # Timing-driven placement, with the scan inputs still open
+# SPEND_SLACK 1 lets this placement and every later setup repair give slack beyond their aim for
+# area and power.
+if {[flow_setting SPEND_SLACK 0]} {
+  set_opt_config -spend_slack 1
+}
 global_placement -timing_driven -skip_initial_place -density $density
 
 # Scan chains
@@ -68,7 +90,8 @@ stitch_scan_chains {clk 0 15 ring_clk 15 1} scan_in scan_out
 # Constant inputs
 # Each held pin, the banks' bit masks and the reset pins of flops without a reset among them, gets
 # a tie cell of its own a little apart from it, in place of the trees from one tie cell.
-split_constant_nets 2.0
+# TIE_FANOUT above 1 lets one tie cell hold that many pins within TIE_SPAN um.
+split_constant_nets 2.0 [flow_setting TIE_FANOUT 1] [flow_setting TIE_SPAN 0]
 
 # Port buffers and the repair of slew, load and fanout
 # Every port meets a buffer of its own, so that the neighbours see one known load and driver.
@@ -77,6 +100,24 @@ split_constant_nets 2.0
 # for the neighbours' port registers, which Liberty doesn't give.
 set_max_transition 0.5 [all_outputs]
 buffer_ports
+
+# Planned trees of scan enable and the resets
+# CONTROL_TREES names scan_en and resets for trees built by zone, where repair otherwise grows
+# them net by net. Scan enable reaches every flop and is never timed, so its tree is held as
+# built. The reset trees stay open to repair, which mends their recovery paths and the noise
+# that the router estimates on their long nets.
+foreach control [flow_setting CONTROL_TREES ""] {
+  if {$control eq "scan_en"} {
+    build_control_tree scan_en sg13g2_buf_1
+  } elseif {$control eq "resets"} {
+    dict for {net_name name} [reset_nets] {
+      build_control_tree $net_name sg13g2_buf_1 $name 0
+    }
+  } else {
+    error "CONTROL_TREES: unknown net $control"
+  }
+}
+
 estimate_parasitics -placement
 repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 
@@ -84,6 +125,14 @@ repair_design {*}$::env(REPAIR_DESIGN_ARGS)
 # The resets and other nets of high fanout get their buffer trees from the repair of slew above,
 # which doesn't look at timing, so their far ends miss setup until this repair.
 repair_timing -setup
+
+# Power recovery
+# RECOVER_POWER above 0 takes out buffers and downsizes cells on paths whose slack exceeds
+# RECOVER_MARGIN, so that later repairs add back only what the tree and the wires need.
+set recover [flow_setting RECOVER_POWER 0]
+if {$recover > 0} {
+  repair_timing -recover_power $recover -setup_margin [flow_setting RECOVER_MARGIN 0.3]
+}
 
 detailed_placement
 check_placement

@@ -13,10 +13,10 @@ detailed_route -output_drc $reports/6_route_drc.rpt -verbose 1
 # Each round extracts the routes with the sign-off's corner factors, repairs slew, load, setup and
 # hold, and routes the changed nets again. On run 021's layout this timing read setup 52 ps more
 # optimistic than the sign-off's and hold at the fast corner 18 ps more pessimistic, so setup
-# aims at 0.06 ns and hold at 0.05 ns. Slew and load keep a tenth of their limits for the
-# extraction's own error.
-set setup_margin 0.06
-set hold_margin 0.05
+# aims at 0.06 ns and hold at 0.05 ns, unless ROUTE_SETUP_MARGIN and ROUTE_HOLD_MARGIN set other
+# aims. Slew and load keep a tenth of their limits for the extraction's own error.
+set setup_margin [flow_setting ROUTE_SETUP_MARGIN 0.06]
+set hold_margin [flow_setting ROUTE_HOLD_MARGIN 0.05]
 for {set round 1} {$round <= 2} {incr round} {
   extract_corners 6_route
   set setup [tcl::mathfunc::min [worst_slack -max -scene slow] [worst_slack -max -scene shift_slow]]

@@ -59,6 +59,14 @@ foreach {scene factor} $::corner_capacitance {
 
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Setting of a stage from the environment, or its default where the make call leaves it unset
+proc flow_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
 # Saves the stage as a database for the next one and as DEF for other tools
 proc save_stage {name} {
   write_db $::env(FLOW_BUILD)/$name.odb

@@ -37,7 +37,7 @@ proc constant_loads {net value} {
   return [list $loads $cells]
 }
 
-proc split_constant_nets {separation} {
+proc split_constant_nets {separation {fanout 1} {span 0}} {
   set block [ord::get_db_block]
   set ports {1 {sg13g2_tiehi L_HI} 0 {sg13g2_tielo L_LO}}
 
@@ -96,10 +96,99 @@ proc split_constant_nets {separation} {
   }
   puts "ties: [llength $loads] held pins, [llength $cells] buffers and inverters removed"
 
-  # A tie cell of its own beside each pin
+  # A tie cell of its own beside each pin, or one for each group of nearby pins
+  if {$fanout > 1} {
+    dict for {value port} $ports {
+      share_tie_cells [dict get $nets $value] {*}$port $fanout $span
+    }
+    return
+  }
   dict for {value port} $ports {
     lassign $port master pin
     set library [get_name [get_property [lindex [get_lib_cells $master] 0] library]]
     repair_tie_fanout -separation $separation $library/$master/$pin
   }
+}
+
+# Shared tie cells
+# The held pins of one value are cut into groups of at most fanout pins within a square of span
+# um, walking along strips of span height. Each group gets its own tie cell at its
+# median pin, so no tie net is longer than about twice the span. At 8 pins within 40 um a net
+# stays under 50 fF, a sixth of the tie cell's load limit.
+proc share_tie_cells {net master pin fanout span} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {round($span * $dbu)}]
+  set tie_master [[ord::get_db] findMaster $master]
+
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [[$iterm getInst] getLocation] x y
+      }
+      lappend loads [list [expr {$y / $limit}] $x $y $iterm]
+    }
+  }
+  set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
+
+  # Groups along each strip
+  set groups {}
+  set group {}
+  foreach load $loads {
+    lassign $load - x y
+    set trial [concat $group [list $load]]
+    set xs [lmap item $trial { lindex $item 1 }]
+    set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    if {[llength $group] && ([llength $group] >= $fanout || $extent > $limit || [lindex $load 0] != [lindex $group 0 0])} {
+      lappend groups $group
+      set group [list $load]
+    } else {
+      set group $trial
+    }
+  }
+  if {[llength $group]} {
+    lappend groups $group
+  }
+
+  # One tie cell and net for each group, the old tie cell and net go
+  set old_ties {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend old_ties [$iterm getInst]
+    }
+  }
+  set index 0
+  foreach group $groups {
+    set name "tie_${pin}_$index"
+    set tie [odb::dbInst_create $block $tie_master $name]
+    set middle [lindex [lsort -integer -index 1 $group] [expr {[llength $group] / 2}]]
+    $tie setLocation [lindex $middle 1] [lindex $middle 2]
+    $tie setPlacementStatus PLACED
+    set tie_net [odb::dbNet_create $block ${name}_net]
+    [$tie findITerm $pin] connect $tie_net
+    foreach load $group {
+      set iterm [lindex $load 3]
+      $iterm disconnect
+      $iterm connect $tie_net
+    }
+    $tie setDoNotTouch 1
+    $tie_net setDoNotTouch 1
+    incr index
+  }
+  # Ports that the constant drives keep the first tie cell and its net
+  if {[llength [$net getBTerms]]} {
+    set old_ties [lrange $old_ties 1 end]
+  }
+  foreach inst $old_ties {
+    odb::dbInst_destroy $inst
+  }
+  if {![llength [$net getBTerms]]} {
+    odb::dbNet_destroy $net
+  }
+
+  # The groups are held as they are, since the repair would otherwise split them into
+  # more tie cells again.
+  puts "ties: [llength $loads] pins held by $master in $index groups of at most $fanout within $span um"
 }

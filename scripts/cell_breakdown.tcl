@@ -42,7 +42,7 @@ proc count_of {dictionary key} {
 }
 
 proc is_clock_tree {inst} {
-  expr {[is_buffer $inst] && [regexp {^(clk_tap|clk_branch_|clk_root|clk_early|clk_bank|clkbuf_)} [plain_name $inst]]}
+  expr {[is_buffer $inst] && [regexp {^(clk_tap|clk_branch_|clk_root|clk_early|clk_wide|clk_bank|ring_gate_clk|clkbuf_)} [plain_name $inst]]}
 }
 
 proc signal_iterms {inst direction} {
@@ -169,8 +169,8 @@ set classes {
   ties "tie cells"
   tree "clock tree"
   ports "port buffers"
-  scan "repair on scan enable and test mode"
-  resets "repair on resets"
+  scan "buffers on scan enable and test mode"
+  resets "buffers on resets"
   constants "repair on constants"
   io "repair on port nets"
   hold "hold repair"
@@ -250,6 +250,9 @@ proc cell_class {inst} {
   }
   if {[regexp {^(rebuffer|fanout|load_slew|max_cap|hold)([0-9]+)$} $name -> prefix number] && [is_buffer $inst]} {
     return [repair_class $inst $prefix $number]
+  }
+  if {[regexp {_tree_L[0-9]+_[0-9]+$} $name] && [is_buffer $inst]} {
+    return [repair_class $inst planned 0]
   }
   error "cell_breakdown: $name ([$master getName]) falls into no class"
 }
