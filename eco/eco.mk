@@ -1,21 +1,26 @@
 # Final revision: the modulate drop as an ECO on the base layout
-# make applies eco/modulate.patch to a copy of the sources under MOD_BUILD/src, synthesizes the
-# copy with the base script, and has the base's routed database take on the new netlist. Keys
-# hold the checksums of what each stage reads, as in the base flow.
+# make applies eco/modulate.patch and eco/power.patch to a copy of the sources under
+# MOD_BUILD/src, synthesizes the copy with the base script and places it again in the base's
+# floorplan. Keys hold the checksums of what each stage reads, as in the base flow.
 
 MOD_TOP ?= shingle_pg
 MOD_BUILD ?= $(BUILD)/modulate
 MOD_SRC = $(MOD_BUILD)/src
 MOD_FLOW = $(MOD_BUILD)/flow
-MOD_PATCH ?= eco/modulate.patch
+# The drop, then the clock gates of release 1.2 on registers that hold their values
+MOD_PATCHES ?= eco/modulate.patch eco/power.patch
 MOD_COPY = rtl tb model tests design.json
 MOD_BASE_ROUTE = $(FLOW_BUILD)/6_route.odb
 MOD_HANDOFF = $(BUILD)/handoff/shingle_pg_modulate
 MOD_PINS = $(MOD_BUILD)/base_pins.tcl
 
+# Recovery of area and power in the final revision's layout, release 1.2 (runs 033 and 034)
+MOD_FLOW_SETTINGS ?= REMOVE_SYNTH_BUFFERS=1 TIE_FANOUT=8 TIE_SPAN=40 CONTROL_TREES="scan_en resets" \
+  RECOVER_POWER=100 RECOVER_MARGIN=0.3 HOLD_MARGIN=0.06 ROUTE_HOLD_MARGIN=0.06 ROUTE_SETUP_MARGIN=0.25
+
 # Runs make on the copy's flow folder; the final database is taken as built, never remade there
 MOD_MAKE = rtl="$(MOD_SRC)/rtl/shingle_pg_pkg.sv $$(ls $(MOD_SRC)/rtl/*.sv | grep -v /shingle_pg_pkg.sv | tr '\n' ' ')"; \
-  $(MAKE) --no-print-directory FLOW_BUILD=$(MOD_FLOW) FLOW_RTL="$$rtl" BENCH_RTL="$$rtl" FLOORPLAN_PINS=$(MOD_PINS) \
+  $(MAKE) --no-print-directory FLOW_BUILD=$(MOD_FLOW) FLOW_RTL="$$rtl" BENCH_RTL="$$rtl" FLOORPLAN_PINS=$(MOD_PINS) $(MOD_FLOW_SETTINGS) \
   SCAN_BUILD=$(MOD_BUILD)/scan XCHECK_BUILD=$(MOD_BUILD)/xcheck -o $(MOD_FLOW)/7_final.odb
 
 .PHONY: modulate-src modulate-synth modulate-route modulate-final modulate-gds
@@ -23,13 +28,13 @@ MOD_MAKE = rtl="$(MOD_SRC)/rtl/shingle_pg_pkg.sv $$(ls $(MOD_SRC)/rtl/*.sv | gre
 # Patched copy of the sources
 $(MOD_BUILD)/src.key: flow_keys
 	mkdir -p $(MOD_BUILD)
-	@$(call flow_key,$(MOD_PATCH) $$(find $(MOD_COPY) -type f | sort),$(MOD_COPY))
+	@$(call flow_key,$(MOD_PATCHES) $$(find $(MOD_COPY) -type f | sort),$(MOD_COPY))
 
 $(MOD_SRC)/.patched: $(MOD_BUILD)/src.key
 	rm -rf $(MOD_SRC)
 	mkdir -p $(MOD_SRC)
 	cp -r $(MOD_COPY) $(MOD_SRC)/
-	patch -s -p1 -d $(MOD_SRC) < $(MOD_PATCH)
+	for file in $(MOD_PATCHES); do patch -s -p1 -d $(MOD_SRC) < $$file || exit 1; done
 	touch $@
 
 # Design description of the copy for its sign-off, with paths from the project's root
@@ -50,7 +55,7 @@ modulate-synth: modulate-src
 # cell area frozen with the base RTL and not from the netlist.
 # Every pin goes where the base's final layout has it.
 MOD_FLOW_MAKE = rtl="$(MOD_SRC)/rtl/shingle_pg_pkg.sv $$(ls $(MOD_SRC)/rtl/*.sv | grep -v /shingle_pg_pkg.sv | tr '\n' ' ')"; \
-  $(MAKE) --no-print-directory FLOW_BUILD=$(MOD_FLOW) FLOW_RTL="$$rtl" FLOORPLAN_PINS=$(MOD_PINS)
+  $(MAKE) --no-print-directory FLOW_BUILD=$(MOD_FLOW) FLOW_RTL="$$rtl" FLOORPLAN_PINS=$(MOD_PINS) $(MOD_FLOW_SETTINGS)
 
 $(MOD_PINS): $(FLOW_BUILD)/7_final.odb eco/base_pins.py
 	mkdir -p $(@D)
