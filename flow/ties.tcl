@@ -177,16 +177,25 @@ proc share_tie_cells {net master pin fanout span} {
     $tie_net setDoNotTouch 1
     incr index
   }
-  # Ports that the constant drives keep the first tie cell and its net
-  if {[llength [$net getBTerms]]} {
-    set old_ties [lrange $old_ties 1 end]
+  # Each port that the constant drives gets a tie cell and net of its own, so that no two
+  # ports share a net.
+  set port_index 0
+  foreach port [$net getBTerms] {
+    set name "tie_${pin}_port$port_index"
+    incr port_index
+    set box [$port getBBox]
+    set tie [odb::dbInst_create $block $tie_master $name]
+    $tie setLocation [$box xMin] [$box yMin]
+    $tie setPlacementStatus PLACED
+    set port_net [odb::dbNet_create $block ${name}_net]
+    [$tie findITerm $pin] connect $port_net
+    $port disconnect
+    $port connect $port_net
   }
   foreach inst $old_ties {
     odb::dbInst_destroy $inst
   }
-  if {![llength [$net getBTerms]]} {
-    odb::dbNet_destroy $net
-  }
+  odb::dbNet_destroy $net
 
   # The groups are held as they are, since the repair would otherwise split them into
   # more tie cells again.
