@@ -23,6 +23,7 @@ class Netlist:
         self.driver = {}
         self.loads = defaultdict(list)
         self.ports = {}
+        self.aliases = defaultdict(list)
         text = open(path).read()
         body = text[text.index(";") + 1:text.rindex("endmodule")]
         for statement in re.split(r";\s*\n", body):
@@ -33,9 +34,14 @@ class Netlist:
             if match:
                 self.add_port(match)
                 continue
-            if statement.startswith("wire") or statement.startswith("assign"):
-                if statement.startswith("assign"):
-                    raise SystemExit(f"unexpected statement: {statement[:80]}")
+            # A port driven by a net of another name is written as an assign
+            match = re.match(r"^assign\s+(\\\S+\s|\S+)\s*=\s*(\\\S+\s|[A-Za-z_\\][^\s']*)$", statement)
+            if match and self.ports.get(match.group(1).strip()) == "output":
+                self.aliases[match.group(2).strip()].append(match.group(1).strip())
+                continue
+            if statement.startswith("assign"):
+                raise SystemExit(f"unexpected statement: {statement[:80]}")
+            if statement.startswith("wire"):
                 continue
             match = INSTANCE.match(statement)
             if not match:
@@ -72,6 +78,8 @@ class Netlist:
             seen.add(current)
             if self.ports.get(current) == "output" and current.startswith("scan_out["):
                 found.append((current, None, parity))
+            for port in self.aliases.get(current, []):
+                stack.append((port, parity))
             for name, pin in self.loads.get(current, []):
                 cell = self.cells[name]
                 if pin == "SCD" and SCAN_FLOP.match(cell):
