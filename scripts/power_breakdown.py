@@ -88,6 +88,10 @@ def read_netlist(path):
             continue
         declaration = re.match(r"^(input|output|wire)\s+(\[(\d+):(\d+)\]\s+)?(\S+)$", statement)
         instance = re.match(r"^(\w+)\s+(\\\S+|\S+)\s*\((.*)\)$", statement, re.S)
+        port_net = re.match(r"^assign\s+(\\\S+|\S+)\s*=\s*(\\\S+|[A-Za-z_][^\s']*)$", statement)
+        if port_net and unescape(port_net.group(1)) in outputs:
+            # An output port driven by a net of another name drives no cell
+            continue
         if declaration:
             kind, bus, high, low, name = declaration.groups()
             bits = [name] if not bus else [f"{name}[{bit}]" for bit in range(int(low), int(high) + 1)]
