@@ -133,7 +133,7 @@ Final revision
 
 The final revision, ``shingle_pg_modulate``, is a drop-in replacement for the base revision.
 Its outline, pins, pin layers and power grid are the base's: the sign-off's frozen check of run
-028 found no change of ports, pins, pin order, outline or TopMetal1 against the base's final DEF,
+035 found no change of ports, pins, pin order, outline or TopMetal1 against the base's final DEF,
 and ``make supply_check`` found every supply wire and via of the base on every layer. Its views
 have the same names in their own folder. What differs is given below, and in *Shingle-PG
 interface*, section Final revision.
@@ -147,21 +147,27 @@ MODULATE register (0x0E)               absent, reads 0             modulate colo
 Hit latency (cycles)                   16                          17
 STATUS.IDLE                            leaves out the output FIFO  as the interface defines
                                        and a running apply (D-4)   it
-``clk`` mean arrival, slow/typ/fast    1.300 / 0.833 / 0.566       1.346 / 0.858 / 0.578
+``clk`` mean arrival, slow/typ/fast    1.300 / 0.833 / 0.566       1.419 / 0.909 / 0.615
 (ns)
-``ring_clk`` mean arrival,             0.565 / 0.361 / 0.246       0.956 / 0.615 / 0.422
+``ring_clk`` mean arrival,             0.565 / 0.361 / 0.246       0.852 / 0.547 / 0.374
 slow/typ/fast (ns)
-Port registers from the mean, slow     0.295                       0.406
+Port registers from the mean, slow     0.295                       0.317
 (ns, at most)
-Latest ``clk`` sink, slow (ns)         1.685                       1.842
-IR drop, VDD / VSS                     1.37 / 1.34 mV at 149 mW    1.22 / 1.31 mV at 156 mW
+Latest ``clk`` sink, slow (ns)         1.685                       1.828
+Workload power, typical corner         149 mW                      134 mW (156 mW in release
+                                                                   1.0)
+IR drop, VDD / VSS                     1.37 / 1.34 mV at 149 mW    1.46 / 1.81 mV at 134 mW
 =====================================  ==========================  ==========================
 
-The mean arrivals are the sign-off's of run 028, the port registers and the latest sink come
-from ``make clock_checks`` of that run. The ring clock arrives about 0.39 ns later in the final
-revision, whose tree has the MODULATE register and more shadow bits to drive, so a chip that
+The base revision's figures are the sign-off's of run 028 and the final revision's those of run
+035 (release 1.2), with the port registers and the latest sink from ``make clock_checks`` of
+those runs. The ring clock arrives about 0.29 ns later in the final revision, whose tree has
+the MODULATE register, more shadow bits and the ring node's clock gates to drive, so a chip that
 takes the final revision must balance its ring neighbours' port registers to that revision's
-figure.
+figure. Release 1.2 put clock gates before the final revision's AXI4 address registers and the
+ring output register, which are port registers, and these stay within the figure above. The
+workload power is the sign-off's at the typical corner, and the power grid carries it with the
+drop shown at the assumed feed points.
 
 
 Revision 1.1

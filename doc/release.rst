@@ -1,6 +1,19 @@
 =======================
-Shingle-PG release 1.1
+Shingle-PG release 1.2
 =======================
+
+Release 1.2 recovers area and power in the final revision, ``shingle_pg_modulate``, which goes
+to its own tapeout once its modulate colour is approved. Its function at the ports and registers
+is that of release 1.0, and its outline, pins and power grid are the base's. The patch
+``eco/power.patch``, applied after ``eco/modulate.patch``, puts clock gates before the registers
+that hold their values at the workload, and the final revision's layout shares its tie cells
+among nearby pins, builds the scan-enable and reset trees by zone and recovers buffers and cell
+sizes where slack allows. The base revision and revision 1.1 are built and signed off as
+released. Release 1.0's final revision is rebuilt from commit a20fc1c with ``make
+modulate-gds``.
+
+Release 1.1
+===========
 
 Release 1.1 adds revision 1.1 of the base, ``shingle_pg_idle``, to the two revisions of release
 1.0. It is the base revision with the fix of finding D-4, so that STATUS.IDLE reads 0 while pixels
@@ -36,8 +49,8 @@ Everything is built from the repository by make. Nothing that the table lists is
    * - RTL
      - ``rtl/``
      - ``build/idle/src/rtl/``, the base with ``eco/idle.patch`` (``make idle-src``)
-     - ``build/modulate/src/rtl/``, the base with ``eco/modulate.patch``
-       (``make modulate-src``)
+     - ``build/modulate/src/rtl/``, the base with ``eco/modulate.patch`` and
+       ``eco/power.patch`` (``make modulate-src``)
    * - Layout (GDS)
      - ``make gds``
      - ``make idle-gds``, the ECO stage on the base's final database
@@ -57,7 +70,7 @@ Everything is built from the repository by make. Nothing that the table lists is
      - ``make signoff``
 
 The final revision's layout is built by the base flow's scripts with its pins taken from the
-base's final DEF. ``make signoff`` checks that its outline, pins and pin order are the base's
+base's final DEF and the recovery settings of ``eco/eco.mk``. ``make signoff`` checks that its outline, pins and pin order are the base's
 (the sign-off's frozen check) and that its supply wires on every layer are the base's
 (``make supply_check``). Revision 1.1's sign-off also holds every base cell's place and the
 clock tree to the base's final DEF, and ``make idle-supply-check`` compares its supply wires.

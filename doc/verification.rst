@@ -563,6 +563,30 @@ was made on the base only. The final revision's draw also holds mutant 101, with
 line 299 of its ``rtl/config_sync.sv`` (the patch adds three lines above it), and axi_errors
 catches it there too.
 
+At release 1.2 the final revision takes ``eco/power.patch`` as well, which changes
+``rtl/miss_queue.sv`` (three clock gates and a shorter issue term of the same function) and
+leaves ``rtl/coord_unit.sv`` as it was. Its mutants check (run 034) caught 28 of 30 and 19 of 20
+on control.
+
+=======================================  ===========================  ==========================
+Release 1.2 survivor                     Same as the base's           Outcome
+=======================================  ===========================  ==========================
+15 (all), ``rtl/coord_unit.sv`` line     15                           Real fault hidden by the
+141                                                                   start state, as above.
+22 (all), ``rtl/tag_store.sv`` line      none                         A change the bench
+103, bit 9 of ``alloc_tile`` stuck at                                 misses on the unpatched
+0 in the broadcast tile                                               RTL too. Bench locked.
+92 (control), ``rtl/miss_queue.sv``      93                           Proof made on the base's
+line 336, the term                                                    file only.
+``alloc_valid && pick_onehot[k]``
+stuck at 0 for ``entry_seq``
+=======================================  ===========================  ==========================
+
+Survivor 22 was planted by hand in the unpatched final revision, and every run of the bench still
+passed, so the bench never checks that bit of a tag broadcast. The bench is locked, so no run was
+added for it. ``make mutant_proofs`` proves survivor 93 on the base's ``miss_queue.sv``. The same
+change on the patched file was not proved.
+
 Two earlier survivors are now caught by the lock rounds of misses: a lane copy that loses the
 PENDING or VALID mark of one slot from the hit mask (lane 1, slot 13), and a slot that counts as
 PENDING for ever (slot 5). In run 028 both revisions' draws hold the second as mutant 100, which

@@ -37,3 +37,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,uti
 030,2026-12-24,d8e674e,signoff,0.355,0.000,0.070,,0,1388529,92857,59.8,revision 1.1 as an ECO on the base's final database: 8 cells added with no base cell moved removed or resized; 29 nets routed again and no repair; sign-off of the development build SIGNOFF PASS (frozen 8/8 with placement and clock tree; 33 nets rerouted) and figures recorded
 031,2026-12-24,d8e674e,release,0.355,0.000,0.070,,0,1388529,92857,59.8,make signoff of all three revisions from a clean clone with every sign-off a release run: base revision 1.1 and final SIGNOFF PASS with record 17 of 17 each; every own check and hand-off passed (revision 1.1's figures in this row)
 032,2026-12-24,d8e674e,breakdown,0.367,0.000,0.095,,0,1466779,98780,63.3,breakdown of run 031 final revision by class unit and power group: 10900 tie cells; 7200 slew and load buffers from placement repair; 40 mW of register clock power in ungated units that hold their values
+033,2026-12-24,uncommitted,final,0.249,0.000,0.107,,0,1389678,87474,,final revision recovery trials: shared ties 8 within 40 um; synthesis buffers out; power recovery; planned scan-enable and reset trees; 19 clock gates by patch; ring gates at the ring root and wide gates beside the clock root; best trial figures in this row (flow)
+034,2026-12-24,1c06108,signoff,0.314,0.000,0.106,,0,1397315,87998,62.0,recovered final revision in the development build: SIGNOFF PASS and record written; 134.1 mW against 155.9; cell and area aims missed and listed in signoff/pending; base final DEF unchanged
+035,2026-12-24,1c06108,release,0.314,0.000,0.106,,0,1397315,87998,62.0,make signoff of all three revisions from a clean clone with every sign-off a release run: base revision 1.1 and final SIGNOFF PASS with record 17 of 17 each; 27 of 27 own steps; final revision recovered (134.1 mW; figures in this row); base and revision 1.1 equal to run 031
