@@ -22,3 +22,21 @@ breakdown:
 
 modulate-breakdown:
 	$(call breakdown_reports,$(MOD_FLOW),$(MOD_TOP),$(BUILD)/signoff/shingle_pg_modulate)
+
+# Endpoints behind the hold repair's cells, by the clock branches of their launch and capture
+.PHONY: hold-breakdown modulate-hold-breakdown
+define hold_reports
+	@for input in $(1)/7_final.odb $(1)/7_final_fast.spef; do \
+	  test -f $$input || { echo "hold breakdown: no $$input, so the layout has not run"; exit 1; }; \
+	done
+	mkdir -p $(1)/reports
+	FLOW_INPUT=$(1)/7_final.odb FLOW_BUILD=$(1) HOLD_SPEF=$(1)/7_final_fast.spef HOLD_REPORT=$(1)/reports/hold_endpoints.tsv \
+	  $(PNR_CMD) -log $(1)/reports/hold_breakdown.log scripts/hold_breakdown.tcl > /dev/null
+	grep '^hold_breakdown' $(1)/reports/hold_breakdown.log
+endef
+
+hold-breakdown:
+	$(call hold_reports,$(FLOW_BUILD))
+
+modulate-hold-breakdown:
+	$(call hold_reports,$(MOD_FLOW))

@@ -77,10 +77,30 @@ for {set index 0} {$index < 4} {incr index} {
   lappend taps $tap
 }
 
+# Stages ahead of the taps
+# A gated register's clock passes its gate, which the taps' registers don't, so with the gates on
+# early buffers those registers still came 0.1 ns (fast) to 0.35 ns (slow) after their ungated
+# neighbours, and hold repair padded every path into them (run 037). GATE_BALANCE puts that many
+# buffers ahead of each tap, in place of the gate's delay.
+set tap_inputs $taps
+set tap_stages {}
+for {set stage 0} {$stage < [flow_setting GATE_BALANCE 0]} {incr stage} {
+  set inputs {}
+  foreach tap $tap_inputs {
+    set box [$tap getBBox]
+    set x [expr {double([$box xMin]) / $dbu - 20.0}]
+    set y [expr {double([$box yMin]) / $dbu}]
+    lappend inputs [insert_buffer -buffer_cell $trunk_cell -load_pins [get_pins [get_name $tap]/A] \
+      -location [list $x $y] -buffer_name clk_tap_stage -net_name clk_tap_stage]
+  }
+  set tap_stages [concat $tap_stages $inputs]
+  set tap_inputs $inputs
+}
+
 # Trunk
 # The root stands at the centre below the clock pin and feeds a west and an east branch, each of
 # which feeds the two taps of its half.
-set tap_names [lmap tap $taps { get_name $tap }]
+set tap_names [lmap tap $tap_inputs { get_name $tap }]
 set west [insert_buffer -buffer_cell $trunk_cell \
   -load_pins [get_pins [list [lindex $tap_names 0]/A [lindex $tap_names 1]/A]] \
   -location [list [expr {$centre_x - $quarter}] $middle_y] -buffer_name clk_branch_west -net_name clk_branch_west]
@@ -90,7 +110,7 @@ set east [insert_buffer -buffer_cell $trunk_cell \
 set root [insert_buffer -buffer_cell $trunk_cell \
   -load_pins [get_pins [list [get_name $west]/A [get_name $east]/A]] \
   -location [list $centre_x $middle_y] -buffer_name clk_root -net_name clk_root]
-set trunk [concat $taps [list $west $east $root]]
+set trunk [concat $taps $tap_stages [list $west $east $root]]
 set_dont_touch $trunk
 detailed_placement
 

@@ -45,9 +45,10 @@ export SRAM_CELL SRAM_SLOW_LIB SRAM_FAST_LIB SIGNOFF_SDC_DIR DONT_USE_CELLS CLOC
 # RECOVER_POWER, RECOVER_MARGIN: share of paths, and the setup slack they keep, for power recovery
 # HOLD_MARGIN, ROUTE_HOLD_MARGIN: hold slack that repair aims at before and after detailed routing
 # ROUTE_SETUP_MARGIN: setup slack that the repair on extracted wires aims at
+# GATE_BALANCE: buffers ahead of each tap of the paint clock, in place of a clock gate's delay
 # SPEND_SLACK: 1 lets placement and setup repair give slack beyond their aim for area and power
 PLACE_SETTINGS = REMOVE_SYNTH_BUFFERS TIE_FANOUT TIE_SPAN CONTROL_TREES RECOVER_POWER RECOVER_MARGIN SPEND_SLACK
-CLOCK_SETTINGS = HOLD_MARGIN RECOVER_POWER RECOVER_MARGIN
+CLOCK_SETTINGS = HOLD_MARGIN RECOVER_POWER RECOVER_MARGIN GATE_BALANCE
 ROUTE_SETTINGS = ROUTE_HOLD_MARGIN ROUTE_SETUP_MARGIN
 export $(sort $(PLACE_SETTINGS) $(CLOCK_SETTINGS) $(ROUTE_SETTINGS))
 settings_words = $(foreach name,$(1),$(if $($(name)),$(name)=$($(name))))
