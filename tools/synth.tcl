@@ -36,6 +36,14 @@ if {[llength $clock_gates]} {
   set_dont_touch $clock_gates
 }
 
+# Revision ties
+# Only the ID's revision field instantiates tie cells. Both cells of every bit stay, the unread
+# one too, so that a metal change can swap them.
+set revision_ties [get_cells -hierarchical -filter "ref_name == sg13g2_tiehi || ref_name == sg13g2_tielo" *]
+if {[llength $revision_ties]} {
+  set_dont_touch $revision_ties
+}
+
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FUNC)
 
 # The inner stages guide the equivalence check and leave the netlist as it is.
