@@ -7,16 +7,18 @@ MOD_TOP ?= shingle_pg
 MOD_BUILD ?= $(BUILD)/modulate
 MOD_SRC = $(MOD_BUILD)/src
 MOD_FLOW = $(MOD_BUILD)/flow
-# The drop, then the clock gates of release 1.2 on registers that hold their values
-MOD_PATCHES ?= eco/modulate.patch eco/power.patch
+# The drop, then the clock gates of release 1.2 on registers that hold their values, then the ID's
+# revision field from tie cells
+MOD_PATCHES ?= eco/modulate.patch eco/power.patch eco/revision.patch
 MOD_COPY = rtl tb model tests design.json
 MOD_BASE_ROUTE = $(FLOW_BUILD)/6_route.odb
 MOD_HANDOFF = $(BUILD)/handoff/shingle_pg_modulate
 MOD_PINS = $(MOD_BUILD)/base_pins.tcl
 
-# Recovery of area and power in the final revision's layout, release 1.2 (runs 033 and 034)
+# Recovery of area and power in the final revision's layout, release 1.2 (runs 033 and 034), and
+# the spare cells for its metal changes
 MOD_FLOW_SETTINGS ?= REMOVE_SYNTH_BUFFERS=1 TIE_FANOUT=8 TIE_SPAN=40 CONTROL_TREES="scan_en resets" \
-  RECOVER_POWER=100 RECOVER_MARGIN=0.3 HOLD_MARGIN=0.06 ROUTE_HOLD_MARGIN=0.06 ROUTE_SETUP_MARGIN=0.25
+  RECOVER_POWER=100 RECOVER_MARGIN=0.3 HOLD_MARGIN=0.06 ROUTE_HOLD_MARGIN=0.06 ROUTE_SETUP_MARGIN=0.25 GATE_BALANCE=2 SPARE_CELLS=1
 
 # Runs make on the copy's flow folder; the final database is taken as built, never remade there
 MOD_MAKE = rtl="$(MOD_SRC)/rtl/shingle_pg_pkg.sv $$(ls $(MOD_SRC)/rtl/*.sv | grep -v /shingle_pg_pkg.sv | tr '\n' ' ')"; \
@@ -71,6 +73,13 @@ modulate-final: modulate-src $(MOD_PINS)
 modulate-gds: modulate-src $(MOD_PINS)
 	$(MOD_FLOW_MAKE) gds
 
+# Picture of the routed final revision, with its spare groups
+MOD_ROUTED_IMAGE ?= runs/shingle_pg_modulate_routed.png
+
+.PHONY: modulate-routed-image
+modulate-routed-image: modulate-final
+	$(MOD_MAKE) routed_image ROUTED_IMAGE=$(MOD_ROUTED_IMAGE)
+
 # The incremental ECO of run 024, kept to repeat that judgement: the base's routed database takes
 # on the new netlist, stitched into the base's scan chains, and the changed nets are routed.
 MOD_TRIAL = $(MOD_BUILD)/eco_trial
@@ -111,8 +120,10 @@ modulate-signoff-run: modulate-gds
 modulate-clock-checks: modulate-final
 	$(MOD_MAKE) clock_checks
 
+# Every row site must have a spare group within 141 um, which the metal change's reach of 150 um
+# then covers with some margin.
 modulate-check-floorplan: modulate-final
-	$(MOD_MAKE) check_floorplan
+	$(MOD_MAKE) check_floorplan FLOORPLAN_SPARES="--spare-reach 141"
 
 modulate-check-route: modulate-final
 	$(MOD_MAKE) check_route

@@ -4,6 +4,26 @@ source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] modes.tcl]
 read_modes
 
+# Keepouts of the unused revision ties
+# Metal2 stayed off their pins while the nets were routed, so that a metal change can reach them.
+# The masks hold no such shape, so the blockages go before the final database.
+set block [ord::get_db_block]
+set tie_boxes {}
+foreach inst [$block getInsts] {
+  if {[string match *u_revision* [$inst getName]] && [string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    lappend tie_boxes [$inst getBBox]
+  }
+}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  foreach cell $tie_boxes {
+    if {[$box xMin] < [$cell xMax] && [$box xMax] > [$cell xMin] && [$box yMin] < [$cell yMax] && [$box yMax] > [$cell yMin]} {
+      odb::dbObstruction_destroy $obstruction
+      break
+    }
+  }
+}
+
 # Fillers
 # Plain fillers only, since the kit's decap cells break the Metal1 spacing rule M1.b.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -47,7 +47,8 @@ export SRAM_CELL SRAM_SLOW_LIB SRAM_FAST_LIB SIGNOFF_SDC_DIR DONT_USE_CELLS CLOC
 # ROUTE_SETUP_MARGIN: setup slack that the repair on extracted wires aims at
 # GATE_BALANCE: buffers ahead of each tap of the paint clock, in place of a clock gate's delay
 # SPEND_SLACK: 1 lets placement and setup repair give slack beyond their aim for area and power
-PLACE_SETTINGS = REMOVE_SYNTH_BUFFERS TIE_FANOUT TIE_SPAN CONTROL_TREES RECOVER_POWER RECOVER_MARGIN SPEND_SLACK
+# SPARE_CELLS: 1 places groups of spare cells for metal changes (flow/spares.tcl)
+PLACE_SETTINGS = REMOVE_SYNTH_BUFFERS TIE_FANOUT TIE_SPAN CONTROL_TREES RECOVER_POWER RECOVER_MARGIN SPEND_SLACK SPARE_CELLS
 CLOCK_SETTINGS = HOLD_MARGIN RECOVER_POWER RECOVER_MARGIN GATE_BALANCE
 ROUTE_SETTINGS = ROUTE_HOLD_MARGIN ROUTE_SETUP_MARGIN
 export $(sort $(PLACE_SETTINGS) $(CLOCK_SETTINGS) $(ROUTE_SETTINGS))
@@ -94,7 +95,7 @@ pdn: $(FLOW_BUILD)/2_pdn.odb
 
 # Placement, with the scan chains stitched after the first global placement
 $(FLOW_BUILD)/3_place.key: $(FLOW_BUILD)/2_pdn.odb flow_keys
-	@$(call flow_key,$(FLOW_BUILD)/2_pdn.key flow/setup.tcl flow/place.tcl flow/scan.tcl flow/ties.tcl flow/control_trees.tcl,$(call settings_words,$(PLACE_SETTINGS)))
+	@$(call flow_key,$(FLOW_BUILD)/2_pdn.key flow/setup.tcl flow/place.tcl flow/scan.tcl flow/ties.tcl flow/control_trees.tcl $(if $(filter 1,$(SPARE_CELLS)),flow/spares.tcl),$(call settings_words,$(PLACE_SETTINGS)))
 
 $(FLOW_BUILD)/3_place.odb: $(FLOW_BUILD)/3_place.key
 	FLOW_INPUT=$(FLOW_BUILD)/2_pdn.odb $(PNR_CMD) -log $(FLOW_BUILD)/3_place.log flow/place.tcl > /dev/null
@@ -170,11 +171,13 @@ image: $(FLOW_IMAGE)
 
 # Floorplan rules on the placed layout
 FLOORPLAN_UTILIZATION ?= --util-min 55 --util-max 65
+# --spare-reach UM: spare groups must exist, with every row site within UM of a group's centre
+FLOORPLAN_SPARES ?=
 FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --lef $(TECH_LEF) --lef $(SC_LEF) --lef $(SRAM_LEF)
 
 check_floorplan: $(FLOW_BUILD)/3_place.odb
 	mkdir -p $(FLOW_BUILD)/reports
-	$(FLOORPLAN_CHECK) $(FLOORPLAN_UTILIZATION) --netlist $(FLOW_BUILD)/synth/$(FLOW_TOP).v $(FLOW_BUILD)/3_place.def \
+	$(FLOORPLAN_CHECK) $(FLOORPLAN_UTILIZATION) $(FLOORPLAN_SPARES) --netlist $(FLOW_BUILD)/synth/$(FLOW_TOP).v $(FLOW_BUILD)/3_place.def \
 	  > $(FLOW_BUILD)/reports/check_floorplan.txt; status=$$?; cat $(FLOW_BUILD)/reports/check_floorplan.txt; exit $$status
 
 # The rules must reject a floorplan that breaks them, each for its own reason: exit 1 (a rule

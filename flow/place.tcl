@@ -8,13 +8,39 @@ source [file join [file dirname [info script]] control_trees.tcl]
 # Target density a little above the utilization the floorplan aims at, so cells spread evenly
 set density $::env(PLACE_DENSITY)
 
+# Revision ties
+# The ID register's revision field comes from tie cells that a metal change swaps, so they and
+# their nets stay as synthesized, out of the tie step, the buffer removal and the repairs.
+set revision_ties 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^sg13g2_tie(hi|lo)$} [[$inst getMaster] getName]] && [string match *revision* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        [$iterm getNet] setDoNotTouch 1
+      }
+    }
+    incr revision_ties
+  }
+}
+puts "revision ties: $revision_ties kept as synthesized"
+
 # Synthesis buffers
 # REMOVE_SYNTH_BUFFERS 1 takes out the buffers that synthesis drew for fanout on its own estimate,
-# so that repair buffers the placed nets only where slew, load and timing ask for it.
+# so that repair buffers the placed nets only where slew, load and timing ask for it. A buffer on
+# a dont_touch net (a revision tie's) stays, since its removal would move its loads onto that net.
 if {[flow_setting REMOVE_SYNTH_BUFFERS 0]} {
   set synth_buffers {}
   foreach inst [get_cells -hierarchical -filter "is_buffer == 1" *] {
-    if {![[[ord::get_db_block] findInst [get_name $inst]] isDoNotTouch]} {
+    set buffer [[ord::get_db_block] findInst [get_name $inst]]
+    if {[$buffer isDoNotTouch]} continue
+    set held 0
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] isDoNotTouch]} {
+        set held 1
+      }
+    }
+    if {!$held} {
       lappend synth_buffers [get_name $inst]
     }
   }
@@ -70,6 +96,14 @@ foreach fence $fences {
     $fence removeInst $inst
   }
   odb::dbRegion_destroy $fence
+}
+
+# Spare cells
+# SPARE_CELLS 1 places groups of spare cells for metal changes. They are fixed before the
+# timing-driven placement, so that it places the logic round them, and their flops join the
+# scan chains and the clock trees like any other.
+if {[flow_setting SPARE_CELLS 0]} {
+  source [file join [file dirname [info script]] spares.tcl]
 }
 
 # Timing-driven placement, with the scan inputs still open

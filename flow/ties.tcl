@@ -37,6 +37,21 @@ proc constant_loads {net value} {
   return [list $loads $cells]
 }
 
+# Moves a held pin onto net. A dont_touch cell (a spare) gives up its flag for the move alone.
+proc move_held_pin {iterm net} {
+  set inst [$iterm getInst]
+  set held [$inst isDoNotTouch]
+  if {$held} {
+    $inst setDoNotTouch 0
+  }
+  $iterm disconnect
+  $iterm connect $net
+  if {$held} {
+    $inst setDoNotTouch 1
+  }
+}
+
+# A dont_touch tie cell (the ID's revision field) keeps its net and loads as synthesized.
 proc split_constant_nets {separation {fanout 1} {span 0}} {
   set block [ord::get_db_block]
   set ports {1 {sg13g2_tiehi L_HI} 0 {sg13g2_tielo L_LO}}
@@ -46,6 +61,7 @@ proc split_constant_nets {separation {fanout 1} {span 0}} {
   set cells {}
   set ties {}
   foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} continue
     dict for {value port} $ports {
       lassign $port master pin
       if {[[$inst getMaster] getName] eq $master} {
@@ -73,8 +89,7 @@ proc split_constant_nets {separation {fanout 1} {span 0}} {
   }
   foreach load $loads {
     lassign $load iterm value
-    $iterm disconnect
-    $iterm connect [dict get $nets $value]
+    move_held_pin $iterm [dict get $nets $value]
   }
 
   # The trees and the other tie cells go
@@ -169,9 +184,7 @@ proc share_tie_cells {net master pin fanout span} {
     set tie_net [odb::dbNet_create $block ${name}_net]
     [$tie findITerm $pin] connect $tie_net
     foreach load $group {
-      set iterm [lindex $load 3]
-      $iterm disconnect
-      $iterm connect $tie_net
+      move_held_pin [lindex $load 3] $tie_net
     }
     $tie setDoNotTouch 1
     $tie_net setDoNotTouch 1

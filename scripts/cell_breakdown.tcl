@@ -121,6 +121,9 @@ proc net_units {net} {
 
 proc cell_units {inst} {
   set name [plain_name $inst]
+  if {[is_spare $inst]} {
+    return spares
+  }
   if {[string first . $name] >= 0 || [dict exists $::synthesized $name] || [[$inst getMaster] isBlock]} {
     return [list [name_unit $name]]
   }
@@ -161,7 +164,11 @@ if {$first_port_buffer eq ""} {
 }
 
 # Class of each cell
+# Spare cells, and the tie cells that hold only their pins, count apart from the cells that serve
+# the function.
 set classes {
+  spares "spare cells"
+  spare_ties "tie cells of spares alone"
   logic "logic of the RTL"
   rebuilt "setup repair, rebuilt logic"
   flops "scan flops"
@@ -221,11 +228,35 @@ proc repair_class {inst prefix number} {
   return slew
 }
 
+proc is_spare {inst} {
+  string match spare_* [plain_name $inst]
+}
+
+proc spare_tie {inst} {
+  set loads 0
+  foreach iterm [signal_iterms $inst Output] {
+    foreach load [[$iterm getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      if {![is_spare [$load getInst]]} {
+        return 0
+      }
+      incr loads
+    }
+  }
+  expr {$loads > 0}
+}
+
 proc cell_class {inst} {
   set master [$inst getMaster]
   set name [plain_name $inst]
   if {[$master isBlock]} {
     return macros
+  }
+  if {[is_spare $inst]} {
+    return spares
+  }
+  if {[regexp {^sg13g2_tie(hi|lo)$} [$master getName]] && [spare_tie $inst]} {
+    return spare_ties
   }
   if {[regexp {^sg13g2_sdf} [$master getName]]} {
     return flops
@@ -308,6 +339,12 @@ foreach {class label} $classes {
   puts $out [format "%-38s %-10s %8d %12.1f %8s" $label $class [count_of $counts $class] [expr {$area * $um2}] $share]
 }
 puts $out [format "%-38s %-10s %8d %12.1f" "placed cells" "" $placed_cells [expr {$placed_area * $um2}]]
+set spare_cells [expr {[count_of $counts spares] + [count_of $counts spare_ties]}]
+set spare_area [expr {[count_of $areas spares] + [count_of $areas spare_ties]}]
+puts $out [format "%-38s %-10s %8d %12.1f" "placed cells without spares" "" [expr {$placed_cells - $spare_cells}] \
+  [expr {($placed_area - $spare_area) * $um2}]]
+puts $out [format "%-38s %-10s %8d %12.1f" "standard cells without spares" "" \
+  [expr {$placed_cells - $spare_cells - [count_of $counts macros]}] [expr {($standard_area - $spare_area) * $um2}]]
 foreach {type class} $physical {
   puts $out [format "%-38s %-10s %8d %12.1f" $class "" [count_of $counts $class] [expr {[count_of $areas $class] * $um2}]]
 }

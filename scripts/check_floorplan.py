@@ -2,6 +2,7 @@
 """Checks the floorplan rules of the block on a placed DEF."""
 
 import argparse
+import bisect
 import math
 import re
 import sys
@@ -17,6 +18,7 @@ ROTATED = {"W", "E", "FW", "FE"}
 FLOP = re.compile(r"^sg13g2_df")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 BANK = re.compile(r"lane[^0-9]*([0-9]+).*bank[^0-9]*([0-9]+)")
+SPARE = re.compile(r"^spare_([a-z]+)_([0-9]+)_")
 
 
 class CheckError(Exception):
@@ -182,6 +184,33 @@ def distance(a, b):
     return math.hypot(dx, dy)
 
 
+def farthest_site(rows, centres, step, low=-math.inf, high=math.inf):
+    """Row site farthest from its nearest point of centres, as (distance, x, y), sampling every
+    step um along each row between x low and high."""
+    centres = sorted(centres)
+    xs = [x for x, _ in centres]
+    farthest = (0.0, None, None)
+    for left, bottom, right, top in rows:
+        y = (bottom + top) / 2
+        x = left + step / 2
+        while x < right:
+            if not low <= x < high:
+                x += step
+                continue
+            index = bisect.bisect_left(xs, x)
+            best = float("inf")
+            for direction in (range(index, len(centres)), range(index - 1, -1, -1)):
+                for number in direction:
+                    dx = centres[number][0] - x
+                    if dx * dx >= best:
+                        break
+                    best = min(best, dx * dx + (centres[number][1] - y) ** 2)
+            if best > farthest[0] ** 2:
+                farthest = (math.sqrt(best), x, y)
+            x += step
+    return farthest
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
@@ -190,6 +219,8 @@ def main():
     parser.add_argument("--halo", type=float, default=40.0)
     parser.add_argument("--util-min", type=float, default=55.0)
     parser.add_argument("--util-max", type=float, default=65.0)
+    parser.add_argument("--spare-reach", type=float,
+                        help="most um from any row site to the centre of a spare group, which must exist")
     args = parser.parse_args()
 
     sites, masters = read_lef(args.lef)
@@ -264,11 +295,13 @@ def main():
                 break
     failures += cells_near[:10] + ([f"and {len(cells_near) - 10} more cells"] if len(cells_near) > 10 else [])
     row_area = 0.0
+    row_boxes = []
     for words in design["rows"]:
         site_width, site_height = sites[words[2]]
         x, y = float(words[3]) / units, float(words[4]) / units
         across, up = int(words[7]), int(words[9])
         row_box = (x, y, x + across * site_width, y + up * site_height)
+        row_boxes.append(row_box)
         row_area += across * up * site_width * site_height
         for bank, bank_box in boxes.items():
             if distance(row_box, bank_box) < args.halo - 1e-6:
@@ -289,11 +322,53 @@ def main():
         cell_area += width * height
     if missing:
         raise CheckError(f"no LEF size for {missing[0]}")
+    # Spare cells count apart, and the limits hold with them and without them
+    groups = {}
+    for name, component in design["components"].items():
+        found = SPARE.search(name)
+        if found:
+            groups.setdefault(found.groups(), []).append(box(component))
+    spare_area = sum((cell[2] - cell[0]) * (cell[3] - cell[1]) for cells in groups.values() for cell in cells)
+    spare_cells = sum(len(cells) for cells in groups.values())
     utilization = 100.0 * cell_area / row_area if row_area else float("inf")
-    failures = [] if args.util_min <= utilization <= args.util_max else [
-        f"{utilization:.1f}% lies outside {args.util_min:g} to {args.util_max:g}%"]
-    rule("utilization", failures,
-         f"{utilization:.1f}% ({cell_area:.0f} um2 of scan netlist cells over {row_area:.0f} um2 of rows)")
+    with_spares = 100.0 * (cell_area + spare_area) / row_area if row_area else float("inf")
+    figures = [(utilization, " without spares"), (with_spares, " with spares")] if spare_cells else [(utilization, "")]
+    failures = [f"{figure:.1f}%{label} lies outside {args.util_min:g} to {args.util_max:g}%"
+                for figure, label in figures if not args.util_min <= figure <= args.util_max]
+    figures = f"{cell_area:.0f} um2 of scan netlist cells over {row_area:.0f} um2 of rows"
+    if spare_cells:
+        figures = (f"{utilization:.1f}% without spares, {with_spares:.1f}% with {spare_cells} spare cells of "
+                   f"{spare_area:.0f} um2 ({figures})")
+    else:
+        figures = f"{utilization:.1f}% ({figures})"
+    rule("utilization", failures, figures)
+
+    # Reach of the spare groups
+    if groups or args.spare_reach is not None:
+        zones = {}
+        centres = []
+        for (zone, _), cells in groups.items():
+            zones[zone] = zones.get(zone, 0) + 1
+            centres.append(((min(cell[0] for cell in cells) + max(cell[2] for cell in cells)) / 2,
+                            (min(cell[1] for cell in cells) + max(cell[3] for cell in cells)) / 2))
+        summary = ", ".join(f"{count} {zone}" for zone, count in sorted(zones.items()))
+        if not centres:
+            rule("spares", ["no spare cells in the layout"], "")
+        else:
+            reach, x, y = farthest_site(row_boxes, centres, 1.92)
+            text = (f"{len(centres)} groups ({summary}), {spare_cells} cells; the farthest row site, at "
+                    f"{x:.0f} {y:.0f} um, lies {reach:.0f} um from a group's centre")
+            # The lowest row runs beside the south banks only, so its two parts mark the strip's ends
+            lowest = sorted(row for row in row_boxes if row[1] == min(box[1] for box in row_boxes))
+            if len(lowest) == 2:
+                parts = [("west end", -math.inf, lowest[0][2]), ("lane band", lowest[0][2], lowest[1][0]),
+                         ("east end", lowest[1][0], math.inf)]
+                text += " (" + ", ".join(f"{name} {farthest_site(row_boxes, centres, 1.92, low, high)[0]:.0f} um"
+                                         for name, low, high in parts) + ")"
+            failures = []
+            if args.spare_reach is not None and reach > args.spare_reach:
+                failures.append(f"{text}, over {args.spare_reach:g} um")
+            rule("spares", failures, text)
 
     # Pins
     failures = []

@@ -19,7 +19,11 @@ UNITS = [
      (240, 220, 40)),
     ("ring", re.compile(r"^(u_ring_node|u_config_sync|u_status_counters|u_ring_reset)\."),
      (40, 210, 220)),
+    ("spares", re.compile(r"^spare_"), (255, 255, 255)),
 ]
+SPARE_GROUP = re.compile(r"^(spare_[a-z]+_[0-9]+)_")
+# Spare groups are framed this many um outside their cells, so that each shows at the picture's scale
+SPARE_MARGIN = 6.0
 BACKGROUND = (0, 0, 0)
 OTHER = (120, 120, 120)
 MACRO = (70, 70, 70)
@@ -80,6 +84,7 @@ def main():
     counts = {name: 0 for name, _, _ in UNITS}
     counts["other"] = 0
     macros = []
+    spares = {}
     for name, component in design["components"].items():
         if component["location"] is None:
             raise CheckError(f"{name} is not placed")
@@ -103,6 +108,15 @@ def main():
                 break
         counts[unit] += 1
         fill(box, index)
+        group = SPARE_GROUP.search(name)
+        if group:
+            frame = spares.get(group.group(1), box)
+            spares[group.group(1)] = (min(frame[0], box[0]), min(frame[1], box[1]),
+                                      max(frame[2], box[2]), max(frame[3], box[3]))
+    spare_index = 5 + [label for label, _, _ in UNITS].index("spares")
+    for left, bottom, right, top in spares.values():
+        fill((left - SPARE_MARGIN, bottom - SPARE_MARGIN, right + SPARE_MARGIN, top + SPARE_MARGIN), spare_index,
+             outline=spare_index)
     for box in macros:
         fill(box, 2)
         fill(box, 2, outline=3)
@@ -111,6 +125,7 @@ def main():
     write_png(args.png_file, width, height, palette, pixels)
     for unit, count in counts.items():
         print(f"{unit}: {count} cells")
+    print(f"spare groups: {len(spares)}")
     return 0
 
 

@@ -10,6 +10,8 @@ import klayout.lay as lay
 
 from check_floorplan import CheckError, read_lef
 
+SPARE = 0xff0000
+
 # Units by instance name, first match wins
 LANE_UNITS = [
     ("coordinate", r"^g_lane\[\d+\]\.u_lane\.u_coord\.", 0x6baed6),
@@ -40,6 +42,7 @@ RING_UNITS = [
 OTHER_UNITS = [
     ("clock tree", r"^(clkbuf_|clk_bank|clk_early|clkload)", 0x000000),
     ("repair and port buffers", r"^(rebuffer|fanout|hold|load_slew|split|wire|input|output)\d+$", 0x8a8a8a),
+    ("spare cells, each group framed", r"^spare_", SPARE),
     ("logic with no unit name", r"", 0xcfcfcf),
 ]
 LEGEND_COLUMNS = [
@@ -72,18 +75,22 @@ PORT_LABELS = {"span input": "span input, clk, rst_n"}
 LEFT_OUT = re.compile(r"^sg13g2_(fill|decap|antenna)")
 BANK = re.compile(r"^g_lane\[(\d+)\]\.u_lane\.g_bank\[(\d+)\]")
 LANE_BIT = re.compile(r"^pix_(data|mask)\[(\d+)\]$")
+SPARE_GROUP = re.compile(r"^(spare_[a-z]+_\d+)_")
 
 BACKGROUND = 0xffffff
 CORE = 0xf2f2f2
 DIE_EDGE = 0x505050
 MACRO = 0xdcdcdc
 MACRO_EDGE = 0x303030
+SPARE_EDGE = 0x000000
 TEXT = 0x000000
 
 DBU = 0.001
 TEXT_HEIGHT = 26.0
 PORT_LENGTH = 16.0
 PORT_WIDTH = 1.25
+# Spare groups are drawn this much larger than their cells, so that each shows at the picture's scale
+SPARE_MARGIN = 6.0
 
 
 def def_statements(path):
@@ -211,6 +218,7 @@ def main():
     core_layer = picture.layer(CORE, DIE_EDGE, 1)
     unit_layers = [picture.layer(colour) for _, _, colour in UNITS]
     macro_layer = picture.layer(MACRO, MACRO_EDGE, 1)
+    spare_layer = picture.layer(SPARE, SPARE_EDGE, 1)
     text_layer = picture.layer(TEXT)
     port_layers = {name: picture.layer(colour) for name, _, colour in INTERFACES}
 
@@ -220,6 +228,7 @@ def main():
     counts = [0] * len(UNITS)
     centres = [[] for _ in UNITS]
     banks = []
+    spares = {}
     for name, master_name, location, orient in design["components"]:
         if location is None:
             raise CheckError(f"{name} is not placed")
@@ -239,6 +248,13 @@ def main():
         counts[unit] += 1
         centres[unit].append(x + size_x / 2)
         picture.box(unit_layers[unit], x, y, x + size_x, y + size_y)
+        group = SPARE_GROUP.search(name)
+        if group:
+            box = spares.get(group.group(1), (x, y, x + size_x, y + size_y))
+            spares[group.group(1)] = (min(box[0], x), min(box[1], y), max(box[2], x + size_x), max(box[3], y + size_y))
+
+    for left, bottom, right, top in spares.values():
+        picture.box(spare_layer, left - SPARE_MARGIN, bottom - SPARE_MARGIN, right + SPARE_MARGIN, top + SPARE_MARGIN)
 
     # Banks and their lanes
     lanes = {}
@@ -361,7 +377,7 @@ def main():
     print(f"draw_routed: {args.png_file}, {args.width} x {height} pixels")
     for (label, _, _), count in zip(UNITS, counts):
         print(f"{label}: {count} cells")
-    print(f"banks: {len(banks)}, ports: {len(design['pins'])}")
+    print(f"banks: {len(banks)}, ports: {len(design['pins'])}, spare groups: {len(spares)}")
     return 0
 
 

@@ -66,7 +66,10 @@ def main():
         print("merge_gds: the block has no pin shapes", file=sys.stderr)
         return 1
 
-    layout.write(args.output)
+    # No time stamps, so that the same layout always gives the same bytes
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(args.output, options)
     print(f"merge_gds: {args.output}, {top.child_instances()} instances, {pins} pin shapes, "
           f"{len(drawn)} cell layouts read")
     return 0
