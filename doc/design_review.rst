@@ -5,10 +5,11 @@ Design review
 Each DR and R2 case below was worked through the plan before the design began and made it
 fail. The D cases were found later, by the design's own runs and reviews of its RTL. D-4 was
 found by reading the base RTL while the final revision was planned, and is fixed in the final
-revision only. The M
-cases were worked through the plan of the final revision before its RTL was written. P-1 and
-P-2 are proposals that were not taken. The table gives the severity, the fix or the reason for
-none, and the bench run, model or check that covers the case.
+revision only. The M cases were worked through the plan of the final revision before its RTL
+was written. The S cases were worked through the plan of the spare cells and the first metal
+change of release 1.3 while its scripts were still drafts. P-1 and P-2 are proposals that were
+not taken. The table gives the severity, the fix or the reason for none, and the bench run,
+model or check that covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -248,6 +249,116 @@ none, and the bench run, model or check that covers the case.
        whose length is a multiple of three. Both revisions' documents say so.
      - ``FIGURE hit_pixels_per_cycle`` of the workload run over 1,920-pixel spans, on each
        revision
+   * - S-1
+     - A metal change takes a spare flop, as the fix of D-4 needs two. The scan stitching has
+       connected every spare flop's Q to the next flop's scan input or to a scan output, and the
+       metal change calls a spare free only while none of its outputs carries a net, so it finds no
+       free ``sg13g2_sdfrbpq_1`` anywhere and stops. A flop taken by hand loses its scan net when
+       Q moves to the new net, which leaves the next flop's scan input undriven and breaks the
+       chain. The stage also has no step for a flop's reset pin, which stays on its tie.
+     - high
+     - A spare flop is taken while its D is on a tie net. Its Q keeps the scan net and takes the
+       new loads as well, its reset pin moves to a net of its domain's reset tree, and its clock
+       pin never moves, so the chain stays whole. The premultiplied change needs no flop, so no
+       run has taken a spare flop yet. This stays open until a change does.
+     - scan shift simulation through every chain of the metal change (no flop taken)
+   * - S-2
+     - The premultiplied check was synthesized onto the spare types. With the large group's seven
+       types alone the synthesis stops, because it needs a buffer type. With all ten gate types
+       it takes 81 cells built for area (21 ``inv_1``, 16 ``a21oi_1``, 15 ``nor2_1``, 14
+       ``o21ai_1``, 10 ``nand2_1``, 4 ``nor3_1``, 1 ``nand3_1``) and 86 timed at 2 ns, and never an
+       ``xnor2_1``. The large group holds 8 each of ``inv_1``, ``a21oi_1`` and ``o21ai_1`` and no
+       ``nand3_1``, and its 24 ``xnor2_1`` go unused. The rest must come from at least eight small
+       groups within 150 um for the ``a21oi_1`` alone, while the lane grid puts one group within
+       150 um of 23% of the band's sites, two of 61% and never more than four. The plan's count of
+       about 60 is the large group's other gates, not what the logic needs.
+     - high
+     - The large group holds 102 cells in the mix of the area build with some margin: 24
+       ``inv_1``, 18 each of ``a21oi_1`` and ``nor2_1``, 16 ``o21ai_1``, 12 ``nand2_1``, 4 each
+       of ``nor3_1``, ``nand3_1`` and ``xnor2_1``, and 2 ``buf_4``. It stands at the centre of
+       the colour's 32 registers, which lie at the east end of the lane band, 2,000 um and more
+       from the error flag. The spare synthesis may use every type of the groups, a buffer among
+       them.
+     - spare synthesis of the premultiplied check, with the spares that the metal change takes
+       by type and group
+   * - S-3
+     - The new OR joins the final revision's next state of the error flag at the flag's D pin, so
+       it lies in series on the end of the configuration check path. That path is the final
+       revision's tight one (+0.37 ns at the slow corner in release 1.2 by the draft's own figure,
+       against a worst slack of +0.314 ns in run 035, and the base missed it by 0.108 ns in run
+       011). The gate goes to a free spare up to 150 um from the middle of that path. Timed on the
+       slow Liberty with the platform's wire resistance and capacitance (12% more for the
+       sign-off), one spare stage driving 150 to 250 um costs 0.26 to 0.39 ns as ``nand2_1``, 0.42
+       to 0.63 ns as ``o21ai_1`` and 0.53 to 0.80 ns as ``nor3_1``, before the extra wire on the old
+       driver. The plan's whole cycle holds only for the comparison, not for the OR.
+     - high
+     - A trial of the change on the final revision's layout missed setup at the flag by 3.8 to
+       4.8 ns, with the colour's comparison 2,000 um from the flag. The metal revision therefore
+       judges the colour one cycle after the rest of the configuration, in APPLY_START. The
+       colour loads only on the way into APPLY_CHECK, so the path from its registers to the flag
+       has two cycles, which the metal revision's constraints give as a multicycle path.
+     - formal proof of the two-cycle path (``make metal-multicycle-proof``), seen failing with
+       the colour judged in APPLY_CHECK, and the metal revision's sign-off at the slow corner
+   * - S-4
+     - At the west and east ends the two columns of groups stand 200 um apart in a zone 444 um wide,
+       and the four rows stand 194 um apart. Sites at the outer edge, at its corners and half-way
+       up between two rows, are 155.7 um from the nearest group, and the next one is 315 um away.
+       The plan gives 141 um, the floorplan check of the final revision allows 160 um, and the
+       metal change stops beyond 150 um, so the check passes a layout whose corners the change
+       can't reach. Where a site sees one group, as at 23% of the lane band's sites, a change of
+       D-4's size only fits because the OR3 can be built from the group's second ``nor2_1``, a
+       ``nand2_1`` and its third inverter. A change that needs a second ``nor3_1`` or a fourth
+       inverter there finds none.
+     - medium
+     - The end zones get three columns 150 um apart, which brings every site within 122 um. The
+       floorplan check fails any site more than 141 um from a group.
+     - floorplan check of the final revision (122 um at the ends, 128 um in the lane band)
+   * - S-5
+     - Each group's flops are put on ``ring_clk`` when the group stands east of the bank rows
+       (x above 3,426 um), and on ``clk`` otherwise. The ring node's cells do not keep to that
+       line (a ``nand2_1`` of the ring node stood at x = 3,401 um in run 015), so the dense groups
+       over the ring node west of it have ``clk`` flops. For a ring-domain change at (3,401, 391)
+       um, the lane group 74 um away and the dense square from x = 3,302 to 3,402 um offer only
+       ``clk`` flops, and the nearest ``ring_clk`` flop is 176 um away unless the ring node also
+       fills the next square east. A paint-domain unit that spills east of the line gets
+       ``ring_clk`` flops in the same way.
+     - medium
+     - A group's flops take the clock that most of the eight nearest flops trace back to, through
+       clock gates and buffers.
+     - the spare stage's log, which gives each group's clock
+   * - S-6
+     - The revision field is set to 0x03 by moving bit 0's loads from its tie-low cell to its
+       tie-high cell. Synthesis keeps both cells, but the unread one drives a net without a load,
+       so the placer has no reason to keep it beside its pair and may leave it anywhere in the
+       core. The move can then need a wire of a millimetre or more from a tie cell, routed on
+       Metal2 to Metal4 alone.
+     - medium
+     - The spare stage places each bit's two tie cells side by side where the placer put the one
+       in use, and fixes them. A first trial then found the unused tie-high's pin shut in by a
+       clock wire on Metal2, so Metal2 stays off the unused ties' pins until routing is done.
+     - the metal change's stage, which moves bit 0 to its tie-high, and the bench's ID check on
+       the metal revision's netlist
+   * - S-7
+     - A spare flop can be given the data of another clock domain. The specification keeps every
+       synchronizer behind its wrapper, the crossing check finds synchronizers by their names,
+       and the scan stitching keeps a chain from ending on a first stage by name. Spare flops
+       carry spare names, so a crossing made of them is reported as unsynchronized, and a chain
+       may end on its first stage.
+     - low
+     - The plan states that a metal change adds no crossing between ``clk`` and ``ring_clk``.
+       A change that needs one waits for a revision of the base layers.
+     - crossing check in the metal change's sign-off
+   * - S-8
+     - The change routes only on Metal2 to Metal4 with Via4 blocked, the spare mix holds no
+       antenna diode, no cell may be added, and any antenna violation stops the stage. By the
+       kit's cumulative ratio of 200, a gate of ``inv_1`` (0.2418 um2) takes about 48 um2 of metal
+       before it is joined to its driver, about 240 um of minimum-width wire. The repeated nets of
+       150 um and more that the plan expects can reach that limit with no repair left.
+     - low
+     - Not taken. The stage buffers a new net every 400 um at most, and the sign-off's antenna
+       check judges the metal revision. A violation would need a diode that the groups do not
+       hold.
+     - antenna check of the metal revision's sign-off
    * - P-1
      - Proposal to lock the size at 105,000 cells, because a ceiling of twice the plan cannot
        catch a netlist far above it.
