@@ -10,3 +10,12 @@ flow = "build/flow"
 synth = "$flow/synth/shingle_pg.v"
 def = "$flow/final/shingle_pg.def"
 gds = "$flow/final/shingle_pg.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]

@@ -20,3 +20,12 @@ layers = ["TopMetal1"]
 # The fix's two new registers hang on the nearest leaves of the base tree, whose buffers stay.
 except = ["u_config_sync.output_idle_q$_DFF_P_", "u_group_control.output_idle$_DFF_PP1_"]
 reason = "revision 1.1 adds cells and nets only where the IDLE fix needs them, and its two new registers join existing clock leaves"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]

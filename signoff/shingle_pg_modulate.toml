@@ -18,3 +18,12 @@ start = "build/flow/final/shingle_pg.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["TopMetal1"]
 reason = "the final revision keeps the base outline, pin positions and power grid"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
