@@ -15,10 +15,12 @@ include flow/handoff.mk
 include tools/equivalence.mk
 include eco/eco.mk
 include eco/idle.mk
+include eco/metal.mk
 include flow/breakdown.mk
 include tests/scan/scan.mk
 include tests/xcheck/xcheck.mk
 include tests/formal/formal.mk
+include tests/formal/multicycle.mk
 
 # Protocol models, outside CI
 model:
@@ -38,18 +40,21 @@ check-function:
 check-function-modulate: modulate-src
 	signoff run signoff/shingle_pg_modulate.toml --only $(CHECK_FUNCTION) --out $(BUILD)/signoff_function_modulate
 
-# The later revisions' layouts run through detailed routing too, with their own checks
+# The later revisions' layouts run through detailed routing too, the metal change through its stage, with their own checks
 check:
-	scripts/run_checks.sh check-function check-function-modulate check-function-idle mutant_proofs test_mutant_proofs \
-	  ci_flow ci_route equivalence modulate-check-floorplan modulate-check-route modulate-equivalence supply_check \
-	  test_supply_check idle-check-route idle-equivalence
+	scripts/run_checks.sh check-function check-function-modulate check-function-idle check-function-metal mutant_proofs \
+	  test_mutant_proofs metal-multicycle-proof test_metal_multicycle_proof ci_flow ci_route equivalence \
+	  modulate-check-floorplan modulate-check-route modulate-equivalence supply_check test_supply_check idle-check-route \
+	  idle-equivalence metal-check-route metal-equivalence metal-supply-check
 
-# Sign-off of all three revisions from a clean checkout, with the project's own checks and hand-off
+# Sign-off of all four revisions from a clean checkout, with the project's own checks and hand-off
 BASE_CHECKS = signoff-run clock_checks test_clock_checks scan_check test_scan_check xcheck test_xcheck
 MODULATE_CHECKS = modulate-signoff-run modulate-clock-checks modulate-check-floorplan modulate-scan modulate-xcheck \
   modulate-equivalence supply_check test_supply_check
 IDLE_CHECKS = idle-signoff-run idle-clock-checks idle-check-floorplan idle-scan idle-xcheck idle-equivalence idle-supply-check
-HANDOFF_CHECKS = handoff check_handoff test_check_handoff modulate-check-handoff idle-check-handoff
+METAL_CHECKS = metal-signoff-run metal-clock-checks metal-scan metal-xcheck metal-equivalence metal-supply-check \
+  metal-multicycle-proof test_metal_multicycle_proof
+HANDOFF_CHECKS = handoff check_handoff test_check_handoff modulate-check-handoff idle-check-handoff metal-check-handoff
 
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
@@ -58,7 +63,7 @@ signoff-run: gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
 signoff:
-	scripts/run_checks.sh $(BASE_CHECKS) $(MODULATE_CHECKS) $(IDLE_CHECKS) $(HANDOFF_CHECKS)
+	scripts/run_checks.sh $(BASE_CHECKS) $(MODULATE_CHECKS) $(IDLE_CHECKS) $(METAL_CHECKS) $(HANDOFF_CHECKS)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -30,6 +30,7 @@ handoff:
 	$(MOD_MAKE) -o $(MOD_FLOW)/final/$(FLOW_TOP).gds -o $(MOD_FLOW)/final/$(FLOW_TOP).v handoff-revision \
 	  HANDOFF_DIR=$(MOD_HANDOFF) HANDOFF_SIGNOFF_REPORT=$(BUILD)/signoff/shingle_pg_modulate/report.json
 	$(MAKE) --no-print-directory idle-handoff
+	$(MAKE) --no-print-directory metal-handoff
 
 handoff-revision: $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_DB)
 	rm -rf $(HANDOFF_DIR)

@@ -1,0 +1,33 @@
+include = ["signoff/shingle_pg.limits.toml", "signoff/shingle_pg.common.toml"]
+name = "shingle_pg_modulate_metal"
+design = "$build/design.json"
+patience = 2
+
+# The metal change's copy of the sources and its layout, built by eco/metal.mk
+[vars]
+build = "build/metal"
+flow = "build/metal/flow"
+start = "build/modulate/flow/final/shingle_pg.def"
+
+[files]
+synth = "$flow/synth/shingle_pg.v"
+def = "$flow/final/shingle_pg.def"
+gds = "$flow/final/shingle_pg.gds"
+
+# The change is wired into spare cells of the final revision's routed layout, so every cell stays
+# where it is and only the lower metal masks change.
+[frozen]
+start = "$start"
+keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["Via4", "Metal5", "TopVia1", "TopMetal1"]
+reason = "revision shingle_pg_modulate_metal changes only Metal1 to Metal4 and their vias of the final revision"
+
+# Modes
+# The premultiplied colour check adds a two-cycle path, which constraints/metal.sdc gives.
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc", "constraints/metal.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
