@@ -14,9 +14,8 @@ set_dont_use $barred
 read_rtl -top $::env(SPARE_TOP) {*}$::env(SPARE_RTL)
 link_design
 
-# The logic has no clock. SPARE_PERIOD times it from its inputs to its output in that many ns
-# less the ports' fifths, which gives fewer levels where its ends lie far apart; without it the
-# logic is built for area and takes as few spares as it can.
+# The logic has no clock. SPARE_PERIOD, if given, times it from its inputs to its output in that
+# many ns; without it the logic is built for area and takes as few spares as it can.
 if {[info exists ::env(SPARE_PERIOD)] && $::env(SPARE_PERIOD) ne ""} {
   synthesize -period $::env(SPARE_PERIOD)
 } else {
