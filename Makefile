@@ -43,7 +43,7 @@ check-function-modulate: modulate-src
 # The later revisions' layouts run through detailed routing too, the metal change through its stage, with their own checks
 check:
 	scripts/run_checks.sh check-function check-function-modulate check-function-idle check-function-metal mutant_proofs \
-	  test_mutant_proofs metal-multicycle-proof test_metal_multicycle_proof ci_flow ci_route equivalence \
+	  test_mutant_proofs power-equivalence test_power_equivalence metal-multicycle-proof test_metal_multicycle_proof ci_flow ci_route equivalence \
 	  modulate-check-floorplan modulate-check-route modulate-equivalence supply_check test_supply_check idle-check-route \
 	  idle-equivalence metal-check-route metal-equivalence metal-supply-check
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copies rtl/ into a build folder with one mutant of the mutants check applied."""
+"""Copies a source folder into a build folder with one mutant applied."""
 
 import argparse
 import pathlib
@@ -80,12 +80,21 @@ MUTANTS = {
          "        pick_tile = entry_tile[k];\n"
          "      end\n"),
     ],
+
+    # Not of the draw. The final revision's allocation registers clocked whenever a tile is
+    # picked, where the registers load only on an allocation. The proof must reject it, which
+    # shows that it reads each clock gate's enable.
+    "allocation_enable": [
+        ("miss_queue.sv",
+         "    .enable(alloc_valid),\n",
+         "    .enable(pick_valid),\n"),
+    ],
 }
 
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("mutant", type=int, choices=sorted(MUTANTS))
+    parser.add_argument("mutant", choices=[str(key) for key in MUTANTS])
     parser.add_argument("source", type=pathlib.Path)
     parser.add_argument("target", type=pathlib.Path)
     arguments = parser.parse_args()
@@ -94,7 +103,8 @@ def main():
         shutil.rmtree(arguments.target)
     shutil.copytree(arguments.source, arguments.target)
 
-    for name, old, new in MUTANTS[arguments.mutant]:
+    key = int(arguments.mutant) if arguments.mutant.isdigit() else arguments.mutant
+    for name, old, new in MUTANTS[key]:
         path = arguments.target / name
         text = path.read_text()
         count = text.count(old)
