@@ -40,3 +40,6 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,uti
 033,2026-12-24,uncommitted,final,0.249,0.000,0.107,,0,1389678,87474,,final revision recovery trials: shared ties 8 within 40 um; synthesis buffers out; power recovery; planned scan-enable and reset trees; 19 clock gates by patch; ring gates at the ring root and wide gates beside the clock root; best trial figures in this row (flow)
 034,2026-12-24,1c06108,signoff,0.314,0.000,0.106,,0,1397315,87998,62.0,recovered final revision in the development build: SIGNOFF PASS and record written; 134.1 mW against 155.9; cell and area aims missed and listed in signoff/pending; base final DEF unchanged
 035,2026-12-24,1c06108,release,0.314,0.000,0.106,,0,1397315,87998,62.0,make signoff of all three revisions from a clean clone with every sign-off a release run: base revision 1.1 and final SIGNOFF PASS with record 17 of 17 each; 27 of 27 own steps; final revision recovered (134.1 mW; figures in this row); base and revision 1.1 equal to run 031
+036,2026-12-25,692cbdf,ir,,,,,,,,,static IR drop of the final revision in release 1.0 1.2 and 1.3 read by node rail and cell: release 1.2's worst node beside one first-level buf_16 of tap 0's tree on a VSS rail (1.81 mV); 1.22 and 1.13 mV in release 1.3
+037,2026-12-25,692cbdf,breakdown,0.278,0.000,0.090,,0,,,,hold repair by launch and capture branch: gated paint registers 0.13 ns later than their neighbours at fast; two buffer stages ahead of each tap took hold cells from 3029 to 2051; a new group of 366 in the ring domain (flow figures of the release 1.3 layout in this row)
+038,2026-12-25,692cbdf,signoff,0.344,0.000,0.088,,0,1411883,88917,63.2,final revision with 1462 spare cells in 86 groups and the tap stages: SIGNOFF PASS and record written; 87085 placed cells and 1386555 um2 without spares; 135.3 mW; utilization 62.1% without spares

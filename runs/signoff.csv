@@ -31,16 +31,16 @@ shingle_pg_idle,timed_endpoints,40018
 shingle_pg_idle,wire_length_um,4.67562e+06
 shingle_pg_modulate,bench_hit_latency_cycles,17
 shingle_pg_modulate,bench_hit_pixels_per_cycle,3
-shingle_pg_modulate,cell_area_um2,1.39731e+06
+shingle_pg_modulate,cell_area_um2,1.41188e+06
 shingle_pg_modulate,core_area_um2,2.99719e+06
 shingle_pg_modulate,die_area_um2,3.03019e+06
 shingle_pg_modulate,excepted_endpoints,5404
 shingle_pg_modulate,exceptions,20
-shingle_pg_modulate,hold_slack_ns,0.105966
+shingle_pg_modulate,hold_slack_ns,0.088253
 shingle_pg_modulate,max_delays_ns,6.3
 shingle_pg_modulate,period_ns,6.313
-shingle_pg_modulate,power_mw,134.145
-shingle_pg_modulate,setup_slack_ns,0.314325
-shingle_pg_modulate,synth_cells,74762
-shingle_pg_modulate,timed_endpoints,41652
-shingle_pg_modulate,wire_length_um,4.88543e+06
+shingle_pg_modulate,power_mw,135.303
+shingle_pg_modulate,setup_slack_ns,0.3441
+shingle_pg_modulate,synth_cells,74907
+shingle_pg_modulate,timed_endpoints,41992
+shingle_pg_modulate,wire_length_um,4.7996e+06
