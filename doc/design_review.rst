@@ -257,11 +257,12 @@ model or check that covers the case.
        Q moves to the new net, which leaves the next flop's scan input undriven and breaks the
        chain. The stage also has no step for a flop's reset pin, which stays on its tie.
      - high
-     - A spare flop is taken while its D is on a tie net. Its Q keeps the scan net and takes the
-       new loads as well, its reset pin moves to a net of its domain's reset tree, and its clock
-       pin never moves, so the chain stays whole. The premultiplied change needs no flop, so no
-       run has taken a spare flop yet. This stays open until a change does.
-     - scan shift simulation through every chain of the metal change (no flop taken)
+     - Open. The rule is that a spare flop is free while its D is on a tie net, its Q keeps the
+       scan net and takes the new loads as well, its reset pin moves to a net of its domain's
+       reset tree, and its clock pin never moves, so the chain stays whole. The metal stage does
+       not have it yet and takes no flop. The premultiplied change needs none.
+     - none yet; the scan shift simulation of the metal revision shows its chains whole with no
+       flop taken
    * - S-2
      - The premultiplied check was synthesized onto the spare types. With the large group's seven
        types alone the synthesis stops, because it needs a buffer type. With all ten gate types

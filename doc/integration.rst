@@ -3,9 +3,10 @@ Shingle-PG integration notes
 ============================
 
 Shingle-PG is handed to chip integration as one flat hard block, ``shingle_pg``, with twelve
-texel SRAMs inside, in two revisions: the base revision and the final revision with the
-modulate colour (``shingle_pg_modulate``). Both have the module name ``shingle_pg``, the same
-ports, outline, pins and power grid, so a chip can take either. This note lists the views, and
+texel SRAMs inside, in four revisions: the base revision, its revision 1.1 (``shingle_pg_idle``),
+the final revision with the modulate colour (``shingle_pg_modulate``) and the final revision's
+metal change (``shingle_pg_modulate_metal``). All have the module name ``shingle_pg``, the same
+ports, outline, pins and power grid, so a chip can take any of them. This note lists the views, and
 what the chip must provide at the block's pins, clocks, resets and supplies. The ports and their behaviour are defined in *Shingle-PG
 interface*, section Ports, which is the pin list of the block. The outline, the pin sides and
 the power grid are derived in *Shingle-PG specification*.
@@ -147,24 +148,25 @@ MODULATE register (0x0E)               absent, reads 0             modulate colo
 Hit latency (cycles)                   16                          17
 STATUS.IDLE                            leaves out the output FIFO  as the interface defines
                                        and a running apply (D-4)   it
-``clk`` mean arrival, slow/typ/fast    1.300 / 0.833 / 0.566       1.419 / 0.909 / 0.615
+``clk`` mean arrival, slow/typ/fast    1.300 / 0.833 / 0.566       1.546 / 0.988 / 0.669
 (ns)
-``ring_clk`` mean arrival,             0.565 / 0.361 / 0.246       0.852 / 0.547 / 0.374
+``ring_clk`` mean arrival,             0.565 / 0.361 / 0.246       1.023 / 0.664 / 0.459
 slow/typ/fast (ns)
-Port registers from the mean, slow     0.295                       0.317
+Port registers from the mean, slow     0.295                       0.315
 (ns, at most)
-Latest ``clk`` sink, slow (ns)         1.685                       1.828
-Workload power, typical corner         149 mW                      134 mW (156 mW in release
+Latest ``clk`` sink, slow (ns)         1.685                       1.939
+Workload power, typical corner         149 mW                      135 mW (156 mW in release
                                                                    1.0)
-IR drop, VDD / VSS                     1.37 / 1.34 mV at 149 mW    1.46 / 1.81 mV at 134 mW
+IR drop, VDD / VSS                     1.37 / 1.34 mV at 149 mW    1.22 / 1.13 mV at 135 mW
 =====================================  ==========================  ==========================
 
 The base revision's figures are the sign-off's of run 028 and the final revision's those of run
-035 (release 1.2), with the port registers and the latest sink from ``make clock_checks`` of
-those runs. The ring clock arrives about 0.29 ns later in the final revision, whose tree has
-the MODULATE register, more shadow bits and the ring node's clock gates to drive, so a chip that
-takes the final revision must balance its ring neighbours' port registers to that revision's
-figure. Release 1.2 put clock gates before the final revision's AXI4 address registers and the
+038 (release 1.3), with the port registers and the latest sink from ``make clock_checks`` of
+those runs. The ring clock arrives about 0.46 ns later in the final revision, whose tree has
+the MODULATE register, more shadow bits, the ring node's clock gates and 18 spare flops to drive,
+and the paint clock 0.25 ns later, since release 1.3 puts two buffer stages ahead of each of its
+taps. A chip that takes the final revision must balance its neighbours' port registers to that
+revision's figures. Release 1.2 put clock gates before the final revision's AXI4 address registers and the
 ring output register, which are port registers, and these stay within the figure above. The
 workload power is the sign-off's at the typical corner, and the power grid carries it with the
 drop shown at the assumed feed points.
@@ -194,3 +196,39 @@ insertion, IR drop
 Software that reads IDLE to know that the block is empty can rely on it in revision 1.1 and in
 the final revision only. Both base revisions read the same ID, so a driver that must also run
 on the base revision keeps its check of ``pix_valid`` and APPLY_PENDING.
+
+
+Spare cells and the ID field
+============================
+
+The final revision's layout carries 1,462 spare cells in 86 groups, with 378 tie cells of their
+own (*Shingle-PG specification*, section Spare cells and metal changes). They hold no function.
+Their gate inputs are tied low, their gate outputs are open, and their 152 flops on ``clk`` and
+18 on ``ring_clk`` sit in the scan chains with their data tied low, so they count in the scan
+chains' lengths and in the clock trees, and draw clock power. A chip sees them only there. The
+ID register's revision field comes from a tie-high and a tie-low cell for each bit, side by side,
+which a change of the lower metal masks can swap.
+
+Metal revision
+==============
+
+Revision ``shingle_pg_modulate_metal`` is the final revision with one change of its Metal1 to
+Metal4 masks and their vias. Every cell, the clock tree, the base layers, Metal5, TopMetal1 and
+their vias are the final revision's, so its LEF abstract, pins and power grid are too, and a chip
+takes it in place of the final revision without other changes. At the ports and registers it
+differs only as follows.
+
+=====================================  ==========================  ==========================
+Item                                   Final revision              Metal revision
+=====================================  ==========================  ==========================
+ID register                            0x53504702                  0x53504703
+Apply of a colour with red, green or   accepted, pixels not        STATUS.CONFIG_ERROR set,
+blue above alpha                       premultiplied               spans paint nothing
+=====================================  ==========================  ==========================
+
+Its clock arrivals and port registers move by a few picoseconds only, through the coupling of the
+new wires (``clk`` mean arrival 1.552 ns slow, port registers within 0.316 ns, latest ``clk``
+sink 1.955 ns, from ``make metal-clock-checks``). Its timing views and constraints are its own,
+in ``build/handoff/shingle_pg_modulate_metal/``. Its constraints add one multicycle path inside
+the block, from the colour's registers to the error flag, which no port sees.
+

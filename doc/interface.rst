@@ -587,3 +587,37 @@ shows IDLE 1 once the walker, the fill path and any apply are done.
 The ID register still reads 0x53504701, so software can't tell revision 1.1 from the base by its
 registers. Software that must run on both waits for ``pix_valid`` low and APPLY_PENDING clear as
 well, as the base revision needs.
+
+
+Revision shingle_pg_modulate_metal
+==================================
+
+Revision ``shingle_pg_modulate_metal`` is the final revision with one change made in its metal
+layers alone. It has the final revision's ports, parameters, registers, handshakes, resets,
+timing and pixels, and everything in the section Final revision holds for it, except that it
+accepts only a premultiplied colour and has its own ID.
+
+====  ====  ======  ==========  ==========  =====================================================
+Addr  Name  Access  Reset       Cleared by  Fields
+====  ====  ======  ==========  ==========  =====================================================
+0x00  ID    RO      0x53504703  never       0x53504703, so that software can tell this revision
+                                            from the final revision's 0x53504702.
+====  ====  ======  ==========  ==========  =====================================================
+
+A configuration is valid when the conditions under Configuration and apply hold and, in addition,
+its colour is premultiplied:
+
+* MODULATE[23:16], MODULATE[15:8] and MODULATE[7:0] are each at most MODULATE[31:24].
+
+The colour is checked with the rest of the configuration, on the values that the apply takes at
+the write of 1 to CONTROL. An apply of a colour whose red, green or blue is above its alpha sets
+STATUS.CONFIG_ERROR, and spans accepted after it are consumed and produce no pixels and no reads,
+as with any other invalid configuration. The next apply of a valid configuration clears the bit.
+For example, 0x80808080 and 0x00000000 are valid, while 0x80818080 (red one above alpha) and
+0x00000100 are not. The reset value of MODULATE, the identity colour, is valid.
+
+A write of MODULATE is never refused. The register reads back any value written to it, as in the
+final revision, and only an apply judges the colour.
+
+Because only a premultiplied colour is accepted, every pixel of this revision is premultiplied
+(section Final revision, Pixel values).

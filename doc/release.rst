@@ -1,16 +1,35 @@
 =======================
-Shingle-PG release 1.2
+Shingle-PG release 1.3
 =======================
 
-Release 1.2 recovers area and power in the final revision, ``shingle_pg_modulate``, which goes
-to its own tapeout once its modulate colour is approved. Its function at the ports and registers
-is that of release 1.0, and its outline, pins and power grid are the base's. The patch
-``eco/power.patch``, applied after ``eco/modulate.patch``, puts clock gates before the registers
-that hold their values at the workload, and the final revision's layout shares its tie cells
-among nearby pins, builds the scan-enable and reset trees by zone and recovers buffers and cell
-sizes where slack allows. The base revision and revision 1.1 are built and signed off as
-released. Release 1.0's final revision is rebuilt from commit a20fc1c with ``make
-modulate-gds``.
+Release 1.3 prepares the final revision, ``shingle_pg_modulate``, for a tapeout in which the base
+layers are frozen first and the metal layers follow. Its layout now carries 1,462 spare cells in
+86 groups, and its ID register takes its revision field from tie cells that a metal change can
+swap (``eco/revision.patch``, after ``eco/power.patch``). The first such change is a revision of
+its own, ``shingle_pg_modulate_metal``. It accepts only a premultiplied colour and reads ID
+0x53504703, and it is made by a scripted stage on the final revision's routed database that
+wires the change into free spares and routes only the changed nets. Its sign-off holds the base
+layers, Metal5, TopMetal1 and their vias to the final revision's, with no cell added, removed,
+resized or moved. The final revision's function at the ports and registers is that of release
+1.2, and its outline, pins and power grid are the base's. The clock tree's taps now carry two
+buffer stages in place of a clock gate's delay, which cut its hold repair. The base revision and
+revision 1.1 are built and signed off as released. Their netlists, DEF files and databases equal
+release 1.2's byte for byte, and their GDS files differ only in the header's dates, which are no
+longer written.
+
+Release 1.2's final revision, without spares and with revision field 0x02 from plain logic, is
+rebuilt from commit cef9d04 with ``make modulate-gds``.
+
+Release 1.2
+===========
+
+Release 1.2 recovers area and power in the final revision, which goes to its own tapeout once its
+modulate colour is approved. Its function at the ports and registers is that of release 1.0, and
+its outline, pins and power grid are the base's. The patch ``eco/power.patch``, applied after
+``eco/modulate.patch``, puts clock gates before the registers that hold their values at the
+workload, and the final revision's layout shares its tie cells among nearby pins, builds the
+scan-enable and reset trees by zone and recovers buffers and cell sizes where slack allows.
+Release 1.0's final revision is rebuilt from commit a20fc1c with ``make modulate-gds``.
 
 Release 1.1
 ===========
@@ -40,31 +59,38 @@ Everything is built from the repository by make. Nothing that the table lists is
 
 .. list-table::
    :header-rows: 1
-   :widths: 25 25 25 25
+   :widths: 20 20 20 20 20
 
    * - Deliverable
      - Base revision
      - Revision 1.1
      - Final revision
+     - Metal revision
    * - RTL
      - ``rtl/``
      - ``build/idle/src/rtl/``, the base with ``eco/idle.patch`` (``make idle-src``)
-     - ``build/modulate/src/rtl/``, the base with ``eco/modulate.patch`` and
-       ``eco/power.patch`` (``make modulate-src``)
+     - ``build/modulate/src/rtl/``, the base with ``eco/modulate.patch``, ``eco/power.patch``
+       and ``eco/revision.patch`` (``make modulate-src``)
+     - ``build/metal/src/rtl/``, the final revision's with ``eco/premultiplied.patch``
+       (``make metal-src``)
    * - Layout (GDS)
      - ``make gds``
      - ``make idle-gds``, the ECO stage on the base's final database
      - ``make modulate-gds``
+     - ``make metal-gds``, the metal stage on the final revision's final database
    * - Hand-off views: GDS, LEF abstract, routed netlist, Liberty and SPEF for each corner,
        plain SDC for each mode and corner
      - ``make handoff``, into ``build/handoff/shingle_pg/``
      - ``make handoff``, into ``build/handoff/shingle_pg_idle/``
      - ``make handoff``, into ``build/handoff/shingle_pg_modulate/``
+     - ``make handoff``, into ``build/handoff/shingle_pg_modulate_metal/``
    * - Sign-off
      - ``signoff run signoff/shingle_pg.toml``
      - ``signoff run signoff/shingle_pg_idle.toml``
      - ``signoff run signoff/shingle_pg_modulate.toml``
-   * - All three revisions from a clean checkout, with every check
+     - ``make metal-signoff-run``
+   * - All four revisions from a clean checkout, with every check
+     - ``make signoff``
      - ``make signoff``
      - ``make signoff``
      - ``make signoff``
@@ -74,6 +100,9 @@ base's final DEF and the recovery settings of ``eco/eco.mk``. ``make signoff`` c
 (the sign-off's frozen check) and that its supply wires on every layer are the base's
 (``make supply_check``). Revision 1.1's sign-off also holds every base cell's place and the
 clock tree to the base's final DEF, and ``make idle-supply-check`` compares its supply wires.
+The metal revision's sign-off holds every cell, the clock tree, the base layers, Metal5,
+TopMetal1 and their vias to the final revision's final DEF, and ``make metal-supply-check``
+compares its supply wires with the final revision's.
 
 Status
 ======

@@ -874,3 +874,142 @@ The base revision's workload run measures throughput and hit latency again on th
 revision against the same goals, at least 3.0 pixels a cycle and at most 20 cycles, where 17 is
 expected. Its spans are 1,920 pixels long, a multiple of three, so the figure is the rate of one
 group a cycle.
+
+
+Spare cells and metal changes
+=============================
+
+The final revision goes to a tapeout of its own once its colour is approved. Its base layers are
+frozen first and its metal layers follow, so a change that comes later must be made in metal
+alone, with the cells already placed. The final revision's layout therefore carries spare cells,
+and its ID register takes its revision field from tie cells that a metal change can swap. The
+first such change is revision ``shingle_pg_modulate_metal``, which also accepts only a
+premultiplied colour (section Premultiplied colour check below).
+
+Spare groups
+------------
+
+A spare group is a fixed mix of small cells, placed together. Its mix follows the cells that the
+design uses most and the cells that the fix of finding D-4 needed (two flops with reset, two
+inverters, an OR3, a NOR3, a NOR2 and a tie cell), so that a change of that size can be taken
+within reach of any site.
+
+=====================  =====  ===========
+Cell                   Count  Area (um2)
+=====================  =====  ===========
+``sg13g2_sdfrbpq_1``   2      127.0
+``sg13g2_inv_1``       3      16.3
+``sg13g2_nand2_1``     2      14.5
+``sg13g2_nor2_1``      2      14.5
+``sg13g2_nand3_1``     1      9.1
+``sg13g2_nor3_1``      1      9.1
+``sg13g2_a21oi_1``     1      9.1
+``sg13g2_o21ai_1``     1      9.1
+``sg13g2_xnor2_1``     1      14.5
+``sg13g2_mux2_1``      1      18.1
+``sg13g2_buf_4``       1      14.5
+Group                  16     255.8
+=====================  =====  ===========
+
+Every gate input is tied low through the shared tie cells of the final revision's placement, at
+most eight pins on one tie within 40 um, and every gate is kept from optimization. A gate's
+output stays open. The spare flops are scan flops with reset. Their data input is tied low and
+their reset input high. They are created before the clock tree and the scan chains, so the tree
+builder gives each one the nearest leaf of its clock and the scan stitching puts it into the
+chain of its region. A spare flop takes the clock that most of its eight nearest flops trace back
+to, through clock gates and buffers, so it sits in the domain of the logic around it. A later
+change then only moves a spare flop's data, output and reset pins, and neither the tree's loads
+nor the chains' lengths change. Its output keeps driving the next scan input of its chain.
+
+The groups stand on a grid over every zone where cells are placed.
+
+==========================  ==================  ====================  ========
+Zone                        Columns (pitch)     Rows (y)              Groups
+==========================  ==================  ====================  ========
+Lane bands, between the     every 200 um        3, at 230, 390 and    45
+bank rows                                       550 um
+West zone (cache, fill)     3, 150 um apart     4, about 194 um apart 12
+East zone (ring node)       3, 150 um apart     4, about 194 um apart 12
+Control and status units    every 100 um over   every 100 um          about 16
+                            each unit's cells
+==========================  ==================  ====================  ========
+
+The control and status units are the group control and the walker's control in the centre
+corridor, the configuration synchronizer, the status counters and the ring node, found by their
+cells' names after the first placement. A square of 100 um that holds at least 6% of a unit's
+cells gets a group unless another group already stands in it. Every row site has a group within
+about 128 um in the lane bands and 122 um in the west and east zones, and the floorplan check
+fails above 141 um.
+
+One large group stands at the centre of the applied colour's 32 registers, for a change of the
+colour's rules. The colour awaits approval, so such a change is the likeliest late one, and the
+colour's registers lie at the east end of the lane band, far from the rest of the configuration
+and from the error flag. Its mix is that of three 8-bit comparisons and their combination built from
+the small groups' types, which took 81 cells in a trial synthesis, with some margin: 24
+``sg13g2_inv_1``, 18 each of ``sg13g2_a21oi_1`` and ``sg13g2_nor2_1``, 16 ``sg13g2_o21ai_1``,
+12 ``sg13g2_nand2_1``, 4 each of ``sg13g2_nor3_1``, ``sg13g2_nand3_1`` and
+``sg13g2_xnor2_1``, and 2 ``sg13g2_buf_4`` (102 cells). Comparators built for area use no
+XNOR2.
+
+Spare cells are counted apart from the cells that serve the function. The floorplan check gives
+the utilization with and without them.
+
+ID field
+--------
+
+The ID register's lowest byte is the revision field. It comes from the ``revision_tie`` wrapper,
+which holds a ``sg13g2_tiehi`` and a ``sg13g2_tielo`` beside each other for each of the eight
+bits and passes one of them on, as its parameter selects. Both cells are kept from optimization
+and from the shared-tie step. The spare stage places each bit's pair side by side where the
+placer put the cell in use, since the other has no load and would drift. A metal change then
+sets a bit either way by moving one short wire.
+
+Metal change
+------------
+
+A metal change is made on the final revision's routed database by a scripted stage
+(``make metal-eco``, ``eco/metal.mk``).
+
+1. The change's new logic, written as a module of its own, is synthesized onto the spare cells'
+   gate types only, a buffer among them.
+2. Each new gate takes the nearest free spare of its type from the centre of the cells that it
+   connects to, within 450 um, and an annealing of the choice shortens the new wires. A new net
+   whose loads lie more than 400 um from its driver gets free spare buffers along the way.
+3. The stage finds the layout's nets by the RTL's register names and wires the spares' pins by
+   query. An input of the new logic taps the nearest net of its source's repeater tree that has
+   no wire above Metal4. A changed revision bit moves its loads from one tie cell to the other.
+4. The changed nets alone are routed, in a session of their own read from DEF, in which every
+   other net is held as a special net with its wires, but for plain nets within 5 um of a changed
+   pin, which may make way. Via4 is barred under Metal5 wires. The new wiring is spliced into the
+   changed DEF, and the stage checks the router's rules, opens, antennas and the timing of the
+   new paths, and traces every rerouted net to the change or names it as a neighbour.
+
+A spare is free while none of its outputs carries a net. A spare flop's output drives its scan
+chain from the start, so the stage takes no flop yet, and a change that needs one waits for the
+rule of finding S-1. The metal revision's sign-off keeps the base layers, ports, pins, pin order, outline and clock tree of the
+final revision, holds Metal5, TopMetal1 and their vias to it as well, and counts 0 cells added,
+removed, resized and moved.
+
+Premultiplied colour check
+--------------------------
+
+In revision ``shingle_pg_modulate_metal`` a configuration is valid only if its MODULATE colour is
+premultiplied, with red, green and blue each at most alpha. An apply of any other colour sets
+STATUS.CONFIG_ERROR, and spans then paint nothing, as with any other invalid configuration. The
+ID register's revision field reads 0x03.
+
+The colour's 32 registers stand at the east end of the lane band and the error flag 2,000 um
+further west, and a trial of a one-cycle check on the final revision's layout missed setup at
+the flag by about 4 ns. The colour is therefore judged one cycle after the rest of the
+configuration, in APPLY_START. The apply loads the configuration only on its way into
+APPLY_CHECK, so the colour is steady through APPLY_CHECK and APPLY_START, and the path from its
+registers to the flag has two cycles. The metal revision's constraints give that path as a
+multicycle path, and a formal proof on the configuration synchronizer shows that the colour never
+changes on the edge before the flag takes the comparison (``make metal-multicycle-proof``). The
+same proof fails when the colour is judged in APPLY_CHECK. The flag is set on the edge that leaves
+APPLY_START, before the apply can reach APPLY_ACK and raise its acknowledge, so STATUS.CONFIG_ERROR
+stands as in the final revision when software sees the apply end.
+
+A metal change adds no crossing between ``clk`` and ``ring_clk``. A change that needs one waits
+for a revision of the base layers, because the crossing check and the scan stitching know the
+synchronizers by their names.

@@ -583,9 +583,9 @@ stuck at 0 for ``entry_seq``
 =======================================  ===========================  ==========================
 
 Survivor 22 was planted by hand in the unpatched final revision, and every run of the bench still
-passed, so the bench never checks that bit of a tag broadcast. The bench is locked, so no run was
-added for it. ``make mutant_proofs`` proves survivor 93 on the base's ``miss_queue.sv``. The same
-change on the patched file was not proved.
+passed, so the bench never checks that bit of a tag broadcast. At release 1.2 the bench was
+locked, so no run was added for it, and ``make mutant_proofs`` proved survivor 93 on the base's
+``miss_queue.sv`` only. Release 1.3 takes up both (section Release 1.3 below).
 
 Two earlier survivors are now caught by the lock rounds of misses: a lane copy that loses the
 PENDING or VALID mark of one slot from the hit mask (lane 1, slot 13), and a slot that counts as
@@ -602,3 +602,182 @@ bounds on ``axi_rready`` and ``ring_in_ready`` one cycle tighter than the interf
 resets_paint fails at cycles 22,901 and 23,039 and resets_ring at both releases. The lock rounds
 fail on a copy of the design whose victim choice ignores the lock bits (from the first round of
 lock_lane0) and on one whose lane 1 drops slot 13 from its hit mask (round 13 of lock_lane1).
+
+
+Release 1.3
+===========
+
+Release 1.3 adds the metal revision, ``shingle_pg_modulate_metal``, and the ID field of the final
+revision from tie cells (``eco/revision.patch``), which leaves the final revision's ID at
+0x53504702 and its bench unchanged.
+
+Metal revision
+--------------
+
+The metal revision takes only a premultiplied colour (*Shingle-PG interface*, section Revision
+shingle_pg_modulate_metal), so its bench is the final revision's with three changes, all made by
+the revision's patch. The package parameter ``PREMULTIPLIED_ONLY`` is set and the expected ID is
+0x53504703, which the four runs that read the ID (workload, folds with reduction, resets_ring and
+modulate) now expect. The model counts a colour with red, green or blue above alpha as an invalid
+configuration, so the generated case modulate_unpremultiplied (0x40FF8020) expects CONFIG_ERROR,
+no pixel and no read. The rounding trial of modulate_ramp applies 64 premultiplied colours
+instead, with alpha the largest of s, s + 64, s + 128 and s + 192 and the other three rotated
+over blue, green and red, so it still tries all 65,536 pairs of filtered value and colour value.
+
+A new trial in the modulate run (test ``premultiplied``, which also runs alone) applies colours at
+the edge of the rule on one texture: modulate_equal_alpha (0x80808080, every channel equal to
+alpha), then red, green and blue each one above alpha (0x7F807F7F, 0x00000100, 0xFEFEFEFF), then
+modulate_equal_alpha again. The equal colour must paint the model's pixels. Each colour above
+alpha must set CONFIG_ERROR, consume its spans with no pixel and no row read, and read back from
+MODULATE as written. The last apply must clear CONFIG_ERROR. The final revision's own bench and
+cases are unchanged.
+
+=====================================  =========================  ==================================
+Bench and RTL                          Result                     First failure
+=====================================  =========================  ==================================
+Metal bench, metal RTL, sign-off       12 of 12 runs, 16 of 16    none
+bench check                            items, 3.0 pixels a
+                                       cycle, latency 17, 9.3 s
+                                       of simulation
+Metal bench, final RTL, sign-off       8 of 12 runs               ID reads 0x53504702 in workload,
+bench check                                                       folds with reduction, resets_ring
+                                                                  and modulate
+Premultiplied trial alone, metal RTL   pass                       none
+Premultiplied trial alone, final RTL   fail                       modulate_red_above_alpha reads row
+                                                                  0x0007B7E0, then pixels with no
+                                                                  span pending
+Premultiplied trial alone, metal RTL   fail                       modulate_blue_above_alpha reads
+without the blue compare                                          row 0x0007B7E0
+Premultiplied trial alone, metal RTL   fail                       modulate_equal_alpha paints no
+with red compared by >=                                           pixel and reads no row
+Final bench, metal RTL                 8 of 12 runs               the same four ID checks, and
+                                                                  modulate_unpremultiplied paints
+                                                                  nothing
+=====================================  =========================  ==================================
+
+The first two rows and the trial alone on the metal and final RTL ran as sign-off bench checks.
+The two faulty copies of the metal RTL, made by hand to see the trial fail, and the final bench on
+the metal RTL ran in a Verilator build of our own with the same sources and options, compiled
+without optimization.
+
+Survivor 22 of release 1.2
+--------------------------
+
+Survivor 22 forces bit 9 of the allocated tile to 0 in the PENDING broadcast of ``tag_store``
+(``rtl/tag_store.sv`` line 103 of the final revision, line 94 of the base). We planted it by hand
+in copies of the base and the final revision and ran all twelve runs of each, and 30 more seeds
+of random_start on the base. Every run passed with the mutant, and a running hash of every output
+of the design, taken at every ``clk`` edge and of the ring outputs at every ``ring_clk`` edge,
+was identical with and without it in all 54 runs. The mutated bit was live: the base's twelve runs
+allocated 1,455 tiles with bit 9 set.
+
+No port can show this mutant, so no bench run can catch it. The PENDING broadcast sets only the
+present bit and the tile of a slot in each lane's copy, and the VALID broadcast that follows
+carries the master tile, which the mutant does not touch. A lane hits only on VALID, so the
+wrong tile reaches nothing but the lane's lock mask to the miss queue. There it can change only
+the bits of slots that are PENDING, or that turned VALID a few cycles before the lane's copy. A
+PENDING slot is never a victim. A slot that has just turned VALID was allocated by the oldest
+group, because only the oldest group allocates and a group is confirmed only once all its tiles
+hit, and the miss queue holds every slot that the oldest group allocated locked until that group
+leaves. The victim choice, and so every read, fill and pixel, is the same. This is an argument and
+a simulation result, not a proof. The mutant stays a survivor of the check until a proof at the
+ports, as for mutant 93, shows the same. Revision 1.1 and the metal revision were not run with
+the mutant. Revision 1.1 has the base's ``tag_store`` and the metal revision the final
+revision's.
+
+The white-box check below was tried as well. A checker bound to every ``tag_store`` compared
+each broadcast with the master tile and state of its slot, and each allocation of the miss queue
+with the PENDING broadcast of the next cycle. With the mutant planted by hand, 10 of the base's
+12 runs and 11 of the final revision's failed at the first allocation with bit 9 set (workload:
+slot 6 sent tile 0x0002 while the master held 0x0202), and without it all 12 runs of every
+revision passed. It did not land. The sign-off's mutants check simulates the design as Yosys
+flattens it, with every inner net renamed, so the checker binds to nothing there, and the design
+check rejects a ``bind`` in the bench as a reach inside the design. Survivor 22 therefore stays a
+survivor of every revision's mutants check, and no bench run kills it.
+
+Proofs on the final revision's sources
+--------------------------------------
+
+``make mutant_proofs`` proves survivor 93 twice, on the base's ``miss_queue.sv`` and on the file
+of the final revision's patched copy (``make modulate-src``), where the same change is survivor
+92 of the release 1.2 draw. In the patched file three clock gates drive the allocation, issue
+and AR registers. The miter takes each of the kit's gates as the enable of the flip-flops behind
+it. Those flip-flops move onto the gate's clock and load only when the gate's enable or test
+enable is high, which is what a latch gate that is transparent while the clock is low does.
+Both copies are treated alike, and a gated clock that reaches anything but the clock of a
+rising-edge register stops the step. The claims and the SBY run are those of the base's proof.
+
+``make test_mutant_proofs`` runs the same proof on mutant 96 in both revisions, and on one more
+change to the patched file that is not from the draw: the allocation gate opens on every picked
+tile, where it must open on an allocation only. The proof must fail on each, and a bounded check
+of the outputs alone must find them different within 12 cycles. The step was also run once with
+that wrong enable added to the mutants that ``make mutant_proofs`` must prove, and it failed.
+
+===================================  ======  ===============================================
+Run                                  Time    Result
+===================================  ======  ===============================================
+``make mutant_proofs``               58 s    93 PASS on the base (SBY 38 s) and on the
+                                             final revision (SBY 16 s), with 3 gates taken
+                                             as enables of 128 flip-flop bits in each copy
+``make test_mutant_proofs``          111 s   96 FAIL on both, proof and outputs at step 1.
+                                             Wrong allocation enable FAIL, proof at step 1,
+                                             outputs at step 10
+``make mutant_proofs`` with the      48 s    The wrong enable FAIL, so the step failed
+wrong allocation enable added
+===================================  ======  ===============================================
+
+Clock gates against enables
+---------------------------
+
+``make power-equivalence`` shows that ``eco/power.patch`` changes no function. Each of the eight
+units that the patch gates (config_divider, fill_convert, miss_queue, read_tracker, ring_node,
+span_walker with its stages, tag_lookup and tag_store) is synthesized from the final revision's
+copy and proved by the equivalence checker against the same unit in a copy that takes every
+patch of the revision except ``eco/power.patch``. The checker reads each of the kit's clock
+gates as the enable of the registers behind it, with ``scan_en`` held low. Every input of the
+unit is free once its resets have been held for four cycles, so the proof does not depend on the
+rest of the design. The unpatched unit gets an unread ``scan_en`` input so that the ports match.
+The patch's top-level and lane changes only carry ``scan_en`` to the units, and no proof covers
+them. ``make test_power_equivalence`` plants one wrong enable in a copy of the patched sources.
+The ring node's output register is then clocked whenever a message is offered, not only when one
+is accepted, and the checker must find a difference on ``ring_out_data``.
+
+=================================  ======  ==================================================
+Run                                Time    Result
+=================================  ======  ==================================================
+``make power-equivalence``         43 s    All eight units equivalent. span_walker took
+                                           23 s and each of the others 1 to 5 s
+``make test_power_equivalence``    1.5 s   Not equivalent (exit 1) on ``ring_out_data``, with
+                                           the output gate named as the place to mend
+Trial: miss_queue's allocation     4 s     Not equivalent on ``ar_slot[1]``, with the
+gate opened on every pick                  allocation gate named as the place to mend
+=================================  ======  ==================================================
+
+We first checked the whole final revision in one run, its synthesized netlist against the
+unpatched RTL (``make power-equivalence-top``). It gave no answer. One run was stopped after
+about 1,830 s, and the target's own run ended undecided at its 600 s budget with 11,070
+compare points open, among them ``axi_araddr``. A trial that compared both designs after the
+reset, with the unreset registers coupled, ended undecided at 900 s with 2,621 points open.
+The same job against the patched RTL passed in 17 s. With only the ring node's or only the miss queue's gates
+missing from the reference, the checker was still undecided after 150 s, on points spread over
+the lanes and far from the changed unit. We have not found out why, so the proof is made unit by
+unit. The planted wrong enable was found in the whole-design run too, after 27 s of checking.
+
+All times are wall times on four threads, on a machine that other jobs kept at a load of about
+20.
+
+Two-cycle path of the metal revision
+------------------------------------
+
+The metal revision judges the colour in APPLY_START, one cycle after the rest of the
+configuration, and its constraints give the path from the colour's registers to the error flag
+two cycles (*Shingle-PG specification*, section Premultiplied colour check). ``make
+metal-multicycle-proof`` proves it on the metal revision's ``config_sync.sv``. A copy of the file
+gains an assertion that whenever the flag takes the comparison, with ``rst_both_n`` high, the
+colour holds the value it had one cycle before. The harness puts the paint reset synchronizer in
+front, as the top does, holds both resets for the first 12 cycles and leaves every other input
+free, and the ring domain's registers are cut to free inputs, so the proof holds for any ratio of
+the two clocks. SBY proves it by k-induction at depth 40 in about 2 s. ``make
+test_metal_multicycle_proof`` moves the colour check to APPLY_CHECK, the cycle after the colour
+loads, and the same proof must fail. It fails at step 26 of the base case.
+
