@@ -44,3 +44,19 @@ shingle_pg_modulate,setup_slack_ns,0.3441
 shingle_pg_modulate,synth_cells,74907
 shingle_pg_modulate,timed_endpoints,41992
 shingle_pg_modulate,wire_length_um,4.7996e+06
+shingle_pg_modulate_metal,bench_hit_latency_cycles,17
+shingle_pg_modulate_metal,bench_hit_pixels_per_cycle,3
+shingle_pg_modulate_metal,cell_area_um2,1.41188e+06
+shingle_pg_modulate_metal,core_area_um2,2.99719e+06
+shingle_pg_modulate_metal,die_area_um2,3.03019e+06
+shingle_pg_modulate_metal,excepted_endpoints,5406
+shingle_pg_modulate_metal,exceptions,22
+shingle_pg_modulate_metal,hold_slack_ns,0.090209
+shingle_pg_modulate_metal,max_delays_ns,6.3
+shingle_pg_modulate_metal,multicycles,3
+shingle_pg_modulate_metal,period_ns,6.313
+shingle_pg_modulate_metal,power_mw,135.344
+shingle_pg_modulate_metal,setup_slack_ns,0.347132
+shingle_pg_modulate_metal,synth_cells,75079
+shingle_pg_modulate_metal,timed_endpoints,41992
+shingle_pg_modulate_metal,wire_length_um,4.82243e+06
