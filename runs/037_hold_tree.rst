@@ -68,9 +68,16 @@ The ring node's gated registers launch into ungated ring registers (the shadow c
 spare flops of the east groups) that see the edge 0.16 ns later, 171 of the 185 endpoints in
 shift mode. The ring tree gained 18 spare flops on ``ring_clk`` as sinks, and we take the
 deeper ungated part of the ring tree that they bring, while the ring gates stand at the ring
-root, to be the cause. That was not measured, and we did not balance the ring tree in this
-release. Two buffer stages ahead of the ring gates, as for the paint taps, would be the next
-step.
+root, to be the cause. That was not measured.
+
+A trial put three ``sg13g2_buf_8`` stages ahead of each ring gate's buffer at the ring root, with
+an uncommitted change of the clock script, and built the final revision again from synthesis.
+The ring group's functional endpoints went from 148 to none and its scan endpoints from 37 to
+27, and all hold cells from 2,051 to 1,924. Other groups moved with the new layout, though (tap
+to gate, D: 261 to 334 endpoints), and the placed cells without spares came to 86,995, 90 fewer
+than run 038 and still 95 above the aim, while the slew repair and the rebuilt logic of setup
+repair grew by 63 and 219 cells. The gain is smaller than the layout's own spread, so the change
+did not land in this release.
 
 Not checked: the breakdown of the slow corner, and a layout with the stages but without the
 spare cells, which would separate the two changes' effects on the ring group.
