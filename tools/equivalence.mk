@@ -20,17 +20,39 @@ $(EQCHECK_DIR)/in/reference.v: $(FLOW_RTL) tools/equivalence.mk
 	  $(addprefix --remove-port ,$(EQCHECK_REMOVED_PORTS)) --findings $(@D)/findings.txt -o $@ $(FLOW_RTL) \
 	  > $(@D)/reference.log 2>&1 || { tail -20 $(@D)/reference.log; exit 1; }
 
+# Job of the checker from template $(1) in folder $(2)
+eqcheck_job = sed -e 's|@TOP@|$(FLOW_TOP)|g' -e 's|@CELL_LIB@|$(SLOW_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_SLOW_LIB)|' \
+  -e 's|@GOLDEN_X@|$(EQCHECK_GOLDEN_X)|' -e 's|@THREADS@|$(EQCHECK_THREADS)|' -e 's|@BUDGET@|$(EQCHECK_BUDGET)|' \
+  $(1) > $(2)/job.yaml
+
+# The checker in the real folder $(1), with its last lines and its exit
+eqcheck_run = cd "$$(cd $(1) && pwd -P)" && $(EQCHECK_EXE) --config job.yaml > run.log 2>&1; \
+  code=$$?; tail -n 8 run.log; echo "equivalence check$(2): exit $$code"; exit $$code
+
 # The checker refuses inputs in its working folder and paths through a link, so it runs in the
 # real folder with its inputs in in/. Only exit 0 is a pass.
+# EQCHECK_VIA_SYNTH 1 proves the routed netlist in two steps, the RTL against the synthesized
+# netlist with synthesis's stages as hints, then that netlist against the routed one. The final
+# revisions' routed netlists left thousands of points open against the RTL in one step, while
+# each step passes in about a minute, and both steps make the same claim, so the chain makes it
+# for the routed netlist.
+EQCHECK_VIA_SYNTH ?= 0
+EQCHECK_FIRST = $(if $(filter 1,$(EQCHECK_VIA_SYNTH)),$(FLOW_BUILD)/synth/$(FLOW_TOP).v,$(EQCHECK_NETLIST))
+
 equivalence: $(EQCHECK_DIR)/in/reference.v $(EQCHECK_NETLIST) $(FLOW_BUILD)/synth/$(FLOW_TOP).v
-	rm -rf $(EQCHECK_DIR)/in/stages $(EQCHECK_DIR)/in/netlist.v $(EQCHECK_DIR)/report.json
+	rm -rf $(EQCHECK_DIR)/in/stages $(EQCHECK_DIR)/in/netlist.v $(EQCHECK_DIR)/report.json $(EQCHECK_DIR)/routed
 	cp -r $(FLOW_BUILD)/synth/stages $(EQCHECK_DIR)/in/stages
-	$(PYTHON) tools/remove_ports.py $(EQCHECK_REMOVED_PORTS) < $(EQCHECK_NETLIST) > $(EQCHECK_DIR)/in/netlist.v
-	sed -e 's|@TOP@|$(FLOW_TOP)|g' -e 's|@CELL_LIB@|$(SLOW_LIB)|' -e 's|@SRAM_LIB@|$(SRAM_SLOW_LIB)|' \
-	  -e 's|@GOLDEN_X@|$(EQCHECK_GOLDEN_X)|' -e 's|@THREADS@|$(EQCHECK_THREADS)|' -e 's|@BUDGET@|$(EQCHECK_BUDGET)|' \
-	  tools/eqcheck.yaml.in > $(EQCHECK_DIR)/job.yaml
-	cd "$$(cd $(EQCHECK_DIR) && pwd -P)" && $(EQCHECK_EXE) --config job.yaml > run.log 2>&1; \
-	  code=$$?; tail -n 8 run.log; echo "equivalence check: exit $$code"; exit $$code
+	$(PYTHON) tools/remove_ports.py $(EQCHECK_REMOVED_PORTS) < $(EQCHECK_FIRST) > $(EQCHECK_DIR)/in/netlist.v
+	$(call eqcheck_job,tools/eqcheck.yaml.in,$(EQCHECK_DIR))
+	@($(call eqcheck_run,$(EQCHECK_DIR),$(if $(filter 1,$(EQCHECK_VIA_SYNTH)), of the synthesized netlist)))
+ifeq ($(EQCHECK_VIA_SYNTH),1)
+	mkdir -p $(EQCHECK_DIR)/routed/in
+	cp $(EQCHECK_DIR)/in/netlist.v $(EQCHECK_DIR)/routed/in/golden.v
+	cp $(EQCHECK_DIR)/in/reference.v.boxes $(EQCHECK_DIR)/routed/in/
+	$(PYTHON) tools/remove_ports.py $(EQCHECK_REMOVED_PORTS) < $(EQCHECK_NETLIST) > $(EQCHECK_DIR)/routed/in/netlist.v
+	$(call eqcheck_job,tools/eqcheck_netlists.yaml.in,$(EQCHECK_DIR)/routed)
+	@($(call eqcheck_run,$(EQCHECK_DIR)/routed, of the routed netlist against the synthesized one))
+endif
 
 # Final revision with and without its clock gates
 # Each unit that eco/power.patch gates is synthesized from the final revision's copy and proved
