@@ -31,8 +31,9 @@ METAL_RTL = $(METAL_SRC)/rtl/shingle_pg_pkg.sv $$(ls $(METAL_SRC)/rtl/*.sv | gre
 # The route holds every other net's wires but those of plain nets within METAL_FREE um of a
 # changed pin, which may make way. A net that loses a pin but keeps wire above Metal4 loses only
 # its lower wires within METAL_TRIM um of that pin. A port's new loads tap a net of its own
-# polarity without wire above Metal4 within METAL_TAP_REACH um, or else a spare inverter on one
-# of the other polarity.
+# polarity without wire above Metal4 within METAL_TAP_REACH um, or else a spare buffer on such a
+# net further away, or a spare inverter on one of the other polarity. METAL_ANNEAL moves per gate
+# refine the choice of spares.
 METAL_SPARE_PREFIX ?= spare_
 METAL_REACH ?= 450
 METAL_REPEAT ?= 400
@@ -164,7 +165,7 @@ metal-xcheck: metal-src
 	$(METAL_MAKE) xcheck
 
 metal-equivalence: metal-final metal-synth
-	$(METAL_MAKE) equivalence
+	$(METAL_MAKE) equivalence EQCHECK_VIA_SYNTH=1
 
 # The grid and TopMetal1 against the final revision, whose own check holds them to the base
 metal-supply-check: metal-final

@@ -46,7 +46,7 @@ set sdc_commands {
   set_max_transition set_min_capacitance set_operating_conditions set_port_fanout_number
   set_resistance set_timing_derate set_voltage set_wire_load_min_block_size
   set_wire_load_mode set_wire_load_model set_wire_load_selection_group set_units
-  current_design get_ports get_pins get_clocks
+  current_design get_ports get_pins get_clocks get_cells get_nets
 }
 proc stub {args} {
   return objects
