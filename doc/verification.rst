@@ -781,3 +781,21 @@ the two clocks. SBY proves it by k-induction at depth 40 in about 2 s. ``make
 test_metal_multicycle_proof`` moves the colour check to APPLY_CHECK, the cycle after the colour
 loads, and the same proof must fail. It fails at step 26 of the base case.
 
+Routed netlists of the final and metal revisions
+------------------------------------------------
+
+``make modulate-equivalence`` and ``make metal-equivalence`` prove the routed netlist equal to
+the revision's RTL in two steps. The first proves the synthesized netlist against the RTL, with
+synthesis's stages as hints, and the second the routed netlist against the synthesized one. Both
+steps claim the same thing, that each power-up of the candidate acts as one of the golden after
+both resets with ``scan_en`` and ``test_mode`` held low, so the chain claims it for the routed
+netlist. The one-step check of release 1.2 gave no answer on the final revision with its spares:
+it used its 3,600 s with 10,026 compare points open, the first of them deep in an arithmetic
+cone of 3,629 gates, and the 170 spare flops and 32 registers of the reference without a partner.
+The two steps passed in 28 s for the final revision and 97 s for the metal revision, each step
+with exit 0 and the certificate accepted. The second step lets off four cells of the routed
+netlist that only load a net, as its pass line says. With one ``sg13g2_nand2_1`` of the final
+revision's routed netlist changed to a ``sg13g2_nor2_1``, the second step ended undecided after
+583 s (exit 2), which the step counts as a failure, as it counts every exit but 0. The base and
+revision 1.1 keep the one-step check.
+

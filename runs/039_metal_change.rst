@@ -82,7 +82,11 @@ on every layer equal the final revision's (``make metal-supply-check``).
 
 The project's own checks passed on the layout: the route check (+0.281 ns, +0.092 ns, no router
 violation), the clock checks, the supply wires against the final revision, the scan flush of all
-16 chains and the four-state check. The bench ran 12 of 12 runs in the sign-off on RTL and
+16 chains and the four-state check. The project's equivalence step first gave no answer, as for
+the final revision, and passes since it goes through the synthesized netlist (97 s, *Shingle-PG
+verification*, section Routed netlists of the final and metal revisions). The hand-off's
+constraint check first failed on the multicycle path's ``get_cells``, which it now takes as the
+SDC object command that it is. The bench ran 12 of 12 runs in the sign-off on RTL and
 netlist, with 3.0 pixels a cycle and a hit latency of 17 cycles.
 
 Not checked: a change that takes a spare flop, which the stage does not support yet (finding
