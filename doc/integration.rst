@@ -134,7 +134,7 @@ Final revision
 
 The final revision, ``shingle_pg_modulate``, is a drop-in replacement for the base revision.
 Its outline, pins, pin layers and power grid are the base's: the sign-off's frozen check of run
-035 found no change of ports, pins, pin order, outline or TopMetal1 against the base's final DEF,
+040 found no change of ports, pins, pin order, outline or TopMetal1 against the base's final DEF,
 and ``make supply_check`` found every supply wire and via of the base on every layer. Its views
 have the same names in their own folder. What differs is given below, and in *Shingle-PG
 interface*, section Final revision.
