@@ -73,7 +73,8 @@ four-state checks and their tests on the base, each later revision's clock, floo
 four-state, equivalence and supply-wire checks, the metal revision's two-cycle proof and its
 test, and the hand-off of the four revisions with the check of their plain constraints and that
 check's test. The run took 98 min 58 s. ``make check`` of the same commit in a second clean clone,
-on the same machine while this run went, took 34 min 44 s with 23 of 23 steps passed.
+on the same machine while this run went, took 34 min 44 s with 23 of 23 steps passed, and
+27 min 9 s in a third clean clone after this run had ended, with 23 of 23 steps passed again.
 
 A first release run of commit 6e4d0c5 was stopped. Its clone stood outside the project's
 folder, where the lock check found no locked limits to compare and was not applicable, and the
