@@ -31,21 +31,21 @@ eqcheck_run = cd "$$(cd $(1) && pwd -P)" && $(EQCHECK_EXE) --config job.yaml > r
 
 # The checker refuses inputs in its working folder and paths through a link, so it runs in the
 # real folder with its inputs in in/. Only exit 0 is a pass.
-# EQCHECK_VIA_SYNTH 1 proves the routed netlist in two steps, the RTL against the synthesized
+# EQUIVALENCE_VIA_SYNTH 1 proves the routed netlist in two steps, the RTL against the synthesized
 # netlist with synthesis's stages as hints, then that netlist against the routed one. The final
 # revisions' routed netlists left thousands of points open against the RTL in one step, while
 # each step passes in about a minute, and both steps make the same claim, so the chain makes it
 # for the routed netlist.
-EQCHECK_VIA_SYNTH ?= 0
-EQCHECK_FIRST = $(if $(filter 1,$(EQCHECK_VIA_SYNTH)),$(FLOW_BUILD)/synth/$(FLOW_TOP).v,$(EQCHECK_NETLIST))
+EQUIVALENCE_VIA_SYNTH ?= 0
+EQCHECK_FIRST = $(if $(filter 1,$(EQUIVALENCE_VIA_SYNTH)),$(FLOW_BUILD)/synth/$(FLOW_TOP).v,$(EQCHECK_NETLIST))
 
 equivalence: $(EQCHECK_DIR)/in/reference.v $(EQCHECK_NETLIST) $(FLOW_BUILD)/synth/$(FLOW_TOP).v
 	rm -rf $(EQCHECK_DIR)/in/stages $(EQCHECK_DIR)/in/netlist.v $(EQCHECK_DIR)/report.json $(EQCHECK_DIR)/routed
 	cp -r $(FLOW_BUILD)/synth/stages $(EQCHECK_DIR)/in/stages
 	$(PYTHON) tools/remove_ports.py $(EQCHECK_REMOVED_PORTS) < $(EQCHECK_FIRST) > $(EQCHECK_DIR)/in/netlist.v
 	$(call eqcheck_job,tools/eqcheck.yaml.in,$(EQCHECK_DIR))
-	@($(call eqcheck_run,$(EQCHECK_DIR),$(if $(filter 1,$(EQCHECK_VIA_SYNTH)), of the synthesized netlist)))
-ifeq ($(EQCHECK_VIA_SYNTH),1)
+	@($(call eqcheck_run,$(EQCHECK_DIR),$(if $(filter 1,$(EQUIVALENCE_VIA_SYNTH)), of the synthesized netlist)))
+ifeq ($(EQUIVALENCE_VIA_SYNTH),1)
 	mkdir -p $(EQCHECK_DIR)/routed/in
 	cp $(EQCHECK_DIR)/in/netlist.v $(EQCHECK_DIR)/routed/in/golden.v
 	cp $(EQCHECK_DIR)/in/reference.v.boxes $(EQCHECK_DIR)/routed/in/
