@@ -135,7 +135,7 @@ modulate-xcheck: modulate-src
 	$(MOD_MAKE) xcheck
 
 modulate-equivalence: modulate-final
-	$(MOD_MAKE) equivalence EQCHECK_VIA_SYNTH=1
+	$(MOD_MAKE) equivalence EQUIVALENCE_VIA_SYNTH=1
 
 modulate-check-handoff:
 	$(MOD_MAKE) check_handoff HANDOFF_DIR=$(MOD_HANDOFF) HANDOFF_SIGNOFF_REPORT=$(BUILD)/signoff/shingle_pg_modulate/report.json

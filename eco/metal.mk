@@ -165,7 +165,7 @@ metal-xcheck: metal-src
 	$(METAL_MAKE) xcheck
 
 metal-equivalence: metal-final metal-synth
-	$(METAL_MAKE) equivalence EQCHECK_VIA_SYNTH=1
+	$(METAL_MAKE) equivalence EQUIVALENCE_VIA_SYNTH=1
 
 # The grid and TopMetal1 against the final revision, whose own check holds them to the base
 metal-supply-check: metal-final
