@@ -294,3 +294,14 @@ feed_points: $(FLOW_BUILD)/7_final.odb
 	FEED_DB=$< FEED_OUT=$(FLOW_BUILD)/reports/feed_points.toml FEED_PITCH=$(FEED_PITCH) FEED_FIRST=$(FEED_FIRST) FEED_GAP=$(FEED_GAP) \
 	  $(PNR_CMD) scripts/feed_points.tcl
 	@echo "feed points in $(FLOW_BUILD)/reports/feed_points.toml"
+
+# Worst setup endpoint of each path class on a stage's database at the slow corner
+PATHS_STAGE ?= 3_place
+PATHS_COUNT ?= 20000
+
+.PHONY: path_classes
+path_classes: $(FLOW_BUILD)/$(PATHS_STAGE).odb
+	mkdir -p $(FLOW_BUILD)/reports
+	FLOW_INPUT=$< PATHS_OUT=$(FLOW_BUILD)/reports/$(PATHS_STAGE)_paths.tsv PATHS_COUNT=$(PATHS_COUNT) PYTHON=$(PYTHON) \
+	  $(PNR_CMD) -log $(FLOW_BUILD)/reports/$(PATHS_STAGE)_paths.log scripts/path_classes.tcl > /dev/null
+	$(PYTHON) scripts/path_classes.py $(FLOW_BUILD)/reports/$(PATHS_STAGE)_paths.tsv | tee $(FLOW_BUILD)/reports/$(PATHS_STAGE)_classes.rst
