@@ -235,6 +235,17 @@ source [file join [file dirname [info script]] modes.tcl]
 read_modes
 estimate_parasitics -placement
 
+# Balance of the groups
+# Each clock gate's registers, each tap's registers and the ring clock's own registers form a
+# group whose arrival spreads by a few ps, while the groups themselves spread by 1 ns (run 041).
+# CLOCK_BALANCE sets the tolerance in ns: buffers go ahead of each early group until it arrives
+# within the tolerance of its domain's latest group, and BANK_EARLY clocks every bank that much
+# ahead of the paint clock's groups.
+if {[flow_setting CLOCK_BALANCE 0] > 0} {
+  source [file join [file dirname [info script]] balance.tcl]
+  balance_clocks [flow_setting CLOCK_BALANCE 0] [flow_setting BANK_EARLY 0] $taps $root $trunk_cell
+}
+
 # Setup and hold repair in both modes
 # Every end is held to 0.1 ns of hold slack at the fast corner, which the banks' inputs needed on
 # this kit and which covers the change from estimated to extracted wires elsewhere. HOLD_MARGIN

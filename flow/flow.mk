@@ -46,10 +46,12 @@ export SRAM_CELL SRAM_SLOW_LIB SRAM_FAST_LIB SIGNOFF_SDC_DIR DONT_USE_CELLS CLOC
 # HOLD_MARGIN, ROUTE_HOLD_MARGIN: hold slack that repair aims at before and after detailed routing
 # ROUTE_SETUP_MARGIN: setup slack that the repair on extracted wires aims at
 # GATE_BALANCE: buffers ahead of each tap of the paint clock, in place of a clock gate's delay
+# CLOCK_BALANCE: tolerance in ns to which buffers balance the clock groups behind the tree (flow/balance.tcl)
+# BANK_EARLY: how far in ns the banks' clock leads the paint clock's groups, with CLOCK_BALANCE
 # SPEND_SLACK: 1 lets placement and setup repair give slack beyond their aim for area and power
 # SPARE_CELLS: 1 places groups of spare cells for metal changes (flow/spares.tcl)
 PLACE_SETTINGS = REMOVE_SYNTH_BUFFERS TIE_FANOUT TIE_SPAN CONTROL_TREES RECOVER_POWER RECOVER_MARGIN SPEND_SLACK SPARE_CELLS
-CLOCK_SETTINGS = HOLD_MARGIN RECOVER_POWER RECOVER_MARGIN GATE_BALANCE
+CLOCK_SETTINGS = HOLD_MARGIN RECOVER_POWER RECOVER_MARGIN GATE_BALANCE CLOCK_BALANCE BANK_EARLY
 ROUTE_SETTINGS = ROUTE_HOLD_MARGIN ROUTE_SETUP_MARGIN
 export $(sort $(PLACE_SETTINGS) $(CLOCK_SETTINGS) $(ROUTE_SETTINGS))
 settings_words = $(foreach name,$(1),$(if $($(name)),$(name)=$($(name))))
@@ -104,7 +106,7 @@ place: $(FLOW_BUILD)/3_place.odb
 
 # Clock trees, with setup and hold repair behind them
 $(FLOW_BUILD)/4_cts.key: $(FLOW_BUILD)/3_place.odb flow_keys
-	@$(call flow_key,$(FLOW_BUILD)/3_place.key flow/setup.tcl flow/modes.tcl flow/clock.tcl $(SDC_SHIFT),$(CTS_ARGS) $(call settings_words,$(CLOCK_SETTINGS)))
+	@$(call flow_key,$(FLOW_BUILD)/3_place.key flow/setup.tcl flow/modes.tcl flow/clock.tcl $(if $(CLOCK_BALANCE),flow/balance.tcl) $(SDC_SHIFT),$(CTS_ARGS) $(call settings_words,$(CLOCK_SETTINGS)))
 
 $(FLOW_BUILD)/4_cts.odb: $(FLOW_BUILD)/4_cts.key
 	FLOW_INPUT=$(FLOW_BUILD)/3_place.odb $(PNR_CMD) -log $(FLOW_BUILD)/4_cts.log flow/clock.tcl > /dev/null
