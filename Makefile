@@ -16,6 +16,7 @@ include tools/equivalence.mk
 include eco/eco.mk
 include eco/idle.mk
 include eco/metal.mk
+include eco/fast.mk
 include flow/breakdown.mk
 include tests/scan/scan.mk
 include tests/xcheck/xcheck.mk

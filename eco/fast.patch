@@ -1,0 +1,11 @@
+--- a/rtl/ring_node.sv
++++ b/rtl/ring_node.sv
+@@ -110,7 +110,7 @@
+ 
+   // Revision field, set by tie cells
+   revision_tie #(
+-    .VALUE(8'h03)
++    .VALUE(8'h04)
+   ) u_revision (
+     .value(revision)
+   );
