@@ -12,6 +12,7 @@ FAST_RTL_PATCHES ?= eco/fast.patch
 FAST_TB_PATCHES ?= eco/fast_id.patch
 FAST_PATCHES = $(METAL_PATCHES) $(FAST_RTL_PATCHES) $(FAST_TB_PATCHES)
 FAST_SDC_FUNC ?= constraints/fast.sdc
+FAST_SDC_SHIFT ?= constraints/fast_shift.sdc
 FAST_HANDOFF = $(BUILD)/handoff/shingle_pg_fast
 FAST_SIGNOFF = signoff/shingle_pg_fast.toml
 FAST_SIGNOFF_OUT ?= $(BUILD)/signoff/shingle_pg_fast
@@ -29,7 +30,7 @@ FAST_BASE = $(if $(wildcard $(FAST_BASE_DEF)),$(FAST_BASE_DEF),$(FLOW_BUILD)/7_f
 
 FAST_RTL = $(FAST_SRC)/rtl/shingle_pg_pkg.sv $$(ls $(FAST_SRC)/rtl/*.sv | grep -v /shingle_pg_pkg.sv | tr '\n' ' ')
 FAST_FLOW_MAKE = rtl="$(FAST_RTL)"; \
-  $(MAKE) --no-print-directory FLOW_BUILD=$(FAST_FLOW) FLOW_RTL="$$rtl" BENCH_RTL="$$rtl" SDC_FUNC=$(FAST_SDC_FUNC) \
+  $(MAKE) --no-print-directory FLOW_BUILD=$(FAST_FLOW) FLOW_RTL="$$rtl" BENCH_RTL="$$rtl" SDC_FUNC=$(FAST_SDC_FUNC) SDC_SHIFT=$(FAST_SDC_SHIFT) \
   FLOORPLAN_PINS=$(FAST_PINS) $(FAST_FLOW_SETTINGS) SCAN_BUILD=$(FAST_BUILD)/scan XCHECK_BUILD=$(FAST_BUILD)/xcheck
 # For the checks, which take the final database as built
 FAST_MAKE = $(FAST_FLOW_MAKE) -o $(FAST_FLOW)/7_final.odb
@@ -101,3 +102,67 @@ FAST_FUNCTION_OUT ?= $(BUILD)/signoff_function_fast
 .PHONY: check-function-fast
 check-function-fast: fast-src
 	signoff run $(FAST_SIGNOFF) --only $(CHECK_FUNCTION) $(FAST_SIGNOFF_VARS) --out $(FAST_FUNCTION_OUT)
+
+# The project's own checks on the grade's layout and sources
+.PHONY: fast-signoff-run fast-clock-checks fast-check-floorplan fast-check-route fast-early fast-scan fast-xcheck \
+  fast-equivalence fast-supply-check fast-handoff fast-check-handoff fast-routed-image
+
+fast-signoff-run: fast-gds fast-synth
+	signoff run $(FAST_SIGNOFF) $(FAST_SIGNOFF_VARS) --out $(FAST_SIGNOFF_OUT) $(SIGNOFF_ARGS)
+
+fast-clock-checks: fast-final
+	$(FAST_MAKE) clock_checks
+
+# Utilization with and without the spares, and every row site within reach of a spare group
+fast-check-floorplan: fast-place
+	$(FAST_MAKE) -o $(FAST_FLOW)/3_place.odb check_floorplan FLOORPLAN_SPARES="--spare-reach 141"
+
+fast-check-route: fast-final
+	$(FAST_MAKE) check_route
+
+# The sign-off's early checks of constraints and taps on the placed layout
+FAST_EARLY_OUT ?= $(BUILD)/signoff_early_fast
+
+fast-early: fast-place
+	signoff run $(FAST_SIGNOFF) $(FAST_SIGNOFF_VARS) --early $(FAST_FLOW)/3_place.def --out $(FAST_EARLY_OUT) -j $(THREADS)
+
+fast-scan: fast-final
+	$(FAST_MAKE) scan_check
+
+fast-xcheck: fast-src
+	$(FAST_MAKE) xcheck
+
+fast-equivalence: fast-final
+	$(FAST_MAKE) equivalence EQUIVALENCE_VIA_SYNTH=1
+
+# The grid and TopMetal1 against the base
+fast-supply-check: fast-final
+	$(PYTHON) scripts/check_supply.py $(FAST_BASE_DEF) $(FAST_FLOW)/final/$(FLOW_TOP).def
+
+fast-handoff: fast-gds
+	$(FAST_MAKE) -o $(FAST_FLOW)/final/$(FLOW_TOP).gds -o $(FAST_FLOW)/final/$(FLOW_TOP).v handoff-revision \
+	  HANDOFF_DIR=$(FAST_HANDOFF) HANDOFF_SIGNOFF_REPORT=$(FAST_SIGNOFF_OUT)/report.json
+
+fast-check-handoff:
+	$(FAST_MAKE) check_handoff HANDOFF_DIR=$(FAST_HANDOFF) HANDOFF_SIGNOFF_REPORT=$(FAST_SIGNOFF_OUT)/report.json
+
+FAST_ROUTED_IMAGE ?= runs/shingle_pg_fast_routed.png
+
+fast-routed-image: fast-final
+	$(FAST_MAKE) routed_image ROUTED_IMAGE=$(FAST_ROUTED_IMAGE)
+
+# The register queries of constraints/fast.sdc must stop on a netlist in which one colour register
+# has another name, and read the grade's own netlist
+FAST_SDC_TEST = $(FAST_BUILD)/sdc_test
+
+.PHONY: test_fast_sdc
+test_fast_sdc: fast-synth
+	mkdir -p $(FAST_SDC_TEST)
+	sed 's/u_config_sync\.cfg\[7\]\$$_/u_config_sync.colour_seven$$_/g' $(FAST_FLOW)/synth/$(FLOW_TOP).v > $(FAST_SDC_TEST)/renamed.v
+	! cmp -s $(FAST_FLOW)/synth/$(FLOW_TOP).v $(FAST_SDC_TEST)/renamed.v
+	SDC_NETLIST=$(FAST_FLOW)/synth/$(FLOW_TOP).v SDC_FILE=$(FAST_SDC_FUNC) $(PNR_CMD) tests/sdc/read_sdc.tcl > $(FAST_SDC_TEST)/own.log 2>&1; \
+	  code=$$?; grep '^sdc:' $(FAST_SDC_TEST)/own.log; [ $$code -eq 0 ] && grep -q '^sdc: read' $(FAST_SDC_TEST)/own.log
+	SDC_NETLIST=$(FAST_SDC_TEST)/renamed.v SDC_FILE=$(FAST_SDC_FUNC) $(PNR_CMD) tests/sdc/read_sdc.tcl > $(FAST_SDC_TEST)/renamed.log 2>&1; \
+	  code=$$?; grep '^sdc:' $(FAST_SDC_TEST)/renamed.log; \
+	  if [ $$code -ne 1 ] || ! grep -q 'matched 31 registers, planned 32' $(FAST_SDC_TEST)/renamed.log; then \
+	    echo "expected the colour register query to stop on the renamed register, got exit $$code"; exit 1; fi

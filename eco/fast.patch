@@ -1,3 +1,14 @@
+--- a/design.json
++++ b/design.json
+@@ -97,7 +97,7 @@
+   "flow": {
+     "config": "flow/flow.mk",
+     "sdc": [
+-      "constraints/func.sdc"
++      "constraints/fast.sdc"
+     ]
+   },
+   "goal": {
 --- a/rtl/ring_node.sv
 +++ b/rtl/ring_node.sv
 @@ -110,7 +110,7 @@

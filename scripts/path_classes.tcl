@@ -85,7 +85,9 @@ foreach path $paths {
     $cell_delay $wire_delay $end_pin [get_property [lindex $points 0] arrival] [get_property $start_pin is_port]]
 }
 
-# Classes by the project's classifier, and the clocks of the worst endpoint of each
+# Classes by the project's classifier, and the clocks of the worst endpoint of each, with the
+# path groups' endpoints in one order of slack
+set rows [lsort -real -index 0 $rows]
 set listing [file rootname $::env(PATHS_OUT)].ends
 set file [open $listing w]
 foreach row $rows {

@@ -28,4 +28,4 @@ sdc = ["constraints/fast.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/fast_shift.sdc"]

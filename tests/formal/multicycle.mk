@@ -1,15 +1,17 @@
-# Proof of the two-cycle path that constraints/metal.sdc gives the metal change's colour check
+# Proof of the two-cycle path that constraints/metal.sdc and constraints/fast.sdc give the colour
+# check, on the metal revision's and the faster grade's sources
 
 MULTICYCLE_DIR := $(BUILD)/multicycle
 MULTICYCLE_FILES := shingle_pg_pkg.sv bit_sync.sv status_counters.sv clock_gate.sv reset_sync.sv
 
 # The ring domain's registers become free inputs, so the proof holds for any clock ratio. The
-# kit's mux in the reset synchronizer comes from its Liberty function.
+# kit's mux in the reset synchronizer comes from its Liberty function. The design is built in
+# folder $(1) from the sources under $(3), with $(2) as options of the check's generator.
 define multicycle_design
 	rm -rf $(1) && mkdir -p $(1)
-	$(PYTHON) tests/formal/colour_path.py $(METAL_SRC)/rtl/config_sync.sv $(1)/config_sync_check.sv $(2)
+	$(PYTHON) tests/formal/colour_path.py $(3)/rtl/config_sync.sv $(1)/config_sync_check.sv $(2)
 	cd $(1) && yosys -q -l design.log -p "read_liberty -ignore_miss_func $(SLOW_LIB); \
-	  read_slang --top colour_path_top $(addprefix $(abspath $(METAL_SRC))/rtl/,$(MULTICYCLE_FILES)) config_sync_check.sv \
+	  read_slang --top colour_path_top $(addprefix $(abspath $(3))/rtl/,$(MULTICYCLE_FILES)) config_sync_check.sv \
 	  $(CURDIR)/tests/formal/colour_path_top.sv; hierarchy -top colour_path_top; proc; flatten; opt -purge; \
 	  select -set ring w:ring_clk %co:+[CLK] t:\$$*dff* %i; cutpoint @ring; write_rtlil design.il" > /dev/null \
 	  || { tail -n 20 $(1)/design.log; exit 1; }
@@ -23,15 +25,31 @@ multicycle_status = $$(cut -d' ' -f1 $(1)/colour_path/status 2>/dev/null)
 
 # Only PASS counts; a counterexample, an error or a time-out fails
 metal-multicycle-proof: metal-src
-	$(call multicycle_design,$(MULTICYCLE_DIR)/proof,)
+	$(call multicycle_design,$(MULTICYCLE_DIR)/proof,,$(METAL_SRC))
 	@status=$(call multicycle_status,$(MULTICYCLE_DIR)/proof); \
 	echo "colour check, two cycles: $${status:-ERROR} ($$(grep -h 'Elapsed clock' $(MULTICYCLE_DIR)/proof/sby.log | sed 's/.*: //'))"; \
 	[ "$$status" = PASS ]
 
 # The colour judged in APPLY_CHECK, on the cycle after its load, must give a counterexample
 test_metal_multicycle_proof: metal-src
-	$(call multicycle_design,$(MULTICYCLE_DIR)/judged_in_check,--judge APPLY_CHECK)
+	$(call multicycle_design,$(MULTICYCLE_DIR)/judged_in_check,--judge APPLY_CHECK,$(METAL_SRC))
 	@status=$(call multicycle_status,$(MULTICYCLE_DIR)/judged_in_check); \
 	echo "colour judged in APPLY_CHECK: $${status:-ERROR}, expected FAIL"; \
 	grep -h "failed assertion" $(MULTICYCLE_DIR)/judged_in_check/sby.log | sed 's/^.*summary: */    /'; \
+	[ "$$status" = FAIL ]
+
+# The same proof and its failing case on the faster grade's sources
+.PHONY: fast-multicycle-proof test_fast_multicycle_proof
+
+fast-multicycle-proof: fast-src
+	$(call multicycle_design,$(MULTICYCLE_DIR)/fast_proof,,$(FAST_SRC))
+	@status=$(call multicycle_status,$(MULTICYCLE_DIR)/fast_proof); \
+	echo "colour check of the faster grade, two cycles: $${status:-ERROR} ($$(grep -h 'Elapsed clock' $(MULTICYCLE_DIR)/fast_proof/sby.log | sed 's/.*: //'))"; \
+	[ "$$status" = PASS ]
+
+test_fast_multicycle_proof: fast-src
+	$(call multicycle_design,$(MULTICYCLE_DIR)/fast_judged_in_check,--judge APPLY_CHECK,$(FAST_SRC))
+	@status=$(call multicycle_status,$(MULTICYCLE_DIR)/fast_judged_in_check); \
+	echo "faster grade, colour judged in APPLY_CHECK: $${status:-ERROR}, expected FAIL"; \
+	grep -h "failed assertion" $(MULTICYCLE_DIR)/fast_judged_in_check/sby.log | sed 's/^.*summary: */    /'; \
 	[ "$$status" = FAIL ]
