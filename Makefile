@@ -41,21 +41,25 @@ check-function:
 check-function-modulate: modulate-src
 	signoff run signoff/shingle_pg_modulate.toml --only $(CHECK_FUNCTION) --out $(BUILD)/signoff_function_modulate
 
-# The later revisions' layouts run through detailed routing too, the metal change through its stage, with their own checks
+# The later revisions' layouts run through detailed routing too, the metal change through its stage, with their own checks.
+# The faster grade's checks run beside the rest once the base's layout is built.
 check:
-	scripts/run_checks.sh check-function check-function-modulate check-function-idle check-function-metal mutant_proofs \
-	  test_mutant_proofs power-equivalence test_power_equivalence metal-multicycle-proof test_metal_multicycle_proof ci_flow ci_route equivalence \
-	  modulate-check-floorplan modulate-check-route modulate-equivalence supply_check test_supply_check idle-check-route \
-	  idle-equivalence metal-check-route metal-equivalence metal-supply-check
+	scripts/run_checks.sh ci_flow ci_route bg:fast-checks check-function check-function-modulate check-function-idle \
+	  check-function-metal mutant_proofs test_mutant_proofs power-equivalence test_power_equivalence metal-multicycle-proof \
+	  test_metal_multicycle_proof equivalence modulate-check-floorplan modulate-check-route modulate-equivalence supply_check \
+	  test_supply_check idle-check-route idle-equivalence metal-check-route metal-equivalence metal-supply-check wait:fast-checks
 
-# Sign-off of all four revisions from a clean checkout, with the project's own checks and hand-off
+# Sign-off of all five revisions from a clean checkout, with the project's own checks and hand-off
 BASE_CHECKS = signoff-run clock_checks test_clock_checks scan_check test_scan_check xcheck test_xcheck
 MODULATE_CHECKS = modulate-signoff-run modulate-clock-checks modulate-check-floorplan modulate-scan modulate-xcheck \
   modulate-equivalence supply_check test_supply_check
 IDLE_CHECKS = idle-signoff-run idle-clock-checks idle-check-floorplan idle-scan idle-xcheck idle-equivalence idle-supply-check
 METAL_CHECKS = metal-signoff-run metal-clock-checks metal-scan metal-xcheck metal-equivalence metal-supply-check \
   metal-multicycle-proof test_metal_multicycle_proof
-HANDOFF_CHECKS = handoff check_handoff test_check_handoff modulate-check-handoff idle-check-handoff metal-check-handoff
+FAST_CHECKS_SIGNOFF = fast-signoff-run fast-clock-checks fast-check-floorplan fast-scan fast-xcheck fast-equivalence \
+  fast-supply-check fast-multicycle-proof test_fast_multicycle_proof test_fast_sdc
+HANDOFF_CHECKS = handoff check_handoff test_check_handoff modulate-check-handoff idle-check-handoff metal-check-handoff \
+  fast-check-handoff
 
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
@@ -64,7 +68,7 @@ signoff-run: gds
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
 
 signoff:
-	scripts/run_checks.sh $(BASE_CHECKS) $(MODULATE_CHECKS) $(IDLE_CHECKS) $(METAL_CHECKS) $(HANDOFF_CHECKS)
+	scripts/run_checks.sh $(BASE_CHECKS) $(MODULATE_CHECKS) $(IDLE_CHECKS) $(METAL_CHECKS) $(FAST_CHECKS_SIGNOFF) $(HANDOFF_CHECKS)
 
 clean:
 	rm -rf $(BUILD)/*

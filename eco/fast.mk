@@ -166,3 +166,14 @@ test_fast_sdc: fast-synth
 	  code=$$?; grep '^sdc:' $(FAST_SDC_TEST)/renamed.log; \
 	  if [ $$code -ne 1 ] || ! grep -q 'matched 31 registers, planned 32' $(FAST_SDC_TEST)/renamed.log; then \
 	    echo "expected the colour register query to stop on the renamed register, got exit $$code"; exit 1; fi
+
+# Continuous integration of the grade, as one step that runs beside the others once the base's
+# layout is built: its function checks, proofs and constraint test, and its layout through
+# detailed routing with the early sign-off and the floorplan, route, clock, equivalence and
+# supply-wire checks
+FAST_CHECKS ?= check-function-fast fast-multicycle-proof test_fast_multicycle_proof test_fast_sdc fast-early \
+  fast-check-floorplan fast-check-route fast-clock-checks fast-equivalence fast-supply-check
+
+.PHONY: fast-checks
+fast-checks:
+	scripts/run_checks.sh $(FAST_CHECKS)

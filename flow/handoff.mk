@@ -31,6 +31,7 @@ handoff:
 	  HANDOFF_DIR=$(MOD_HANDOFF) HANDOFF_SIGNOFF_REPORT=$(BUILD)/signoff/shingle_pg_modulate/report.json
 	$(MAKE) --no-print-directory idle-handoff
 	$(MAKE) --no-print-directory metal-handoff
+	$(MAKE) --no-print-directory fast-handoff
 
 handoff-revision: $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_DB)
 	rm -rf $(HANDOFF_DIR)

@@ -1,25 +1,63 @@
 #!/bin/sh
 # Runs make targets as check steps: run_checks.sh STEP...
 # Every step runs even after a failure. A failing step whose name is a key of signoff/pending
-# counts as open, not failed, and the last line counts the steps.
+# counts as open, not failed, and the last line counts the steps. A step written bg:NAME starts
+# make NAME in the background, with its output in build/checks/NAME.log, and wait:NAME waits for
+# it and takes its verdict.
 
 passed=0
 failed=0
 open=0
-for step in "$@"; do
-  echo "=== $step"
-  start=$(date +%s)
-  if make --no-print-directory "$step"; then
-    verdict=PASS
+logs=build/checks
+mkdir -p $logs
+
+verdict() {
+  step=$1
+  status=$2
+  start=$3
+  if [ "$status" -eq 0 ]; then
+    result=PASS
     passed=$((passed + 1))
   elif [ -f signoff/pending ] && grep -q "^$step[[:space:]]" signoff/pending; then
-    verdict="OPEN (listed in signoff/pending)"
+    result="OPEN (listed in signoff/pending)"
     open=$((open + 1))
   else
-    verdict=FAIL
+    result=FAIL
     failed=$((failed + 1))
   fi
-  echo "=== $step $verdict after $(($(date +%s) - start)) s"
+  echo "=== $step $result after $(($(date +%s) - start)) s"
+}
+
+for step in "$@"; do
+  case $step in
+    bg:*)
+      name=${step#bg:}
+      echo "=== $name started in the background"
+      date +%s > $logs/$name.start
+      rm -f $logs/$name.status
+      ( make --no-print-directory "$name" > $logs/$name.log 2>&1; echo $? > $logs/$name.status ) &
+      ;;
+    wait:*)
+      name=${step#wait:}
+      while [ ! -f $logs/$name.status ]; do
+        if [ ! -f $logs/$name.start ]; then
+          echo "=== $name was never started"
+          echo 2 > $logs/$name.status
+          date +%s > $logs/$name.start
+        fi
+        sleep 5
+      done
+      echo "=== $name"
+      cat $logs/$name.log
+      verdict "$name" "$(cat $logs/$name.status)" "$(cat $logs/$name.start)"
+      ;;
+    *)
+      echo "=== $step"
+      start=$(date +%s)
+      make --no-print-directory "$step"
+      verdict "$step" $? "$start"
+      ;;
+  esac
 done
 echo "open steps listed in signoff/pending: $open"
 echo "checks: $passed passed, $failed failed"
