@@ -46,6 +46,14 @@ if {[llength $revision_ties]} {
 
 read_sdc -read_dir $::env(SIGNOFF_SDC_DIR) $::env(SDC_FUNC)
 
+# Setup margin of synthesis alone
+# Synthesis spends every spare ps of a path on area, so paths leave it with almost no slack and the
+# layout's wires and clock skew then decide them. SYNTH_SETUP_UNCERTAINTY, where set, takes the
+# paint clock's setup uncertainty in ns for synthesis only; the layout keeps the constraints' own.
+if {[info exists ::env(SYNTH_SETUP_UNCERTAINTY)] && $::env(SYNTH_SETUP_UNCERTAINTY) ne ""} {
+  set_clock_uncertainty -setup $::env(SYNTH_SETUP_UNCERTAINTY) [get_clocks clk]
+}
+
 # The inner stages guide the equivalence check and leave the netlist as it is.
 synthesize -stages $::env(SYNTH_STAGES)
 
