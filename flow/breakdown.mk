@@ -40,3 +40,10 @@ hold-breakdown:
 
 modulate-hold-breakdown:
 	$(call hold_reports,$(MOD_FLOW))
+
+.PHONY: fast-breakdown fast-hold-breakdown
+fast-breakdown:
+	$(call breakdown_reports,$(FAST_FLOW),$(FLOW_TOP),$(FAST_SIGNOFF_OUT))
+
+fast-hold-breakdown:
+	$(FAST_MAKE) --no-print-directory -o $(FAST_FLOW)/7_final.odb hold-breakdown
