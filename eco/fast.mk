@@ -19,8 +19,10 @@ FAST_SIGNOFF_OUT ?= $(BUILD)/signoff/shingle_pg_fast
 FAST_SIGNOFF_VARS = -D build=$(FAST_BUILD) -D flow=$(FAST_FLOW)
 
 # Stage settings of the grade: the final revision's spare cells and recovery, the clock groups
-# balanced against the taps and the banks clocked 0.5 ns ahead of them (run 041)
-FAST_FLOW_SETTINGS ?= $(MOD_FLOW_SETTINGS) CLOCK_BALANCE=0.05 BANK_EARLY=0.5
+# balanced against the taps and the banks clocked 0.5 ns ahead of them (run 042), and 1 ns more
+# setup uncertainty for synthesis alone, which otherwise leaves every arithmetic path at zero
+# slack (run 043)
+FAST_FLOW_SETTINGS ?= $(MOD_FLOW_SETTINGS) CLOCK_BALANCE=0.05 BANK_EARLY=0.5 SYNTH_SETUP_UNCERTAINTY=1.19
 
 # Every pin goes where the base's final layout has it. The base is taken as built where its DEF
 # exists, so that a change of the flow's scripts for this grade doesn't lay the base out again.
