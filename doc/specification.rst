@@ -1013,3 +1013,133 @@ stands as in the final revision when software sees the apply end.
 A metal change adds no crossing between ``clk`` and ``ring_clk``. A change that needs one waits
 for a revision of the base layers, because the crossing check and the scan stitching know the
 synchronizers by their names.
+
+
+Faster grade
+============
+
+The controller's next part runs the paint clock at 1.76 times the 99 MHz pixel clock from the same
+PLL, 174.24 MHz (5.739 ns), for 10% more fill rate. The faster grade, ``shingle_pg_fast``, is the
+metal revision's function at that clock, in the base's outline, pins and power grid, so that it
+drops into the same slot of the chip. Its RTL is the metal revision's with ``eco/fast.patch`` on
+top, and its ID register reads 0x53504704, with the revision field at 0x04. The ring clock, the
+scan shift clock and every port budget in ns stay as they are.
+
+Timing at 5.739 ns
+------------------
+
+The period shrinks by 0.574 ns, and the port budgets, counted in ns from the mean clock arrival,
+stay, so the logic behind each port loses all of it.
+
+=====================  ===============  =====================================================
+Path                   Inside the block  Notes
+=====================  ===============  =====================================================
+Register to register   5.549 ns         The period less the setup uncertainty, before the
+                                        capture flop's setup and OCV.
+``span_*``, ``pix_*``  3.049 ns         Input delay or output budget 2.5 ns. The port flops
+                                        take the port with at most a buffer between.
+``axi_*``              2.149 ns         Budget 3.4 ns. Every AXI output comes straight from a
+                                        register and every input goes straight into one.
+``ring_*``             11.81 ns         Budget 8 ns against the 20 ns ring clock, unchanged.
+Crossings              5.7 ns           The bound of the grade's constraints, below one paint
+                                        period, in both modes.
+Colour check           11.478 ns        Two paint periods, from the colour's registers to the
+                                        error flag (section Premultiplied colour check).
+=====================  ===============  =====================================================
+
+The SRAM's clock to DOUT is 5.13 to 5.43 ns at the slow corner, which leaves nothing for the
+capture flop if the bank sees the edge when the registers do. The banks are therefore clocked
+0.5 ns ahead of the registers by design. The lead comes out of the bank address path from S8,
+so the lookup's logic into ``A_ADDR`` and the SRAM's clock to DOUT must fit together into two
+periods less two uncertainties and both setups, and the lead divides that time between them.
+
+Clock tree
+----------
+
+The trunk, the taps and the local trees are the base's. Behind the tree the clock stage then
+balances the groups (``flow/balance.tcl``). A group is the registers behind one clock gate, behind
+one tap, or on the ring clock's own tree, and its registers agree within about 10 ps. The
+stage measures each group at the slow corner and puts buffers ahead of the group's gate, tap or
+bank buffer until it arrives within one buffer's delay of its target. The target is the mean of
+the taps' groups for the paint clock and the ring clock's own tree for the ring clock. A group
+that arrives later than its target is left as it is, because a pad only adds delay and a deeper
+tree costs more under 5% OCV than its skew saves (run 042).
+
+The twelve bank buffers take their clock from two branch buffers of their own, one for each half
+of the strip, on the root's net, one stage ahead of the clock gates. Each bank is then padded to
+the taps' mean less 0.5 ns. The banks do not move.
+
+Logic made shallower
+--------------------
+
+Synthesis spends every spare picosecond of a path on area, so at 5.739 ns the arithmetic paths
+came out of it with almost no slack whatever form the RTL gave them. The grade's synthesis
+therefore takes the paint clock with a setup uncertainty of 1.19 ns in place of 0.19 ns, for
+itself alone, and the RTL below gives it the forms that can use the margin. No stage joins the
+hit path, so the hit latency stays 17 cycles, and every rule of the decision loop, the replay,
+the fill bypass and the output order stays as in the sections above.
+
+==================================  ==============================================================
+Path that called for the change     Change
+==================================  ==============================================================
+S8 lookup into ``A_ADDR``, and the  S7 keeps a second copy of the lookup key (the four tile
+tag decision loop (``lane_ok``,     numbers, twice, one copy for each half of the tags, the
+``lane_miss_tile``): 18 and 17      parities, the split flags and the sequence number) behind a
+cells, +0.12 and +0.24 ns after     clock gate of its own with the stage's enable. S7 also
+the tree in run 041                 computes whether an axis's two indices share a bank, which
+                                    only the seam of an odd size under wrap does, and registers
+                                    the bank read enable. S8 compares the x and y halves of every
+                                    tag with both columns and rows of the quad in parallel with
+                                    the written tag, forms each corner's slot as an AND-OR of
+                                    one-hot hits, and leaves only the last select to the fold
+                                    phase. ``A_MEN``, ``A_WEN`` and ``A_REN`` come straight from
+                                    registers of each bank. The fold compares only against
+                                    constants of the size, which are registered at the apply.
+Filter blends (S11, S12): 31        Each blend a(256 - w) + bw is summed as a plus one row per
+cells, +0.05 ns                     bit of w, b where the bit is set and a where it is clear.
+                                    Each byte has its own copy of the fraction registers.
+Modulate (S12b): 28 cells,          The result is taken as bits 23 to 16 of f{m, m} + 32896,
++0.05 ns                            which equals the rounding of section Modulate stage, so the
+                                    steady colour selects the rows. The lane's colour copy gets a
+                                    second register beside the products and follows the applied
+                                    colour two cycles later. No span is taken during an apply, so
+                                    the ports can't see it.
+Fill conversion's product: 22       The multiply stage forms c times each half of alpha, and the
+cells, +0.19 ns                     rounding stage adds the halves with the 257 and the rounding.
+                                    The stages, ``axi_rready`` and rule 6 are unchanged.
+AXI inputs (``axi_rvalid`` into     The read tracker registers the R channel and the AR handshake
+``axi_rready``, ``axi_rdata``,      at the port every cycle and judges them a cycle later, and an
+``axi_arready``): 2.149 ns inside   ID counts as outstanding from the cycle after its transfer,
+                                    so the miss queue sees the same cycles as before. Only
+                                    ``axi_rready``'s own flop sees ``axi_rvalid`` in its cycle.
+``pix_ready`` into the output       Every control register's next value is formed for both
+FIFO                                levels of ``pix_ready``, which then only selects.
+``span_data`` into S0: 4 cells,     The port register takes ``span_data`` on every edge with
++0.013 ns                           nothing in front of it and holds the span accepted on that
+                                    edge for one cycle. The walker takes the head of a two-entry
+                                    queue, or the port register while the queue is empty, and
+                                    ``span_ready`` falls when two spans will wait after the edge.
+                                    ``span_ready`` and every span the walker sees are the same,
+                                    cycle by cycle, as the metal revision's.
+==================================  ==============================================================
+
+The walker, the divider and the miss queue keep the metal revision's RTL. With a setup margin of
+0.45 ns on their registers in synthesis and layout, their worst paths reached +0.48 to +0.81 ns after the tree in a trial, and forms of
+their own (a registered step less P, a signed quotient estimate, parallel sums in the divider,
+a first-row address per miss-queue entry) gained nothing beyond that for 3% more area.
+
+Resets at the new clock
+-----------------------
+
+The minimum reset length stays 200 ns, which is now about 35 ``clk`` cycles. Every step of the
+table in section Minimum length counts ``clk`` cycles or ``ring_clk`` cycles, and the paint side's
+steps take 10% less time, so the 200 ns cover them with more to spare than before. The
+both-resets clear still waits for eight ``clk`` cycles, now 46 ns, on the paint side.
+
+The registers that the grade adds follow the stage they belong to. Control registers (the span
+queue's entries, the bank read enable, the fill and write selects, the lookup's valid and
+present masks) take the paint reset. Copies of data (the lookup key, the size constants, the
+colour's second register, the fraction copies, the tracker's port registers) have no reset, like
+the data they copy. After a paint reset nothing reads or hits until a group loads, and while
+both resets are low ``axi_rready`` and ``axi_arvalid`` are low and every register that a
+captured beat or transfer could change is held in reset.
