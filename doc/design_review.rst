@@ -7,8 +7,9 @@ fail. The D cases were found later, by the design's own runs and reviews of its 
 found by reading the base RTL while the final revision was planned, and is fixed in the final
 revision only. The M cases were worked through the plan of the final revision before its RTL
 was written. The S cases were worked through the plan of the spare cells and the first metal
-change of release 1.3 while its scripts were still drafts. P-1 and P-2 are proposals that were
-not taken. The table gives the severity, the fix or the reason for none, and the bench run,
+change of release 1.3 while its scripts were still drafts. The G cases were worked through the
+plan of the faster grade of release 1.4, its section of the specification, after its RTL had been
+changed and measured and before its release. P-1 and P-2 are proposals that were not taken. The table gives the severity, the fix or the reason for none, and the bench run,
 model or check that covers the case.
 
 .. list-table::
@@ -360,6 +361,80 @@ model or check that covers the case.
        check judges the metal revision. A violation would need a diode that the groups do not
        hold.
      - antenna check of the metal revision's sign-off
+   * - G-1
+     - The plan said that S7 keeps a second copy of the lookup key but not when it loads. Frozen
+       through a replay, the copy would still hold G+2 while S8 looks G up again: G, missing tile
+       A, would hit the slot of G+2's tile B and be confirmed with B's texels. The frozen
+       sequence number, read enable and split flags would make G's miss reports look younger,
+       leave a part group's other lanes unread and read a wrap seam's bank once.
+     - high
+     - The copy, the split flags and the read enable load whenever the S7 registers do, from the
+       replay buffer during a replay, whose entries carry the split flags too. The RTL did so; the
+       specification now says it.
+     - bench runs misses and folds (misses in consecutive groups, odd sizes under wrap) on the
+       grade's RTL and netlists; no assertion inside the design, as the bench is locked
+   * - G-2
+     - The plan registered the valid and present masks without tying them to the tag write
+       register. A slot whose VALID tile X is replaced by tile Y would keep its old mask for a
+       cycle after the copy holds Y, or hold its new mask while the bypass still compares, and a
+       lookup of Y would hit slot v on X's texels.
+     - high
+     - The masks drop a slot in the cycle in which its write stands in the write register, and the
+       bypass then compares the written tag and its state alone. The RTL did so; the
+       specification now says it.
+     - bench run misses, which replaces VALID victims; a case that sweeps the allocation's
+       latency is not in the locked bench
+   * - G-3
+     - The budget table said that every AXI input goes straight into a register, with one
+       exception. Read literally, ``axi_arvalid`` could not fall on the edge after its transfer,
+       and with ``axi_arready`` high the same read would be taken twice.
+     - high
+     - ``axi_arready`` reaches the AR valid flop in its own cycle, which the table now names as the
+       second exception beside ``axi_rvalid`` into ``axi_rready``. The RTL kept that flop as the
+       metal revision has it.
+     - the bench's AXI monitor in every run (one transfer per read, no ID issued while
+       outstanding) and the sign-off's setup check of that path
+   * - G-4
+     - The 0.5 ns lead of the banks was derived without the 5% derates. At the Liberty's worst
+       clock to DOUT of 5.43 ns, with a capture group one pad early, the read misses by up to
+       0.17 ns; at a real DOUT load of about 10 fF (5.22 ns) it passes. A late bank is left
+       unpadded and loses lead silently.
+     - medium
+     - The lead stays 0.5 ns, resting on the real DOUT loads, and the specification derives it
+       with the derates. A bank that misses its lead fails the sign-off's slack check, which
+       times every bank read at the slow corner with OCV.
+     - sign-off slack of the faster grade, with the worst bank read and bank address slacks in
+       run 043
+   * - G-5
+     - The apply's idle condition was not stated for the new span port register and queue. A span
+       taken on the last edge before ``span_ready`` falls, still in the port register, could let
+       an apply load under it.
+     - medium
+     - The span input's busy flag, ``span_ready`` and the spans that the walker sees are the metal
+       revision's cycle by cycle, so a span in the port register or queue holds the apply off.
+       The specification now says it.
+     - bench run apply (an apply under a continuous span stream); the cycle-by-cycle equality was
+       shown by a proof outside the project's checks while the RTL was written
+   * - G-6
+     - "Registered at the apply" left the load of the fold's size constants open. Loaded after
+       the configuration, a ring reset and then a paint reset during an apply could leave the old
+       size in the fold while the configuration holds the new one.
+     - low
+     - The constants are registered every cycle from the applied configuration, as the RTL does
+       and the specification now says.
+     - bench runs cdc_sweep, resets_paint, resets_ring and apply
+   * - G-7
+     - The colour check's row gave two raw periods, 11.478 ns, where the table's other rows take
+       off the uncertainty, and the two-cycle proof stood on the metal revision's RTL only.
+     - low
+     - The row reads 11.288 ns, and the proof and its failing case run on the grade's sources.
+     - ``make fast-multicycle-proof`` and ``make test_fast_multicycle_proof``
+   * - G-8
+     - *Shingle-PG interface* had nothing on the grade: its ID rows stopped at 0x53504703 and its
+       clock row gave 158.4 MHz, so a bench written from it could not check the grade's ID.
+     - low
+     - The interface has a section on the faster grade with its clock and ID.
+     - the bench's ID check with the expected value 0x53504704 (``eco/fast_id.patch``)
    * - P-1
      - Proposal to lock the size at 105,000 cells, because a ceiling of twice the plan cannot
        catch a netlist far above it.

@@ -621,3 +621,23 @@ final revision, and only an apply judges the colour.
 
 Because only a premultiplied colour is accepted, every pixel of this revision is premultiplied
 (section Final revision, Pixel values).
+
+
+Faster grade shingle_pg_fast
+============================
+
+The faster grade ``shingle_pg_fast`` has the metal revision's ports, parameters, registers,
+handshakes, resets and pixels, and everything in the section Revision shingle_pg_modulate_metal
+holds for it, except its paint clock and its ID. ``clk`` runs at 174.24 MHz (5.739 ns), and the
+port budgets of section Timing stay in ns as they are, counted from the mean clock arrival. Every
+behaviour is the metal revision's cycle by cycle, hit latency included, so a sequence of
+transfers at the ports gives the same results on the same cycles.
+
+====  ====  ======  ==========  ==========  =====================================================
+Addr  Name  Access  Reset       Cleared by  Fields
+====  ====  ======  ==========  ==========  =====================================================
+0x00  ID    RO      0x53504704  never       0x53504704, so that software can tell the faster
+                                            grade from the metal revision's 0x53504703.
+====  ====  ======  ==========  ==========  =====================================================
+
+The minimum reset length of 200 ns is about 35 ``clk`` cycles at this clock.

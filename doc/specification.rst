@@ -923,16 +923,16 @@ nor the chains' lengths change. Its output keeps driving the next scan input of 
 
 The groups stand on a grid over every zone where cells are placed.
 
-==========================  ==================  ====================  ========
-Zone                        Columns (pitch)     Rows (y)              Groups
-==========================  ==================  ====================  ========
-Lane bands, between the     every 200 um        3, at 230, 390 and    45
+==========================  ==================  =====================  ========
+Zone                        Columns (pitch)     Rows (y)               Groups
+==========================  ==================  =====================  ========
+Lane bands, between the     every 200 um        3, at 230, 390 and     45
 bank rows                                       550 um
-West zone (cache, fill)     3, 150 um apart     4, about 194 um apart 12
-East zone (ring node)       3, 150 um apart     4, about 194 um apart 12
-Control and status units    every 100 um over   every 100 um          about 16
+West zone (cache, fill)     3, 150 um apart     4, about 194 um apart  12
+East zone (ring node)       3, 150 um apart     4, about 194 um apart  12
+Control and status units    every 100 um over   every 100 um           about 16
                             each unit's cells
-==========================  ==================  ====================  ========
+==========================  ==================  =====================  ========
 
 The control and status units are the group control and the walker's control in the centre
 corridor, the configuration synchronizer, the status counters and the ring node, found by their
@@ -1031,27 +1031,42 @@ Timing at 5.739 ns
 The period shrinks by 0.574 ns, and the port budgets, counted in ns from the mean clock arrival,
 stay, so the logic behind each port loses all of it.
 
-=====================  ===============  =====================================================
-Path                   Inside the block  Notes
-=====================  ===============  =====================================================
-Register to register   5.549 ns         The period less the setup uncertainty, before the
-                                        capture flop's setup and OCV.
-``span_*``, ``pix_*``  3.049 ns         Input delay or output budget 2.5 ns. The port flops
-                                        take the port with at most a buffer between.
-``axi_*``              2.149 ns         Budget 3.4 ns. Every AXI output comes straight from a
-                                        register and every input goes straight into one.
-``ring_*``             11.81 ns         Budget 8 ns against the 20 ns ring clock, unchanged.
-Crossings              5.7 ns           The bound of the grade's constraints, below one paint
-                                        period, in both modes.
-Colour check           11.478 ns        Two paint periods, from the colour's registers to the
-                                        error flag (section Premultiplied colour check).
-=====================  ===============  =====================================================
+=====================  =================  =====================================================
+Path                   Inside the block   Notes
+=====================  =================  =====================================================
+Register to register   5.549 ns           The period less the setup uncertainty, before the
+                                          capture flop's setup and OCV.
+``span_*``, ``pix_*``  3.049 ns           Input delay or output budget 2.5 ns. The span port
+                                          flops take ``span_data`` with at most a buffer
+                                          between, and ``pix_ready`` only selects between next
+                                          values of the FIFO's control formed for both levels.
+``scan_*``             3.049 ns           Budget 2.5 ns in the functional mode, as the span
+                                          and pixel ports.
+``axi_*``              2.149 ns           Budget 3.4 ns. Every AXI output comes straight from a
+                                          register and every input goes straight into one, but
+                                          for two that the handshakes need in their own cycle:
+                                          ``axi_rvalid`` into ``axi_rready``'s flop, and
+                                          ``axi_arready`` into ``axi_arvalid``'s flop, so that a
+                                          read leaves the AR channel on the edge after its
+                                          transfer.
+``ring_*``             11.81 ns           Budget 8 ns against the 20 ns ring clock, unchanged.
+Crossings              5.7 ns             The bound of the grade's constraints, below one paint
+                                          period, in both modes.
+Colour check           11.288 ns          Two paint periods less the uncertainty, from the
+                                          colour's registers to the error flag (section
+                                          Premultiplied colour check).
+=====================  =================  =====================================================
 
 The SRAM's clock to DOUT is 5.13 to 5.43 ns at the slow corner, which leaves nothing for the
 capture flop if the bank sees the edge when the registers do. The banks are therefore clocked
 0.5 ns ahead of the registers by design. The lead comes out of the bank address path from S8,
 so the lookup's logic into ``A_ADDR`` and the SRAM's clock to DOUT must fit together into two
-periods less two uncertainties and both setups, and the lead divides that time between them.
+periods less two uncertainties, both setups and the 5% derates, and the lead divides that time
+between them. With the derates the two paths leave about 4.7 ns for the lookup, and at the
+table's worst clock to DOUT of 5.43 ns a lead of 0.5 ns leaves the read nothing, so the lead
+rests on the real DOUT loads (about 10 fF, 5.22 ns) and on capture registers that are not early.
+A bank that misses its lead, or a capture group that arrives early, shows as a failing bank read
+in the sign-off's slack check, and run 043 records the worst bank read and bank address slacks.
 
 Clock tree
 ----------
@@ -1067,7 +1082,8 @@ tree costs more under 5% OCV than its skew saves (run 042).
 
 The twelve bank buffers take their clock from two branch buffers of their own, one for each half
 of the strip, on the root's net, one stage ahead of the clock gates. Each bank is then padded to
-the taps' mean less 0.5 ns. The banks do not move.
+the taps' mean less 0.5 ns. A bank that arrives later than that is not padded, which only
+shortens its lead. The banks do not move.
 
 Logic made shallower
 --------------------
@@ -1094,7 +1110,14 @@ the tree in run 041                 computes whether an axis's two indices share
                                     one-hot hits, and leaves only the last select to the fold
                                     phase. ``A_MEN``, ``A_WEN`` and ``A_REN`` come straight from
                                     registers of each bank. The fold compares only against
-                                    constants of the size, which are registered at the apply.
+                                    constants of the size, registered every cycle from the
+                                    applied configuration. The key copy loads whenever the S7
+                                    registers do, from the replay buffer during a replay, whose
+                                    entries also carry the split flags, so S8 always compares
+                                    the group it looks up. The valid and present masks are
+                                    registered beside the tag copy and drop a slot in the cycle
+                                    in which its write stands in the write register, where the
+                                    bypass compares the written tag instead.
 Filter blends (S11, S12): 31        Each blend a(256 - w) + bw is summed as a plus one row per
 cells, +0.05 ns                     bit of w, b where the bit is set and a where it is clear.
                                     Each byte has its own copy of the fraction registers.
@@ -1119,8 +1142,10 @@ FIFO                                levels of ``pix_ready``, which then only sel
                                     edge for one cycle. The walker takes the head of a two-entry
                                     queue, or the port register while the queue is empty, and
                                     ``span_ready`` falls when two spans will wait after the edge.
-                                    ``span_ready`` and every span the walker sees are the same,
-                                    cycle by cycle, as the metal revision's.
+                                    ``span_ready``, the busy flag that the apply
+                                    waits on and every span the walker sees are the same,
+                                    cycle by cycle, as the metal revision's, so a span in the
+                                    port register or the queue holds an apply off.
 ==================================  ==============================================================
 
 The walker, the divider and the miss queue keep the metal revision's RTL. With a setup margin of

@@ -14,6 +14,22 @@ shingle_pg,setup_slack_ns,0.354852
 shingle_pg,synth_cells,72826
 shingle_pg,timed_endpoints,40008
 shingle_pg,wire_length_um,4.67052e+06
+shingle_pg_fast,bench_hit_latency_cycles,17
+shingle_pg_fast,bench_hit_pixels_per_cycle,3
+shingle_pg_fast,cell_area_um2,1.50144e+06
+shingle_pg_fast,core_area_um2,2.99719e+06
+shingle_pg_fast,die_area_um2,3.03019e+06
+shingle_pg_fast,excepted_endpoints,5646
+shingle_pg_fast,exceptions,22
+shingle_pg_fast,hold_slack_ns,0.086878
+shingle_pg_fast,max_delays_ns,5.7
+shingle_pg_fast,multicycles,3
+shingle_pg_fast,period_ns,5.739
+shingle_pg_fast,power_mw,157.791
+shingle_pg_fast,setup_slack_ns,0.230776
+shingle_pg_fast,synth_cells,79889
+shingle_pg_fast,timed_endpoints,46180
+shingle_pg_fast,wire_length_um,4.85393e+06
 shingle_pg_idle,bench_hit_latency_cycles,16
 shingle_pg_idle,bench_hit_pixels_per_cycle,3
 shingle_pg_idle,cell_area_um2,1.38853e+06
