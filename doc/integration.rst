@@ -232,3 +232,35 @@ sink 1.955 ns, from ``make metal-clock-checks``). Its timing views and constrain
 in ``build/handoff/shingle_pg_modulate_metal/``. Its constraints add one multicycle path inside
 the block, from the colour's registers to the error flag, which no port sees.
 
+
+Faster grade
+============
+
+The faster grade ``shingle_pg_fast`` is the metal revision's function for a part that runs the
+paint clock at 174.24 MHz (5.739 ns), 1.76 times the 99 MHz pixel clock from the same PLL. It has
+the module name ``shingle_pg``, and the base's outline, pins, pin order and power grid, so it
+takes the same slot of the chip. Its cells are placed anew, so its LEF abstract keeps the base's
+pins and blockages, but its timing views, netlist and parasitics are its own, in
+``build/handoff/shingle_pg_fast/``, and the chip must time it with them.
+
+=====================================  ==========================  ==========================
+Item                                   Metal revision              Faster grade
+=====================================  ==========================  ==========================
+``clk``                                158.4 MHz (6.313 ns)        174.24 MHz (5.739 ns)
+Port budgets, counted from the mean    span, pixel and scan 2.5    the same, in ns
+``clk`` arrival                        ns, AXI 3.4 ns, ring 8 ns
+Crossing bound in the constraints      6.3 ns                      5.7 ns
+ID register                            0x53504703                  0x53504704
+``clk`` mean arrival, slow             1.552 ns                    1.588 ns
+Latest ``clk`` sink, slow              1.955 ns                    1.987 ns
+Port registers from the mean, slow     within 0.316 ns             within 0.201 ns
+Workload power                         135.3 mW                    157.8 mW
+Static IR drop at the assumed feeds    0.101%                      0.141%
+=====================================  ==========================  ==========================
+
+The port budgets stay in ns, so the chip's neighbours must meet the same input and output delays
+at the faster clock, which leaves their own logic 0.574 ns less of the cycle. The cycle behaviour
+at the ports is the metal revision's, hit latency of 17 cycles included, so a driver written for
+the metal revision runs unchanged and tells the grade by its ID. The minimum reset length stays
+200 ns, now about 35 ``clk`` cycles. The chip's supply straps must carry about 17% more current
+than for the final revision (figures of run 043).

@@ -1,6 +1,17 @@
 =======================
-Shingle-PG release 1.3
+Shingle-PG release 1.4
 =======================
+
+Release 1.4 adds the faster grade, ``shingle_pg_fast``, for the controller's part that runs the
+paint clock at 174.24 MHz. It is the metal revision's function with ``eco/fast.patch`` on top,
+whose changes keep the lookup's key, the filter's and modulate's products and the AXI and span
+inputs shallower with no stage added, and it reads ID 0x53504704. It is placed anew in the
+base's outline, pins, pin order and power grid with the final revision's spare cells, and its
+clock stage balances the clock groups and clocks the banks 0.5 ns ahead of the registers. The
+four revisions of release 1.3 are built and signed off as released.
+
+Release 1.3
+===========
 
 Release 1.3 prepares the final revision, ``shingle_pg_modulate``, for a tapeout in which the base
 layers are frozen first and the metal layers follow. Its layout now carries 1,462 spare cells in
@@ -59,13 +70,14 @@ Everything is built from the repository by make. Nothing that the table lists is
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 20 20 20 20
+   :widths: 20 16 16 16 16 16
 
    * - Deliverable
      - Base revision
      - Revision 1.1
      - Final revision
      - Metal revision
+     - Faster grade
    * - RTL
      - ``rtl/``
      - ``build/idle/src/rtl/``, the base with ``eco/idle.patch`` (``make idle-src``)
@@ -73,23 +85,29 @@ Everything is built from the repository by make. Nothing that the table lists is
        and ``eco/revision.patch`` (``make modulate-src``)
      - ``build/metal/src/rtl/``, the final revision's with ``eco/premultiplied.patch``
        (``make metal-src``)
+     - ``build/fast/src/rtl/``, the metal revision's with ``eco/fast.patch`` (``make
+       fast-src``)
    * - Layout (GDS)
      - ``make gds``
      - ``make idle-gds``, the ECO stage on the base's final database
      - ``make modulate-gds``
      - ``make metal-gds``, the metal stage on the final revision's final database
+     - ``make fast-gds``
    * - Hand-off views: GDS, LEF abstract, routed netlist, Liberty and SPEF for each corner,
        plain SDC for each mode and corner
      - ``make handoff``, into ``build/handoff/shingle_pg/``
      - ``make handoff``, into ``build/handoff/shingle_pg_idle/``
      - ``make handoff``, into ``build/handoff/shingle_pg_modulate/``
      - ``make handoff``, into ``build/handoff/shingle_pg_modulate_metal/``
+     - ``make handoff``, into ``build/handoff/shingle_pg_fast/``
    * - Sign-off
      - ``signoff run signoff/shingle_pg.toml``
      - ``signoff run signoff/shingle_pg_idle.toml``
      - ``signoff run signoff/shingle_pg_modulate.toml``
      - ``make metal-signoff-run``
-   * - All four revisions from a clean checkout, with every check
+     - ``make fast-signoff-run``
+   * - All five revisions from a clean checkout, with every check
+     - ``make signoff``
      - ``make signoff``
      - ``make signoff``
      - ``make signoff``
@@ -102,7 +120,9 @@ base's final DEF and the recovery settings of ``eco/eco.mk``. ``make signoff`` c
 clock tree to the base's final DEF, and ``make idle-supply-check`` compares its supply wires.
 The metal revision's sign-off holds every cell, the clock tree, the base layers, Metal5,
 TopMetal1 and their vias to the final revision's final DEF, and ``make metal-supply-check``
-compares its supply wires with the final revision's.
+compares its supply wires with the final revision's. The faster grade's sign-off holds its
+outline, pins, pin order and TopMetal1 to the base's final DEF, and ``make fast-supply-check``
+compares its supply wires with the base's.
 
 Status
 ======

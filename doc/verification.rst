@@ -799,3 +799,46 @@ revision's routed netlist changed to a ``sg13g2_nor2_1``, the second step ended 
 583 s (exit 2), which the step counts as a failure, as it counts every exit but 0. The base and
 revision 1.1 keep the one-step check.
 
+
+Faster grade
+------------
+
+The faster grade is judged by the metal revision's bench, unchanged but for its expected ID
+(``eco/fast_id.patch``), with every run at the grade's period of 5.739 ns (``+period_ns`` in the
+grade's design description). The table gives the whole sign-off of run 043.
+
+======================================  ==========================================================
+Check                                   Result, run 043
+======================================  ==========================================================
+Bench on the RTL                        16 of 16 items, 3.0 pixels a cycle, hit latency 17 cycles
+Bench on both netlists                  every run from three random starts and from all ones
+Coverage                                lines 100% (1,448), branches 99.8% (513 of 514; the
+                                        missing one is an else arm of ``coord_unit``)
+Mutants                                 28 of 30 (one more proved equivalent), control 19 of 20
+Routed against synthesized netlist      10,945 of 10,945 registers, 201 outputs proved
+Routed netlist against the RTL          9,946 of 10,942 registers' next states proved, and no
+                                        difference in 64 random runs of 20,000 cycles (the
+                                        sign-off's rtl check)
+======================================  ==========================================================
+
+``make fast-equivalence`` proves the routed netlist equal to the grade's RTL in the two steps of
+the section above, 25 s on four threads. ``make fast-multicycle-proof`` proves the colour path's
+two cycles on the grade's ``config_sync.sv``, and ``make test_fast_multicycle_proof`` fails as it
+should when the colour is judged in APPLY_CHECK. ``make test_fast_sdc`` reads the grade's
+constraints on its own synthesized netlist and on a copy in which one colour register has
+another name, where the register query must stop with "matched 31 registers, planned 32".
+
+Three mutants survived. Survivor 22 and the ``miss_queue`` allocation term are those of the
+metal revision (section Survivor 22 of release 1.2). The third is new in the grade's fold: bit 8
+of a carry term of the prefix sum in lane 2's fold of v, stuck at 0. That bit changes the fold
+only for a mirror or clamp texture taller than about 128 texels on v, and no case of the locked
+bench has one, so no run can catch it in this release. While the RTL was written, the fold was
+compared with the metal revision's over every width from 1 to 2048, mode and index, and the
+lane was run against the metal revision's lane for about 20 million random cycles, with no
+difference. Those runs were one-off probes and are not part of the project's checks.
+
+A weakness of the bench was found while the walker's forms were tried. Its check of a reset's
+minimum length compares times as floating-point numbers, and at about 1.05 ms of simulated time a
+reset of exactly 200 ns measured 199.99999999988 ns and failed the run ``cdc_sweep``. Any change
+that moves the apply's timing can meet it. The grade's RTL keeps the metal revision's timing of
+the apply and passes, and the bench is locked, so the weakness is listed here and left as it is.
