@@ -48,3 +48,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,uti
 041,2026-12-25,2398382,clock,-0.027,,0.061,,,,75273,,trial of the metal revision's RTL at 5.739 ns with the release 1.3 clock stage: placed -0.243 (TNS -79.2); after the tree 37 bank reads failing; clock groups spread 1.25 to 2.33 ns and banks 1.38 to 1.71 ns (synthesized cells in the cells column)
 042,2026-12-25,e57f688,signoff,0.069,0.000,0.105,,0,,,,run 041 with the clock groups balanced to the taps' mean and the banks on their own branch 0.5 ns ahead: tree -0.086; global route -0.230; sign-off timing checks passed but sdc (shift mode's 6.3 ns crossing bound)
 043,2026-12-25,2df7985,signoff,0.231,0.000,0.087,,0,1501443,93132,67.0,faster grade with eco/fast.patch and 1.19 ns of setup uncertainty in synthesis: SIGNOFF PASS and record written; 157.8 mW; IR 0.141%; floorplan utilization 67.0% without spares over the rule of 65% (0.69 ns margin 66.1%; none 65.7%)
+044,2026-12-25,a40360a,release,0.231,0.000,0.087,,0,1501443,93132,67.0,make signoff of all five revisions from a clean clone with every sign-off a release run: five SIGNOFF PASS with every record passed; 46 of 47 own steps passed and the faster grade floorplan check open; four released revisions byte for byte as run 040 (faster grade figures in this row)
