@@ -38,7 +38,9 @@ Whole grade, no margin                              +0.024                      
 ==================================================  ==============  ============  ==============
 
 The repair after routing stops at +0.25 ns (``ROUTE_SETUP_MARGIN``), so the three runs with the
-full margin end near it.
+full margin end near it. The grade's own stages read -0.241 ns placed with ideal clocks (TNS
+-78.6 ns, the bank reads, which only the banks' lead mends), 4.2% of the period, +0.074 ns after
+the tree and -0.272 ns at global routing, before the repair on the routed wires.
 
 Worst paths by class
 --------------------
