@@ -26,7 +26,13 @@ set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 # can find a unit's cells by query.
 set_keep_hierarchy -all -across
 
-read_rtl -top $::env(TOP) {*}$::env(RTL_FILES)
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach definition $::env(SYNTH_DEFINES) {
+    lappend defines -define $definition
+  }
+}
+read_rtl -top $::env(TOP) {*}$defines {*}$::env(RTL_FILES)
 link_design
 
 # Clock gates
