@@ -17,6 +17,7 @@ include eco/eco.mk
 include eco/idle.mk
 include eco/metal.mk
 include eco/fast.mk
+include flow/single.mk
 include flow/breakdown.mk
 include tests/scan/scan.mk
 include tests/xcheck/xcheck.mk

@@ -15,6 +15,8 @@ def rooted(path, root):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--root", required=True, help="folder of the patched copy, from the project's root")
+    parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
+                        help="a macro that the RTL and the bench both read, such as the lane count")
     parser.add_argument("design", help="the copy's design.json")
     args = parser.parse_args()
     try:
@@ -31,6 +33,11 @@ def main():
     # The bench reads its cases from tests/cases unless told otherwise
     bench["plusargs"] = [f"{plusargs} +cases={args.root}/tests/cases" for plusargs in bench["plusargs"]]
     design["model"] = rooted(design["model"], args.root)
+
+    if args.define:
+        defines = dict(definition.split("=", 1) for definition in args.define)
+        design["defines"] = defines
+        bench["defines"] = defines
     json.dump(design, sys.stdout, indent=2)
     print()
 

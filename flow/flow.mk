@@ -49,12 +49,13 @@ export SRAM_CELL SRAM_SLOW_LIB SRAM_FAST_LIB SIGNOFF_SDC_DIR DONT_USE_CELLS CLOC
 # CLOCK_BALANCE: tolerance in ns to which buffers balance the clock groups behind the tree (flow/balance.tcl)
 # BANK_EARLY: how far in ns the banks' clock leads the paint clock's groups, with CLOCK_BALANCE
 # SYNTH_SETUP_UNCERTAINTY: the paint clock's setup uncertainty in ns for synthesis alone
+# SYNTH_DEFINES: macros as NAME=VALUE that the RTL reads, such as the derivative's lane count
 # SPEND_SLACK: 1 lets placement and setup repair give slack beyond their aim for area and power
 # SPARE_CELLS: 1 places groups of spare cells for metal changes (flow/spares.tcl)
 PLACE_SETTINGS = REMOVE_SYNTH_BUFFERS TIE_FANOUT TIE_SPAN CONTROL_TREES RECOVER_POWER RECOVER_MARGIN SPEND_SLACK SPARE_CELLS
 CLOCK_SETTINGS = HOLD_MARGIN RECOVER_POWER RECOVER_MARGIN GATE_BALANCE CLOCK_BALANCE BANK_EARLY
 ROUTE_SETTINGS = ROUTE_HOLD_MARGIN ROUTE_SETUP_MARGIN
-export $(sort $(PLACE_SETTINGS) $(CLOCK_SETTINGS) $(ROUTE_SETTINGS)) SYNTH_SETUP_UNCERTAINTY
+export $(sort $(PLACE_SETTINGS) $(CLOCK_SETTINGS) $(ROUTE_SETTINGS)) SYNTH_SETUP_UNCERTAINTY SYNTH_DEFINES
 settings_words = $(foreach name,$(1),$(if $($(name)),$(name)=$($(name))))
 
 # Writes the key $@ from the checksums of files $(1) and the words $(2), touching it only on change
@@ -68,7 +69,7 @@ $(FLOW_BUILD)/synth:
 
 # Synthesis
 $(FLOW_BUILD)/synth.key: flow_keys | $(FLOW_BUILD)/synth
-	@$(call flow_key,$(FLOW_RTL) $(SDC_FUNC) $(SYNTH_SCRIPT),$(FLOW_TOP) $(DONT_USE_CELLS) $(call settings_words,SYNTH_SETUP_UNCERTAINTY))
+	@$(call flow_key,$(FLOW_RTL) $(SDC_FUNC) $(SYNTH_SCRIPT),$(FLOW_TOP) $(DONT_USE_CELLS) $(call settings_words,SYNTH_SETUP_UNCERTAINTY SYNTH_DEFINES))
 
 $(FLOW_BUILD)/synth/$(FLOW_TOP).v: $(FLOW_BUILD)/synth.key
 	rm -rf $(FLOW_BUILD)/synth/stages
