@@ -34,9 +34,11 @@ set row_height 3.78
 # over the depth of a bank and its halo, in whole rows. The core is sized for that utilization as
 # a strip of 5:1, and is never narrower than a bank row with some logic at either end. The cell
 # area in um2 is that of the netlist of commit 1d0fc20 with scan flops, measured at RTL freeze.
-set cell_area 1213714.0
+# A derivative gives its own netlist's area and its slot's aspect (FLOORPLAN_CELL_AREA,
+# FLOORPLAN_ASPECT).
+set cell_area [flow_setting FLOORPLAN_CELL_AREA 1213714.0]
 set utilization 0.60
-set aspect 5.0
+set aspect [flow_setting FLOORPLAN_ASPECT 5.0]
 set end_margin 200.0
 
 set bank_row_span [expr {$lanes * $lane_pitch - $lane_gap + 2 * $halo}]

@@ -50,12 +50,15 @@ export SRAM_CELL SRAM_SLOW_LIB SRAM_FAST_LIB SIGNOFF_SDC_DIR DONT_USE_CELLS CLOC
 # BANK_EARLY: how far in ns the banks' clock leads the paint clock's groups, with CLOCK_BALANCE
 # SYNTH_SETUP_UNCERTAINTY: the paint clock's setup uncertainty in ns for synthesis alone
 # SYNTH_DEFINES: macros as NAME=VALUE that the RTL reads, such as the derivative's lane count
+# FLOORPLAN_CELL_AREA, FLOORPLAN_ASPECT: cell area in um2 with scan flops that sizes the core, and its aspect
 # SPEND_SLACK: 1 lets placement and setup repair give slack beyond their aim for area and power
 # SPARE_CELLS: 1 places groups of spare cells for metal changes (flow/spares.tcl)
-PLACE_SETTINGS = REMOVE_SYNTH_BUFFERS TIE_FANOUT TIE_SPAN CONTROL_TREES RECOVER_POWER RECOVER_MARGIN SPEND_SLACK SPARE_CELLS
+# SPARE_LANE_ROWS: y in um of the spare groups' rows in the middle band, where the outline differs from the base's
+FLOORPLAN_SETTINGS = FLOORPLAN_CELL_AREA FLOORPLAN_ASPECT
+PLACE_SETTINGS = REMOVE_SYNTH_BUFFERS TIE_FANOUT TIE_SPAN CONTROL_TREES RECOVER_POWER RECOVER_MARGIN SPEND_SLACK SPARE_CELLS SPARE_LANE_ROWS
 CLOCK_SETTINGS = HOLD_MARGIN RECOVER_POWER RECOVER_MARGIN GATE_BALANCE CLOCK_BALANCE BANK_EARLY
 ROUTE_SETTINGS = ROUTE_HOLD_MARGIN ROUTE_SETUP_MARGIN
-export $(sort $(PLACE_SETTINGS) $(CLOCK_SETTINGS) $(ROUTE_SETTINGS)) SYNTH_SETUP_UNCERTAINTY SYNTH_DEFINES
+export $(sort $(FLOORPLAN_SETTINGS) $(PLACE_SETTINGS) $(CLOCK_SETTINGS) $(ROUTE_SETTINGS)) SYNTH_SETUP_UNCERTAINTY SYNTH_DEFINES
 settings_words = $(foreach name,$(1),$(if $($(name)),$(name)=$($(name))))
 
 # Writes the key $@ from the checksums of files $(1) and the words $(2), touching it only on change
@@ -81,7 +84,7 @@ synth: $(FLOW_BUILD)/synth/$(FLOW_TOP).v
 
 # Floorplan, with the scan flops
 $(FLOW_BUILD)/1_floorplan.key: $(FLOW_BUILD)/synth/$(FLOW_TOP).v flow_keys
-	@$(call flow_key,$< flow/setup.tcl flow/floorplan.tcl flow/scan.tcl $(SDC_FUNC) $(FLOORPLAN_PINS),)
+	@$(call flow_key,$< flow/setup.tcl flow/floorplan.tcl flow/scan.tcl $(SDC_FUNC) $(FLOORPLAN_PINS),$(call settings_words,$(FLOORPLAN_SETTINGS)))
 
 $(FLOW_BUILD)/1_floorplan.odb: $(FLOW_BUILD)/1_floorplan.key
 	FLOW_INPUT=$(FLOW_BUILD)/synth/$(FLOW_TOP).v $(PNR_CMD) -log $(FLOW_BUILD)/1_floorplan.log flow/floorplan.tcl > /dev/null

@@ -76,7 +76,11 @@ foreach inst [$block getInsts] {
 set core [$block getCoreArea]
 set corridor_bottom [expr {([$core yMin] + [$core yMax] - round($corridor_height * $dbu)) / 2}]
 set corridor_top [expr {$corridor_bottom + round($corridor_height * $dbu)}]
+# One lane has no neighbour to be confused with, and its cells alone would overfill its fence.
 set fences {}
+if {[dict size $lane_spans] == 1} {
+  set lane_spans {}
+}
 dict for {lane span} $lane_spans {
   lassign $span left right
   set fence [odb::dbRegion_create $block lane$lane]

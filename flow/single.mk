@@ -8,14 +8,15 @@ SINGLE_FLOW = $(SINGLE_BUILD)/flow
 SINGLE_LANES ?= 1
 SINGLE_DEFINES = SHINGLE_PG_LANES=$(SINGLE_LANES)
 SINGLE_PATCHES = $(METAL_PATCHES) eco/single.patch
-SINGLE_SDC_FUNC ?= constraints/func.sdc
+SINGLE_SDC_FUNC ?= $(SINGLE_BUILD)/func.sdc
 SINGLE_SDC_SHIFT ?= constraints/shift.sdc
 SINGLE_SIGNOFF = signoff/shingle_pg_single.toml
 SINGLE_SIGNOFF_OUT ?= $(BUILD)/signoff/shingle_pg_single
 SINGLE_SIGNOFF_VARS = -D build=$(SINGLE_BUILD) -D flow=$(SINGLE_FLOW)
 
 # Stage settings of the derivative
-SINGLE_FLOW_SETTINGS ?= $(MOD_FLOW_SETTINGS)
+SINGLE_FLOW_SETTINGS ?= $(MOD_FLOW_SETTINGS) FLOORPLAN_CELL_AREA=683976 FLOORPLAN_ASPECT=3.0 \
+  SPARE_LANE_ROWS="219 352 486" CLOCK_BALANCE=0.05 BANK_EARLY=0.5
 
 SINGLE_RTL = $(SINGLE_SRC)/rtl/shingle_pg_pkg.sv $$(ls $(SINGLE_SRC)/rtl/*.sv | grep -v /shingle_pg_pkg.sv | tr '\n' ' ')
 SINGLE_FLOW_MAKE = rtl="$(SINGLE_RTL)"; \
@@ -42,7 +43,12 @@ $(SINGLE_SRC)/.patched: $(SINGLE_BUILD)/src.key
 $(SINGLE_BUILD)/design.json: $(SINGLE_SRC)/.patched eco/design_json.py
 	$(PYTHON) eco/design_json.py --root $(SINGLE_SRC) $(addprefix --define ,$(SINGLE_DEFINES)) $(SINGLE_SRC)/design.json > $@
 
-single-src: $(SINGLE_SRC)/.patched $(SINGLE_BUILD)/design.json
+# Functional constraints, the base's and the colour check's two-cycle path
+$(SINGLE_SDC_FUNC): constraints/func.sdc constraints/single.sdc
+	mkdir -p $(@D)
+	cat $^ > $@
+
+single-src: $(SINGLE_SRC)/.patched $(SINGLE_BUILD)/design.json $(SINGLE_SDC_FUNC)
 
 single-synth: single-src
 	$(SINGLE_FLOW_MAKE) synth
@@ -67,3 +73,14 @@ single-final: single-src
 
 single-gds: single-src
 	$(SINGLE_FLOW_MAKE) gds
+
+# Cells and cell area by unit of the derivative's synthesis beside the metal revision's
+.PHONY: single-synth-units
+single-synth-units: single-synth metal-synth
+	$(PYTHON) scripts/synth_units.py --lib $(SLOW_LIB) --lib $(SRAM_SLOW_LIB) --label metal --label single \
+	  $(METAL_FLOW)/synth/$(FLOW_TOP).v $(SINGLE_FLOW)/synth/$(FLOW_TOP).v
+
+# Worst setup endpoint of each path class, PATHS_STAGE=3_place by default
+.PHONY: single-path-classes
+single-path-classes: single-src
+	$(SINGLE_MAKE) -o $(SINGLE_FLOW)/$(PATHS_STAGE).odb path_classes
