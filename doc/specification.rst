@@ -1168,3 +1168,173 @@ colour's second register, the fraction copies, the tracker's port registers) hav
 the data they copy. After a paint reset nothing reads or hits until a group loads, and while
 both resets are low ``axi_rready`` and ``axi_arvalid`` are low and every register that a
 captured beat or transfer could change is held in reset.
+
+
+Single-lane derivative
+======================
+
+The controller family's entry part drives a smaller panel, for which one pixel a cycle at
+158.4 MHz is ample. Its die has a slot of at most 1.8 mm2 for this block, a strip of about 3:1
+between its rasterizer and compositor. The derivative ``shingle_pg_single`` is the metal
+revision's function with one lane, the lowest lane count that the specification accepts. Its RTL
+is the metal revision's with ``eco/single.patch`` on top, which reads the top's ``LANES`` from the
+macro ``SHINGLE_PG_LANES`` and sets the revision field to 0x05, so its ID register reads
+0x53504705. The derivative's design description gives ``SHINGLE_PG_LANES=1`` to the RTL and to
+the bench, and no unit is edited for it. Its clocks, port budgets, margins and the 20-cycle bound
+are the base's. Its outline, pins, grid, clock tree, scan chains and spare cells are its own.
+
+What one lane changes
+---------------------
+
+Every unit takes the lane count from the top, so the derivative is the same pipeline with one
+lane behind it.
+
+======================  ========================================================================
+Unit                    At one lane
+======================  ========================================================================
+Span walker             Steps one pixel a cycle. A span of n pixels takes n groups of one
+                        pixel, and ``pix_mask`` is one bit, set on every group.
+Configuration divider   Forms no multiple of the step. At three lanes its last phase takes two
+                        cycles for the steps of 2 and 3 pixels. At one lane that phase keeps
+                        one empty cycle, so the apply is one cycle shorter.
+Lane                    One coordinate unit, tag copy, quad gather, filter and modulate stage,
+                        with four banks. A quad that folds onto one bank costs the same extra
+                        cycles as at three lanes.
+Fill bus                One lane, so no pad stage. A fill write or tag write reaches the lane one
+                        cycle after it enters, where it took three cycles to the last lane.
+                        The bypass of a tag that a fill writes in the cycle of a lookup is the
+                        same logic at the lane's end of the bus.
+Miss queue              At most one miss report a cycle, merged with the entries as before.
+                        It still keeps eight AXI reads outstanding.
+Group control, output   Seven credits and a FIFO of seven groups of one pixel.
+======================  ========================================================================
+
+The hit latency does not depend on the lane count, so it stays at the metal revision's 17
+cycles, and the throughput on conflict-free hits is one pixel a cycle.
+
+Size
+----
+
+The derivative's first synthesis gave 41,423 cells (four SRAMs among them) and 5,399
+registers, 55% of the metal revision's 75,091 cells (run 045). The specification had
+planned 63,000, taking 40% off a three-lane plan of 105,000. That plan was itself a third above
+the three-lane netlist, and the lanes hold 54% of the three-lane netlist's cells, not the 40%
+that two lanes' share assumed, so one lane takes 45% off. The planned size is therefore about
+41,500 cells. The ceiling of 126,000 stays as the limits give it.
+
+Outline
+-------
+
+The outline is sized like the base's, from the derivative's own synthesized netlist with scan
+flops at 60% utilization of the free core, as a strip of 3:1.
+
+=================================================  ==========================
+Item                                               Value
+=================================================  ==========================
+Standard-cell area with scan flops                 683,976 um2
+Placeable area at 60%                              1.140 mm2
+Rows blocked by the two bank rows, 2 x 993.28      0.323 mm2
+x 162.54 um
+Core, placeable plus blocked                       1.463 mm2
+Core at 3:1, on sites                              2,095.2 x 699.3 um
+Die, one row and five sites around the core        2,100.0 x 706.9 um, 1.484 mm2
+=================================================  ==========================
+
+The die takes 82% of the slot of 1.8 mm2. The middle band between the two blocked depths is
+699.3 - 2 x 162.54 = 374.2 um high, and each end of the strip beside the bank rows is
+(2,095.2 - 993.28) / 2 = 551 um wide.
+
+Banks and zones
+---------------
+
+The four banks stand as one lane of the base, in the centre of the strip. Banks 0 and 1 (even
+texel y) sit in the north row in R0, banks 2 and 3 in the south row in MX, even texel x to the
+west, 80 um apart in each row with their pins facing the middle band. Every bank has a 40 um halo
+on the sides that face the core.
+
+========  ========  =========================================================================
+Zone      Width     Contents
+========  ========  =========================================================================
+West      551 um    AXI port, read tracker, miss queue, tag store, fill converter, and the
+                    lane's cells that the fills and tags feed. The fill bus leaves it along
+                    the middle band to the banks.
+Centre    993 um    The lane between its banks: coordinate unit, quad gather and filter in
+                    the middle band, whose four bank outputs meet there, the span input below
+                    the north channel that carries the span port, and the pixel output above
+                    the pixel port in the south channel.
+East      551 um    Walker, divider and group control next to the configuration that feeds
+                    them, then the ring node, register file and crossings.
+========  ========  =========================================================================
+
+The base fenced each lane between its own banks for a first placement, because the placer mixed
+lanes that look alike. One lane has no such neighbour, and its 220,900 um2 of cells would not fit
+between its banks' outer edges, so the derivative's placement starts without a fence. The placer
+then takes the zones above from the data flow: the lane fills the band between the banks and
+spills west toward the cache, and the walker's 13,700 cells lie east of the banks, between the
+span port and the configuration registers that load its constants.
+
+Pins
+----
+
+Every port has its base name. ``pix_data`` is 32 bits and ``pix_mask`` one bit.
+
+=====  ==========  ======  ==========================================================  =======
+Edge   Length      Layer   Ports and position                                          Pins
+=====  ==========  ======  ==========================================================  =======
+North  2,100 um    Metal2  ``span_*``, ``clk``, ``rst_n``, ``scan_en`` and             70
+                   Metal4  ``test_mode`` in the 80 um channel between the north
+                           banks, 70 um of it usable.
+                           ``scan_in[k]`` and ``scan_out[k]`` for the 15 paint         30
+                           chains beside the slice of each chain, west and east of
+                           the banks, and chain 15 in the east.
+South  2,100 um    Metal2  ``pix_data[31:0]``, ``pix_mask[0]``, ``pix_valid`` and      35
+                   Metal4  ``pix_ready`` in the channel between the south banks.
+West   706.9 um    Metal3  ``axi_*`` across the middle band, 374 um.                   122
+East   706.9 um    Metal3  ``ring_*``, with ``ring_clk`` and ``ring_rst_n``, across    102
+                           the middle band.
+=====  ==========  ======  ==========================================================  =======
+
+The north channel holds 70 pins in 70 um at the base's density. The west edge takes 122 pins in
+374 um, about 3 um apart on Metal3.
+
+Power grid
+----------
+
+The grid is the base's in kind: Metal1 rails, horizontal Metal5 stripes over the bank rows and
+vertical TopMetal1 stripes 3 um wide at a pitch of 90 um across the strip. The final revision
+draws 135.3 mW over 3.03 mm2 with a drop of 0.101%. The derivative should draw about half of
+that over half the area, so each TopMetal1 stripe carries about the same current per um of
+length, and its stripes are 707 um long against 782 um. The drop should come out near 0.08%,
+far inside the 3% per rail, and a sparser grid would only free TopMetal1, which no signal uses.
+The pitch therefore stays at 90 um, which keeps every feed point of the chip's TopMetal2 straps
+within 45 um of a stripe.
+
+Clock tree
+----------
+
+The paint clock's trunk, taps and local trees are the base's, built by query on the
+derivative's outline. The lane's clock gates (coordinate, filter and output stages) stand
+behind its tap with the base's two buffer stages ahead of each tap, and behind the tree the
+groups are balanced in both domains as in the faster grade (section Clock tree of the faster
+grade): each group of registers behind a gate, a tap or the ring clock's own tree is padded to
+its domain's target. The four bank buffers take their clock from a branch of their own off the
+root and are padded to lead the taps' mean by 0.5 ns, which the bank reads need at 158.4 MHz
+less than at the faster grade's clock. The ring clock keeps its own tree in the east zone. Every
+sink of ``clk`` must see at most 3.0 ns at every corner, and the port registers must lie within
+500 ps of the mean arrival.
+
+Scan
+----
+
+The 16 chains and their ports are the base's: 15 chains on the paint clock, each over one
+fifteenth of the strip from west to east, and chain 15 on the ring clock in the east zone.
+With about 5,400 flops and the spare flops the paint chains hold about 340 flops each.
+
+Spare cells
+-----------
+
+The spare cells follow the final revision's rules (section Spare cells and metal changes), and
+the grid scales with the outline. The band's three rows lie at a seventh, a half and six
+sevenths of its height, at 219, 352 and 486 um, with a group every 200 um along the banks'
+width. Each end zone takes three columns 150 um apart and four rows, the control and status
+units their dense grid, and the applied colour's registers the large group.
