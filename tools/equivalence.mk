@@ -16,7 +16,7 @@ EQCHECK_GOLDEN_X ?= free
 # Reference without the scan outputs, which the RTL ties low and the layout stitches
 $(EQCHECK_DIR)/in/reference.v: $(FLOW_RTL) tools/equivalence.mk
 	mkdir -p $(@D)
-	$(REFERENCE_CMD) --top $(FLOW_TOP) --lib $(SLOW_LIB) --lib $(SRAM_SLOW_LIB) \
+	$(REFERENCE_CMD) --top $(FLOW_TOP) --lib $(SLOW_LIB) --lib $(SRAM_SLOW_LIB) $(addprefix -D ,$(SYNTH_DEFINES)) \
 	  $(addprefix --remove-port ,$(EQCHECK_REMOVED_PORTS)) --findings $(@D)/findings.txt -o $@ $(FLOW_RTL) \
 	  > $(@D)/reference.log 2>&1 || { tail -20 $(@D)/reference.log; exit 1; }
 
