@@ -38,12 +38,14 @@ set spare_check_anchor {^u_config_sync\.cfg\[([1-9]|[12][0-9]|3[0-2])\]}
 # The lanes zone is the band between the bank rows, west and east are the ends of the strip
 # beside them. Columns stand pitch um apart, as many as fill the zone's width where columns is 0.
 # Rows stand at the y values of row_y, or row_count rows spread evenly over the zone's height.
-# The lanes' rows lie at a seventh, a half and six sevenths of the base's middle band, and a
-# derivative gives those of its own band (SPARE_LANE_ROWS).
+# The lanes' rows lie at a seventh, a half and six sevenths of the base's middle band, and the
+# ends take three columns over the base's 444 um. A derivative gives the rows of its own band and
+# the columns of its own ends (SPARE_LANE_ROWS, SPARE_END_COLUMNS).
+set end_columns [flow_setting SPARE_END_COLUMNS 3]
 set spare_grid [dict create \
   lanes [list pitch 200 columns 0 row_y [flow_setting SPARE_LANE_ROWS {230 390 550}]] \
-  west  {pitch 150 columns 3 row_count 4} \
-  east  {pitch 150 columns 3 row_count 4}]
+  west  [list pitch 150 columns $end_columns row_count 4] \
+  east  [list pitch 150 columns $end_columns row_count 4]]
 
 # Dense grid over the control and status units
 # A square of the dense grid gets a group where it holds at least the given share of a unit's

@@ -1,5 +1,9 @@
 // No control output is unknown after both resets of the minimum length
 
+`ifndef SHINGLE_PG_LANES
+`define SHINGLE_PG_LANES 3
+`endif
+
 module xcheck_tb;
 
   timeunit 1ns;
@@ -11,7 +15,8 @@ module xcheck_tb;
   localparam realtime RESET_LENGTH = 200ns;
   localparam int IDLE_CYCLES = 300;
   localparam int SPAN_LENGTH = 7;
-  localparam int CONTROLS = 9;
+  localparam int LANES = `SHINGLE_PG_LANES;
+  localparam int CONTROLS = 6 + LANES;
 
   logic         clk;
   logic         ring_clk;
@@ -21,8 +26,8 @@ module xcheck_tb;
   logic         span_ready;
   logic [63:0]  span_data = '0;
   logic         pix_valid;
-  logic [2:0]   pix_mask;
-  logic [95:0]  pix_data;
+  logic [LANES-1:0]    pix_mask;
+  logic [32*LANES-1:0] pix_data;
   logic [2:0]   axi_arid;
   logic [31:0]  axi_araddr;
   logic [7:0]   axi_arlen;
@@ -47,8 +52,7 @@ module xcheck_tb;
   int           beat = 0;
   bit           beat_taken = 1'b0;
 
-  string names [CONTROLS] = '{"span_ready", "pix_valid", "pix_mask[0]", "pix_mask[1]", "pix_mask[2]",
-                              "axi_arvalid", "axi_rready", "ring_in_ready", "ring_out_valid"};
+  string names [CONTROLS];
 
   shingle_pg dut (
     .clk(clk),
@@ -101,6 +105,18 @@ module xcheck_tb;
   end
 
   // Control outputs
+  initial begin
+    names[0] = "span_ready";
+    names[1] = "pix_valid";
+    for (int lane = 0; lane < LANES; lane++) begin
+      names[2 + lane] = $sformatf("pix_mask[%0d]", lane);
+    end
+    names[2 + LANES] = "axi_arvalid";
+    names[3 + LANES] = "axi_rready";
+    names[4 + LANES] = "ring_in_ready";
+    names[5 + LANES] = "ring_out_valid";
+  end
+
   assign controls = {ring_out_valid, ring_in_ready, axi_rready, axi_arvalid, pix_mask, pix_valid, span_ready};
 
   always @(controls or checking) begin
@@ -122,7 +138,7 @@ module xcheck_tb;
       $error("read address unknown at %t", $realtime);
     end
     if (pix_valid === 1'b1) begin
-      for (int lane = 0; lane < 3; lane++) begin
+      for (int lane = 0; lane < LANES; lane++) begin
         if (pix_mask[lane] === 1'b1) begin
           pixels++;
           if ($isunknown(pix_data[32*lane +: 32]) && errors++ < 10) begin
