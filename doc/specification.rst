@@ -580,6 +580,9 @@ Ports in ``shift``       10 ns on every port against the 40 ns shift clock.
 Port environment         Driven by ``sg13g2_buf_4`` and loaded with 20 fF.
 Clock insertion          At most 3.0 ns on every sink of ``clk``, SRAM clock pins included, to
                          match the neighbours' port registers.
+Clock slew               At most 0.5 ns at every pin of both trees, in both modes and at every
+                         corner, below the SRAM's limit of 0.595 ns on ``A_CLK``, so that every
+                         register and bank is timed inside its characterized tables.
 =======================  =======================================================================
 
 

@@ -243,7 +243,23 @@ port_skew: $(FLOW_BUILD)/7_final.odb
 	mkdir -p $(FLOW_BUILD)/reports
 	$(call clock_check,scripts/port_skew.tcl,$<,$(FLOW_BUILD)/reports/port_skew)
 
-clock_checks: clock_latency port_skew
+# Slew at every pin of both clock trees, each mode at each corner, against the specification's
+# 0.5 ns on clock paths
+CLOCK_SLEW_LIMIT ?= 0.5
+.PHONY: clock_slew
+clock_slew: $(FLOW_BUILD)/7_final.odb
+	mkdir -p $(FLOW_BUILD)/reports
+	status=0; for mode in func shift; do for corner in slow typ fast; do \
+	  case $$corner in slow) libs="$(call corner_libs,slow)";; fast) libs="$(call corner_libs,fast)";; *) libs="$(call corner_libs,typ)";; esac; \
+	  case $$mode in func) sdc=$(SDC_FUNC);; *) sdc=$(SDC_SHIFT);; esac; \
+	  log=$(FLOW_BUILD)/reports/clock_slew.$$mode.$$corner.log; \
+	  CHECK_DB=$< CHECK_LIBS="$$libs" CHECK_SDC=$$sdc CHECK_SPEF=$(FLOW_BUILD)/7_final$$(test $$corner = typ || echo _$$corner).spef \
+	  CHECK_CORNER=$$corner CHECK_MODE=$$mode SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) $(PNR_CMD) scripts/clock_slew.tcl > $$log 2>&1; \
+	  code=$$?; grep -hE '^(PASS|FAIL|over) ' $$log || echo "FAIL clock_slew $$mode $$corner: no verdict"; \
+	  if [ $$code -ne 0 ] || ! grep -q '^PASS ' $$log; then status=1; fi; \
+	done; done; exit $$status
+
+clock_checks: clock_latency port_skew clock_slew
 
 # Each check must fail on a layout that breaks its limit. A limit below what the layout gives
 # stands in for such a layout, and the check must answer with exit 1 (a miss, where 2 is a check
@@ -257,6 +273,11 @@ test_clock_checks: $(FLOW_BUILD)/7_final.odb
 	  if [ $$code -ne 1 ]; then echo "expected exit 1 from $$script, got $$code"; exit 1; fi; \
 	  grep -qE '^FAIL .* [1-9][0-9]* over$$' $(FLOW_BUILD)/reports/$${script}_bad.log || { echo "no miss reported by $$script"; exit 1; }; \
 	done
+	CHECK_DB=$< CHECK_LIBS="$(call corner_libs,slow)" CHECK_SDC=$(SDC_FUNC) CHECK_SPEF=$(call corner_spef,slow) CHECK_CORNER=slow \
+	  CHECK_MODE=func SLEW_LIMIT=0.1 $(PNR_CMD) scripts/clock_slew.tcl > $(FLOW_BUILD)/reports/clock_slew_bad.log 2>&1; \
+	  code=$$?; grep -hE '^(PASS|FAIL) ' $(FLOW_BUILD)/reports/clock_slew_bad.log; \
+	  if [ $$code -ne 1 ]; then echo "expected exit 1 from clock_slew, got $$code"; exit 1; fi; \
+	  grep -qE '^FAIL .* [1-9][0-9]* over$$' $(FLOW_BUILD)/reports/clock_slew_bad.log || { echo "no miss reported by clock_slew"; exit 1; }
 
 # Flow of continuous integration through detailed routing
 # The routed layout is checked for unconstrained endpoints, constraints that name nothing, illegal

@@ -101,7 +101,7 @@ single-signoff-run: single-gds single-synth
 	signoff run $(SINGLE_SIGNOFF) $(SINGLE_SIGNOFF_VARS) --out $(SINGLE_SIGNOFF_OUT) $(SIGNOFF_ARGS)
 
 single-clock-checks: single-final
-	$(SINGLE_MAKE) clock_checks
+	$(SINGLE_MAKE) clock_checks test_clock_checks
 
 # Utilization with and without the spares, and every row site within reach of a spare group
 single-check-floorplan: single-place
