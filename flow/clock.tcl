@@ -140,6 +140,43 @@ foreach iterm $ring_gates {
 lappend tree_nets [$ring_net getName]
 clock_tree_synthesis -clk_nets $tree_nets -sink_clustering_size 8 {*}$::env(CTS_ARGS)
 
+# Fanout of the trees' upper levels
+# The tree builder bounds only its clusters at the leaves. Below a tap that holds many sinks it
+# can hang more than eight buffers on one net, over the library's fanout limit, so such a net's
+# loads are shared out behind as few new buffers as keep every net within eight. Each load then
+# passes one more cell, and its registers stay level with one another.
+set split_buffers {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(clk_tap|clkbuf_)} [$inst getName]]} continue
+  set output [$inst findITerm X]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set loads {}
+  foreach iterm [[$output getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] <= 8} continue
+  set parts [expr {int(ceil([llength $loads] / 8.0))}]
+  set size [expr {int(ceil(double([llength $loads]) / $parts))}]
+  set loads [lsort -command {apply {{a b} {
+    expr {[lindex [[$a getInst] getLocation] 0] - [lindex [[$b getInst] getLocation] 0]}
+  }}} $loads]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set part [lrange $loads $first [expr {$first + $size - 1}]]
+    set xs [lmap iterm $part { expr {double([lindex [[$iterm getInst] getLocation] 0]) / $dbu} }]
+    set ys [lmap iterm $part { expr {double([lindex [[$iterm getInst] getLocation] 1]) / $dbu} }]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lappend split_buffers [insert_buffer -buffer_cell $bank_cell -load_pins [lmap iterm $part { sta_pin $iterm }] \
+      -location [list $x $y] -buffer_name clk_split -net_name clk_split]
+  }
+}
+if {[llength $split_buffers]} {
+  puts "clock: [llength $split_buffers] buffers share out loads of tree nets over eight"
+  detailed_placement
+}
+
 set ring_buffers {}
 for {set first 0} {$first < [llength $ring_gates]} {incr first 8} {
   set part [lrange $ring_gates $first [expr {$first + 7}]]
@@ -227,7 +264,7 @@ for {set first 0} {$first < [llength $wide_gates]} {incr first 8} {
   lappend wide_buffers [insert_buffer -buffer_cell $trunk_cell -load_pins $wide_pins \
     -location [list $centre_x $middle_y] -buffer_name clk_wide -net_name clk_wide]
 }
-set_dont_touch [concat $bank_buffers $early_buffers $wide_buffers $ring_buffers]
+set_dont_touch [concat $bank_buffers $early_buffers $wide_buffers $ring_buffers $split_buffers]
 detailed_placement
 
 # Constraints again, now against the built tree, in both modes

@@ -63,7 +63,9 @@ export $(sort $(FLOORPLAN_SETTINGS) $(PLACE_SETTINGS) $(CLOCK_SETTINGS) $(ROUTE_
 settings_words = $(foreach name,$(1),$(if $($(name)),$(name)=$($(name))))
 
 # Writes the key $@ from the checksums of files $(1) and the words $(2), touching it only on change
-flow_key = { echo '$(2)'; sha256sum $(1); } > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+# The new key has a name of its own for each shell, so that steps that run side by side and share a
+# copy of the sources don't take each other's file.
+flow_key = { echo '$(2)'; sha256sum $(1); } > $@.$$$$.new && { cmp -s $@.$$$$.new $@ && rm $@.$$$$.new || mv $@.$$$$.new $@; }
 
 .PHONY: synth floorplan pdn place clock groute route final gds routed_image image check_floorplan test_check_floorplan flow_keys
 flow_keys:
