@@ -641,3 +641,35 @@ Addr  Name  Access  Reset       Cleared by  Fields
 ====  ====  ======  ==========  ==========  =====================================================
 
 The minimum reset length of 200 ns is about 35 ``clk`` cycles at this clock.
+
+
+Single-lane derivative shingle_pg_single
+========================================
+
+The derivative ``shingle_pg_single`` has the metal revision's registers, handshakes, resets and
+pixel values, with ``LANES`` = 1. Everything in the section Revision shingle_pg_modulate_metal
+holds for it, except its ID and what the lane count changes, as given here. Its clocks and port
+budgets in ns are the base revision's.
+
+=====================  ===  =====  ==============================================================
+Port                   Dir  Width  Meaning at one lane
+=====================  ===  =====  ==============================================================
+``pix_mask``           out  1      Set on every group, since every group carries one pixel.
+``pix_data``           out  32     The pixel, {A, R, G, B}, premultiplied.
+=====================  ===  =====  ==============================================================
+
+====  ====  ======  ==========  ==========  =====================================================
+Addr  Name  Access  Reset       Cleared by  Fields
+====  ====  ======  ==========  ==========  =====================================================
+0x00  ID    RO      0x53504705  never       0x53504705, so that software can tell the derivative
+                                            from the metal revision's 0x53504703.
+====  ====  ======  ==========  ==========  =====================================================
+
+Pixel i of a span leaves in group i of that span, so a span of n pixels gives n transfers at the
+port. On hits without bank conflicts and with ``pix_ready`` high the block delivers one pixel a
+cycle, with no empty cycle between spans. The first pixel of a span leaves at most 20 cycles
+after the edge that accepts it, on an idle pipeline with every texel cached. The order and values
+of the pixels, and the order of the rules under Where requests meet, are those of the metal
+revision. The AXI reads that a span's misses cause can come in another order and at other times
+than at three lanes, since one lane reports at most one miss a cycle, and the apply takes one
+cycle less.

@@ -1258,23 +1258,28 @@ on the sides that face the core.
 ========  ========  =========================================================================
 Zone      Width     Contents
 ========  ========  =========================================================================
-West      551 um    AXI port, read tracker, miss queue, tag store, fill converter, and the
-                    lane's cells that the fills and tags feed. The fill bus leaves it along
-                    the middle band to the banks.
-Centre    993 um    The lane between its banks: coordinate unit, quad gather and filter in
-                    the middle band, whose four bank outputs meet there, the span input below
-                    the north channel that carries the span port, and the pixel output above
-                    the pixel port in the south channel.
+West      551 um    AXI port, read tracker and fill converter, whose fills go east to the
+                    banks, and the lane's quad gather, filter, modulate stage and pixel
+                    output, which take the banks' outputs at the west end of the band.
+Centre    993 um    Between the banks: the lane's tag lookup, coordinate unit and control,
+                    the tag store and miss queue beside them, and the span input below the
+                    north channel that carries the span port.
 East      551 um    Walker, divider and group control next to the configuration that feeds
                     them, then the ring node, register file and crossings.
 ========  ========  =========================================================================
 
-The base fenced each lane between its own banks for a first placement, because the placer mixed
-lanes that look alike. One lane has no such neighbour, and its 220,900 um2 of cells would not fit
-between its banks' outer edges, so the derivative's placement starts without a fence. The placer
-then takes the zones above from the data flow: the lane fills the band between the banks and
-spills west toward the cache, and the walker's 13,700 cells lie east of the banks, between the
-span port and the configuration registers that load its constants.
+The zones are where the placer put the units, with no fence. The base fenced each lane between
+its own banks for a first placement, because the placer mixed lanes that look alike, and kept a
+corridor for the walker in the middle. One lane has no such neighbour, and its 220,900 um2 of
+cells would overfill its banks' span less that corridor. A fence over the whole band between the
+banks, tried on the derivative, held the lane there, but the walker's 13,700 cells then split
+into two halves at the two ends of the strip, and its clock groups came out 0.95 ns apart, so
+global routing ended at -0.648 ns against -0.186 ns without the fence (run 046). Without a fence
+the lane fills the band and spills west toward the cache, which feeds its fills and tags. The
+filter's cells centre about 400 um west of the banks' west edge and the pixel output's about
+750 um west of the pixel port, still inside the budgets of section Timing budgets at the
+sign-off. The walker lies east of the banks, between the span port and the
+configuration registers that load its constants.
 
 Pins
 ----
@@ -1325,6 +1330,13 @@ root and are padded to lead the taps' mean by 0.5 ns, which the bank reads need 
 less than at the faster grade's clock. The ring clock keeps its own tree in the east zone. Every
 sink of ``clk`` must see at most 3.0 ns at every corner, and the port registers must lie within
 500 ps of the mean arrival.
+
+The tree builder bounds the fanout of its clusters at the leaves but not above them. Below the
+east tap, which takes the walker's registers, it hung ten buffers on one net, over the library's
+limit of eight. The clock stage therefore shares out the loads of any tree net over eight behind
+as few new buffers as keep every net within eight, with every load one cell deeper, so the
+registers behind that net stay level. The derivative's tree took two such buffers, and the
+three-lane revisions' trees need none.
 
 Scan
 ----
