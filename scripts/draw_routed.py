@@ -214,6 +214,11 @@ def main():
     scale = 1.0 / design["units"]
     die_left, die_bottom, die_right, die_top = (value * scale for value in design["die"])
 
+    # Letters are 26 um high on a strip of 3.8 mm or wider and shrink with a narrower die, so that
+    # the labels and the legend's columns keep clear of each other
+    global TEXT_HEIGHT
+    TEXT_HEIGHT = 26.0 * min(1.0, (die_right - die_left) / 3800.0)
+
     picture = Picture()
     core_layer = picture.layer(CORE, DIE_EDGE, 1)
     unit_layers = [picture.layer(colour) for _, _, colour in UNITS]
