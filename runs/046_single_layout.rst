@@ -70,6 +70,6 @@ Lines of the sign-off report::
 The bench, gate-level simulation, coverage, mutants, workload power, IR drop and the goals
 failed in this run, because the bench did not yet run at one lane (it expected three lanes and
 the metal revision's ID). The project's clock checks passed: the latest sink of ``clk`` at
-1.513 ns at the slow corner, the port registers within 145 ps (paint) and 277 ps (ring) of their
+1.513 ns at the slow corner, the port registers within 124 ps (paint) and 282 ps (ring) of their
 means, and the worst clock-tree slew 0.172 ns. The floorplan check passed at 59.9% without
 spares and 61.4% with them.
