@@ -413,8 +413,8 @@ model or check that covers the case.
      - The span input's busy flag, ``span_ready`` and the spans that the walker sees are the metal
        revision's cycle by cycle, so a span in the port register or queue holds the apply off.
        The specification now says it.
-     - bench run apply (an apply under a continuous span stream); the cycle-by-cycle equality was
-       shown by a proof outside the project's checks while the RTL was written
+     - bench run apply (an apply under a continuous span stream), and ``make fast-span-proof``
+       with its failing case ``make test_fast_span_proof``
    * - G-6
      - "Registered at the apply" left the load of the fold's size constants open. Loaded after
        the configuration, a ring reset and then a paint reset during an apply could leave the old

@@ -842,3 +842,73 @@ minimum length compares times as floating-point numbers, and at about 1.05 ms of
 reset of exactly 200 ns measured 199.99999999988 ns and failed the run ``cdc_sweep``. Any change
 that moves the apply's timing can meet it. The grade's RTL keeps the metal revision's timing of
 the apply and passes, and the bench is locked, so the weakness is listed here and left as it is.
+
+
+Release 1.5
+===========
+
+Proofs of the span input, the colour path and the miss queue
+------------------------------------------------------------
+
+The faster grade's span input must keep ``span_ready``, the busy flag that the apply waits on and
+every span that the walker sees as the metal revision has them, cycle by cycle (*Shingle-PG
+specification*, section Faster grade). ``make fast-span-proof`` proves it. The miter holds the metal
+revision's ``span_input`` and the grade's, with every input shared and free and the paint reset low
+in the first cycle only, so later resets are covered too. ``span_ready``, ``span_accepted``,
+``command_valid`` and ``busy`` must be equal in every cycle, and the span's three fields in every
+cycle in which ``command_valid`` is high. The walker reads the fields only in those cycles. In the
+others they do differ, because the metal revision's command register has no reset and keeps the last
+span, while the grade shows its port register. A trial that compared the fields in every cycle
+failed for that reason in the reset cycle. SBY proves the claim with ABC's PDR, which needs no
+induction depth. k-induction with smtbmc and Z3 failed its induction step at depth 20, and a bounded
+check with Z3 to depth 30 found no difference. ``make test_fast_span_proof`` runs the same proof on
+a copy of the grade's file in which ``span_ready`` falls a cycle late, only once the head and the
+tail will both hold a span, and the proof must fail.
+
+``make single-multicycle-proof`` makes the colour path's two-cycle proof on the single-lane
+derivative's ``config_sync.sv`` (``make single-src``), and ``make
+test_single_multicycle_proof`` must fail with the colour judged in APPLY_CHECK. The derivative's
+``config_sync.sv`` and the other files of the harness equal the metal revision's byte for byte,
+and the top instantiates the synchronizer with the same parameter, so this proof repeats the
+metal revision's on the derivative's own copy.
+
+``make mutant_proofs`` now proves survivor 93 on the derivative's ``miss_queue.sv`` as well. That
+file, the package and the clock gate equal the final revision's byte for byte, but the
+derivative's top sets ``LANES`` to 1, so the unit is elaborated with one lane and one waiting
+entry. The miter takes the lane count as a parameter, and the claims of lanes 1 and 2 drop out
+(``tests/formal/miss_queue_single.claims``). ``make test_mutant_proofs`` rejects mutant 96 and the
+wrong allocation enable on the derivative too. Mutant 96 is not equal with one lane either,
+because the mutated pick never marks the first current entry as picked. The metal revision's and
+the faster grade's ``miss_queue.sv``, ``shingle_pg_pkg.sv`` and ``clock_gate.sv`` equal the final
+revision's byte for byte (``cmp``), with three lanes in both tops, so the final revision's proof
+covers them and they are not proved again.
+
+=====================================  ======  ==============================================
+Run                                    Time    Result
+=====================================  ======  ==============================================
+``make fast-span-proof``               1.7 s   PASS, under 1 s in SBY
+``make test_fast_span_proof``          1.0 s   FAIL on ``span_ready`` at step 5
+``make single-multicycle-proof``       1.4 s   PASS
+``make test_single_multicycle_proof``  1.0 s   FAIL at step 26, as on the metal revision
+``make mutant_proofs``                 51 s    93 PASS on the base (SBY 31 s), the final
+                                               revision (16 s) and the derivative (1 s)
+``make test_mutant_proofs``            146 s   96 FAIL on all three, proof and outputs at
+                                               step 1. Wrong allocation enable FAIL on the
+                                               final revision and the derivative, proof at
+                                               step 1, outputs at step 10
+=====================================  ======  ==============================================
+
+Each target ran once, on a machine that other jobs kept at a load of about 10 to 13.
+
+Survivor 22 is still not proved. From the RTL, we expect its mutant to show at the ports of the miss
+queue and the master tags with the lanes' tag copies, where the oldest group is a free input and may
+change while a slot that has just turned VALID is still PENDING with the wrong tile in a lane's
+copy. The lock mask, the victim and the read address would then differ, although no such trace was
+made. The argument of section Survivor 22 of release 1.2 rests on the lookups and the decision loop,
+which keep the oldest group until its tile hits. A miter of that larger boundary was tried: for
+three lanes the coordinate and lookup stages, the decision loop, the miss queue, the master tags and
+the fill bus, with the paint reset made as the reset synchronizer makes it and every other input
+free, 2,953 flip-flop bits in each copy. A bounded check of its outputs with ABC reached 10 cycles
+in 240 s and no further in 900 s, while by our count of the stages a difference needs about 20
+cycles to reach an output, and PDR stopped undecided at its 2,400 s limit in frame 9. The trial is
+not a make target, and the mutant stays a survivor of every revision's mutants check.

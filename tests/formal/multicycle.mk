@@ -1,5 +1,5 @@
-# Proof of the two-cycle path that constraints/metal.sdc and constraints/fast.sdc give the colour
-# check, on the metal revision's and the faster grade's sources
+# Proof of the two-cycle path of the colour check (constraints/metal.sdc, constraints/fast.sdc), on
+# the sources of the metal revision, the faster grade and the single-lane derivative
 
 MULTICYCLE_DIR := $(BUILD)/multicycle
 MULTICYCLE_FILES := shingle_pg_pkg.sv bit_sync.sv status_counters.sv clock_gate.sv reset_sync.sv
@@ -52,4 +52,20 @@ test_fast_multicycle_proof: fast-src
 	@status=$(call multicycle_status,$(MULTICYCLE_DIR)/fast_judged_in_check); \
 	echo "faster grade, colour judged in APPLY_CHECK: $${status:-ERROR}, expected FAIL"; \
 	grep -h "failed assertion" $(MULTICYCLE_DIR)/fast_judged_in_check/sby.log | sed 's/^.*summary: */    /'; \
+	[ "$$status" = FAIL ]
+
+# The same proof and its failing case on the single-lane derivative's sources
+.PHONY: single-multicycle-proof test_single_multicycle_proof
+
+single-multicycle-proof: single-src
+	$(call multicycle_design,$(MULTICYCLE_DIR)/single_proof,,$(SINGLE_SRC))
+	@status=$(call multicycle_status,$(MULTICYCLE_DIR)/single_proof); \
+	echo "colour check of the single-lane derivative, two cycles: $${status:-ERROR} ($$(grep -h 'Elapsed clock' $(MULTICYCLE_DIR)/single_proof/sby.log | sed 's/.*: //'))"; \
+	[ "$$status" = PASS ]
+
+test_single_multicycle_proof: single-src
+	$(call multicycle_design,$(MULTICYCLE_DIR)/single_judged_in_check,--judge APPLY_CHECK,$(SINGLE_SRC))
+	@status=$(call multicycle_status,$(MULTICYCLE_DIR)/single_judged_in_check); \
+	echo "single-lane derivative, colour judged in APPLY_CHECK: $${status:-ERROR}, expected FAIL"; \
+	grep -h "failed assertion" $(MULTICYCLE_DIR)/single_judged_in_check/sby.log | sed 's/^.*summary: */    /'; \
 	[ "$$status" = FAIL ]

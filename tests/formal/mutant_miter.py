@@ -7,6 +7,7 @@
 # boxes, and MITER_CLOCK_GATE "CELL CLOCK ENABLE... GATED" names its clock gate and pins: every
 # flip-flop on a gate's output is moved to the gate's clock, with the OR of the enable pins as its
 # enable, which is what a latch gate that is open while the clock is low does.
+# MITER_PARAMETERS (optional) holds "NAME=VALUE" overrides of the unit's parameters.
 #
 # Both copies power up in one state: every flip-flop of the mutant starts equal to the
 # flip-flop of the same name in the design, and the registers that no reset sets are
@@ -27,6 +28,7 @@ registers_equal = os.environ.get("MITER_REGISTERS_EQUAL", "0") == "1"
 registers_apart = os.environ.get("MITER_REGISTERS_APART", "").split()
 cells = os.environ.get("MITER_CELLS", "")
 clock_gate = os.environ.get("MITER_CLOCK_GATE", "").split()
+parameters = "".join(f" -G {setting}" for setting in os.environ.get("MITER_PARAMETERS", "").split())
 
 design = ys.Design()
 
@@ -113,7 +115,7 @@ def gates_as_enables(module, copy):
 for copy, files in (("gold", design_files), ("gate", mutant_files)):
     if cells:
         run(f"read_liberty -lib {cells}")
-    run(f"read_slang --top {top} --ignore-assertions {files}")
+    run(f"read_slang --top {top}{parameters} --ignore-assertions {files}")
     run(f"hierarchy -top {top}")
     run("proc")
     run("flatten")
@@ -202,7 +204,8 @@ for number, (enable, left, right) in enumerate(invariants):
                          miter.Eq(ys.IdString(f"$invariant_equal_{copy}_{number}"), signal(copy, left), signal(copy, right)))
         miter.addAssert(ys.IdString(f"$invariant_assert_{copy}_{number}"), holds, after_reset)
 
-print(f"miter: {len(flops['gold'])} flip-flop bits in each copy, resets {' '.join(resets)}, "
+print(f"miter: {len(flops['gold'])} flip-flop bits in each copy, parameters {parameters.strip() or 'default'}, "
+      f"resets {' '.join(resets)}, "
       f"{len(invariants)} invariants, registers equal: {registers_equal}")
 run("check -assert")
 run(f"write_rtlil {output}")

@@ -89,6 +89,15 @@ MUTANTS = {
          "    .enable(alloc_valid),\n",
          "    .enable(pick_valid),\n"),
     ],
+
+    # Not of the draw. The faster grade's span_ready falls a cycle late, once the head and the
+    # tail will both wait, so a span in the port register can meet a full queue. The span
+    # input's proof against the metal revision must reject it.
+    "span_ready_late": [
+        ("span_input.sv",
+         "~((head_valid_next & tail_valid_next) | (head_valid_next & accept))",
+         "~(head_valid_next & tail_valid_next)"),
+    ],
 }
 
 
