@@ -173,7 +173,8 @@ test_fast_sdc: fast-synth
 # layout is built: its function checks, proofs and constraint test, and its layout through
 # detailed routing with the early sign-off and the floorplan, route, clock, equivalence and
 # supply-wire checks
-FAST_CHECKS ?= check-function-fast fast-multicycle-proof test_fast_multicycle_proof test_fast_sdc fast-early \
+FAST_CHECKS ?= check-function-fast fast-multicycle-proof test_fast_multicycle_proof fast-span-proof test_fast_span_proof \
+  test_fast_sdc fast-early \
   fast-check-floorplan fast-check-route fast-clock-checks fast-equivalence fast-supply-check
 
 .PHONY: fast-checks

@@ -32,6 +32,7 @@ handoff:
 	$(MAKE) --no-print-directory idle-handoff
 	$(MAKE) --no-print-directory metal-handoff
 	$(MAKE) --no-print-directory fast-handoff
+	$(MAKE) --no-print-directory single-handoff
 
 handoff-revision: $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_DB)
 	rm -rf $(HANDOFF_DIR)

@@ -154,3 +154,14 @@ test_single_sdc: single-synth
 	  code=$$?; grep '^sdc:' $(SINGLE_SDC_TEST)/renamed.log; \
 	  if [ $$code -ne 1 ] || ! grep -q 'matched 31 registers, planned 32' $(SINGLE_SDC_TEST)/renamed.log; then \
 	    echo "expected the colour register query to stop on the renamed register, got exit $$code"; exit 1; fi
+
+# Continuous integration of the derivative, as one step that runs beside the others from the
+# start, since its layout needs nothing of the base's: its function checks, proof and constraint
+# test, and its layout through detailed routing with the early sign-off and the floorplan, route,
+# clock and equivalence checks
+SINGLE_CHECKS ?= check-function-single single-multicycle-proof test_single_multicycle_proof test_single_sdc single-early \
+  single-check-floorplan single-check-route single-clock-checks single-equivalence
+
+.PHONY: single-checks
+single-checks:
+	scripts/run_checks.sh $(SINGLE_CHECKS)
