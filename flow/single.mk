@@ -165,3 +165,9 @@ SINGLE_CHECKS ?= check-function-single single-multicycle-proof test_single_multi
 .PHONY: single-checks
 single-checks:
 	scripts/run_checks.sh $(SINGLE_CHECKS)
+
+# Feed points of the derivative's own stripes for the sign-off's drop analysis
+# (signoff/shingle_pg_single.feeds.toml takes the lines that this writes)
+.PHONY: single-feed-points
+single-feed-points: single-final
+	$(SINGLE_MAKE) feed_points

@@ -1,4 +1,4 @@
-include = ["signoff/shingle_pg.limits.toml", "signoff/shingle_pg.common.toml"]
+include = ["signoff/shingle_pg.limits.toml", "signoff/shingle_pg.common.toml", "signoff/shingle_pg.feeds.toml"]
 name = "shingle_pg_idle"
 design = "build/idle/design.json"
 patience = 2

@@ -1,4 +1,4 @@
-include = ["signoff/shingle_pg_single.limits.toml", "signoff/shingle_pg.common.toml"]
+include = ["signoff/shingle_pg_single.limits.toml", "signoff/shingle_pg.common.toml", "signoff/shingle_pg_single.feeds.toml"]
 name = "shingle_pg_single"
 design = "$build/design.json"
 patience = 2
