@@ -1209,7 +1209,9 @@ Fill bus                One lane, so no pad stage. A fill write or tag write rea
                         same logic at the lane's end of the bus.
 Miss queue              At most one miss report a cycle, merged with the entries as before.
                         It still keeps eight AXI reads outstanding.
-Group control, output   Seven credits and a FIFO of seven groups of one pixel.
+Group control, output   Eight credits and a FIFO of eight groups of one pixel, seven entries
+                        beside the output register, as in the final revision. A credit comes
+                        back eight cycles after its confirm, so eight keep one group a cycle.
 ======================  ========================================================================
 
 The hit latency does not depend on the lane count, so it stays at the metal revision's 17
@@ -1221,9 +1223,12 @@ Size
 The derivative's first synthesis gave 41,423 cells (four SRAMs among them) and 5,399
 registers, 55% of the metal revision's 75,091 cells (run 045). The specification had
 planned 63,000, taking 40% off a three-lane plan of 105,000. That plan was itself a third above
-the three-lane netlist, and the lanes hold 54% of the three-lane netlist's cells, not the 40%
-that two lanes' share assumed, so one lane takes 45% off. The planned size is therefore about
-41,500 cells. The ceiling of 126,000 stays as the limits give it.
+the three-lane netlist. Two of the three lanes hold 36% of the three-lane netlist's cells, and
+the units outside the lanes that scale with the lane count give up 9% more: the walker goes
+from 15,402 to 12,985 cells, the miss queue from 3,469 to 1,801, the divider from 1,973 to 900,
+the group broadcast from 728 to 205, the fill bus from 589 to 99 and the top's own logic from
+1,499 to 1,073, 6,597 cells in all. One lane therefore takes 45% off, and the planned size is
+about 41,500 cells. The ceiling of 126,000 stays as the limits give it.
 
 Outline
 -------
@@ -1262,10 +1267,10 @@ West      551 um    AXI port, read tracker and fill converter, whose fills go ea
                     banks, and the lane's quad gather, filter, modulate stage and pixel
                     output, which take the banks' outputs at the west end of the band.
 Centre    993 um    Between the banks: the lane's tag lookup, coordinate unit and control,
-                    the tag store and miss queue beside them, and the span input below the
-                    north channel that carries the span port.
-East      551 um    Walker, divider and group control next to the configuration that feeds
-                    them, then the ring node, register file and crossings.
+                    the tag store, miss queue and group control beside them, and the span
+                    input below the north channel that carries the span port.
+East      551 um    Walker and divider next to the configuration that feeds them, then the
+                    ring node, register file and crossings.
 ========  ========  =========================================================================
 
 The zones are where the placer put the units, with no fence. The base fenced each lane between
@@ -1281,6 +1286,13 @@ filter's cells centre about 400 um west of the banks' west edge and the pixel ou
 sign-off. The walker lies east of the banks, between the span port and the
 configuration registers that load its constants.
 
+Two hops of this placement have no row of their own in section Timing budgets. The quad
+registers of S10 stand beside the filter, up to about 1.2 mm from the captures of banks 1 and 3,
+and the pixel port's registers 0.5 to 0.95 mm from the pixel pins. Each is a register-to-register
+or register-to-port path with only repeaters on the wire, at most one period (2.5 ns output
+budget for the port), and the sign-off times both at the slow corner with OCV. Its worst setup
+anywhere in run 046 was +0.451 ns.
+
 Pins
 ----
 
@@ -1292,9 +1304,9 @@ Edge   Length      Layer   Ports and position                                   
 North  2,100 um    Metal2  ``span_*``, ``clk``, ``rst_n``, ``scan_en`` and             70
                    Metal4  ``test_mode`` in the 80 um channel between the north
                            banks, 70 um of it usable.
-                           ``scan_in[k]`` and ``scan_out[k]`` for the 15 paint         30
-                           chains beside the slice of each chain, west and east of
-                           the banks, and chain 15 in the east.
+                           ``scan_in[k]`` and ``scan_out[k]`` of the 16 chains, in     32
+                           the end windows west and east of the north banks:
+                           chains 0 to 9 in the west and 10 to 15 in the east.
 South  2,100 um    Metal2  ``pix_data[31:0]``, ``pix_mask[0]``, ``pix_valid`` and      35
                    Metal4  ``pix_ready`` in the channel between the south banks.
 West   706.9 um    Metal3  ``axi_*`` across the middle band, 374 um.                   122
@@ -1302,20 +1314,25 @@ East   706.9 um    Metal3  ``ring_*``, with ``ring_clk`` and ``ring_rst_n``, acr
                            the middle band.
 =====  ==========  ======  ==========================================================  =======
 
-The north channel holds 70 pins in 70 um at the base's density. The west edge takes 122 pins in
-374 um, about 3 um apart on Metal3.
+The north edge carries 102 pins, and its channel holds 70 of them in 70 um at the base's
+density. The west edge takes 122 pins in 374 um, about 3 um apart on Metal3. The north edge has
+no window over the banks but the span port's channel, so the chains over the centre slices
+(6 to 11) take their ports in the end windows, up to about 1.25 mm from their flops. Shift runs
+at 25 MHz, and the sign-off times those wires in both modes.
 
 Power grid
 ----------
 
 The grid is the base's in kind: Metal1 rails, horizontal Metal5 stripes over the bank rows and
-vertical TopMetal1 stripes 3 um wide at a pitch of 90 um across the strip. The final revision
-draws 135.3 mW over 3.03 mm2 with a drop of 0.101%. The derivative should draw about half of
-that over half the area, so each TopMetal1 stripe carries about the same current per um of
-length, and its stripes are 707 um long against 782 um. The drop should come out near 0.08%,
-far inside the 3% per rail, and a sparser grid would only free TopMetal1, which no signal uses.
-The pitch therefore stays at 90 um, which keeps every feed point of the chip's TopMetal2 straps
-within 45 um of a stripe.
+vertical TopMetal1 stripes 3 um wide at a pitch of 90 um across the strip, 23 of each net. The
+chip's TopMetal2 straps cross them every 100 um, so every stripe is fed every 100 um whatever its
+length, and the derivative's own feed points, 161 a net, come from its layout (``make
+single-feed-points``). The final revision draws 135.3 mW over 3.03 mm2 with a drop of 0.101%,
+and its worst node lies on a Metal1 rail beside a strong clock buffer between two stripes
+(run 036). The derivative should draw about half of that over half the area, the same current
+per stripe and per rail, so its drop should come out near the final revision's, 0.09 to 0.15%
+(1.1 to 1.8 mV), far inside the 3% per rail. A sparser grid would only free TopMetal1, which no
+signal uses, so the pitch stays at 90 um.
 
 Clock tree
 ----------
@@ -1343,7 +1360,8 @@ Scan
 
 The 16 chains and their ports are the base's: 15 chains on the paint clock, each over one
 fifteenth of the strip from west to east, and chain 15 on the ring clock in the east zone.
-With about 5,400 flops and the spare flops the paint chains hold about 340 flops each.
+The placed layout stitches 15 paint chains of 317 flops, spare flops included, and the ring
+chain of 770, which sets the shift at 770 cycles, as the ring chain's 768 did in the base.
 
 Spare cells
 -----------
@@ -1351,5 +1369,7 @@ Spare cells
 The spare cells follow the final revision's rules (section Spare cells and metal changes), and
 the grid scales with the outline. The band's three rows lie at a seventh, a half and six
 sevenths of its height, at 219, 352 and 486 um, with a group every 200 um along the banks'
-width. Each end zone takes three columns 150 um apart and four rows, the control and status
-units their dense grid, and the applied colour's registers the large group.
+width. The ends are 551 um wide against the base's 444 um, so each takes four columns 150 um
+apart where the base takes three, with four rows. The control and status units get their dense
+grid and the applied colour's registers the large group: 64 groups and 1,110 cells in all, and
+every row site within 119 um of a group.
