@@ -9,7 +9,9 @@ revision only. The M cases were worked through the plan of the final revision be
 was written. The S cases were worked through the plan of the spare cells and the first metal
 change of release 1.3 while its scripts were still drafts. The G cases were worked through the
 plan of the faster grade of release 1.4, its section of the specification, after its RTL had been
-changed and measured and before its release. P-1 and P-2 are proposals that were not taken. The table gives the severity, the fix or the reason for none, and the bench run,
+changed and measured and before its release. The L cases were worked through the plan of the
+single-lane derivative of release 1.5, its section of the specification, before its layout. P-1
+and P-2 are proposals that were not taken. The table gives the severity, the fix or the reason for none, and the bench run,
 model or check that covers the case.
 
 .. list-table::
@@ -435,6 +437,102 @@ model or check that covers the case.
      - low
      - The interface has a section on the faster grade with its clock and ID.
      - the bench's ID check with the expected value 0x53504704 (``eco/fast_id.patch``)
+   * - L-1
+     - The plan gives ``SHINGLE_PG_LANES=1`` to the bench, but the testbench's package fixes
+       ``LANES`` at 3 and the ID at 0x53504703, the workload run asks for three pixels a cycle,
+       and the reference model makes the cases for three lanes (fold bounds over groups of three,
+       ``lock_lane1`` and ``lock_lane2``). On the derivative the workload run reads ID 0x53504705
+       and gets ``pix_mask`` 1'b1 where it expects 3'b111, and stops at its error limit. No bench
+       run can judge the derivative, and neither can the power and IR checks that run the
+       workload.
+     - high
+     - The bench and the model take the lane count of the design description, in a patch that
+       the derivative's build applies to its copy, as the faster grade's ID patch does. The
+       testbench's package reads ``SHINGLE_PG_LANES``, the ID check expects 0x53504705, the
+       workload run asks for ``LANES`` pixels a cycle, and the cases are made at one lane.
+     - bench runs workload, misses, folds, resets_paint, resets_ring, resets_both, cdc_sweep and
+       apply on the derivative's copy, and the sign-off's power and ir checks
+   * - L-2
+     - The unit table gives the group control seven credits and a FIFO of seven groups. The
+       derivative keeps S12b, so a credit comes back eight cycles after its confirm (section
+       Latency and throughput of the final revision), and a group without a credit is replayed
+       for three cycles. Seven credits then confirm seven groups in ten cycles, 0.7 pixels a cycle
+       at one lane, under the goal of 1.0.
+     - medium
+     - The table gives eight credits and a FIFO of eight groups, seven entries beside the output
+       register, as the final revision has them and the derivative's RTL keeps them.
+     - bench run workload at one lane, ``bench_hit_pixels_per_cycle`` at least 1.0
+   * - L-3
+     - The derivative's sign-off configuration includes the common settings and with them the
+       base outline's 336 feed points a net, up to x = 3,728 um and y = 760 um. 175 of each net's
+       points lie off the derivative's die of 2,100.0 x 706.9 um, on no stripe, and an included
+       table can't be overridden. The estimate of 0.08% also scales the drop with the stripes'
+       length, 0.101% x (707/782)^2, though the feeds stand on every stripe every 100 um, so the
+       length does not enter. The final revision's worst node lies on a Metal1 rail beside a strong
+       clock buffer between two stripes (run 036), so about its 0.09 to 0.15% is to be expected.
+     - medium
+     - The derivative gets its own feed points from its layout (``make single-feed-points``, 23
+       stripes by 7 strap pairs, 161 a net), and the power sources move out of the common settings
+       into a file for each outline. The estimate is given as about the final revision's drop,
+       1.1 to 1.8 mV, which still leaves the 90 um pitch far inside 3%.
+     - the sign-off's ir check of the derivative
+   * - L-4
+     - Three columns 150 um apart in each 551 um end zone stand at x = 128, 278 and 428 um in the
+       west, with rows at y = 91, 266, 441 and 616 um. The row site at the strip's west edge
+       halfway between two rows, at 3.4 and 353 um, then lies 152 um from the nearest group, over
+       the 141 um that the floorplan check allows. The flow now takes four columns, but the plan
+       still says three.
+     - low
+     - The section gives four columns 150 um apart in each end zone, 16 groups there and 64 in
+       all, with every row site within 119 um of a group.
+     - ``make single-check-floorplan``, reach of the spare groups at 141 um
+   * - L-5
+     - The plan puts about 340 flops in each paint chain, sharing the ring domain's flops among
+       them. The first placement stitches 15 paint chains of 317 flops and a ring chain of 770,
+       which sets the shift length. The north row counts 30 scan pins where 16 chains have 32, so
+       that edge carries 102 signal pins. Chains 6 to 11 lie between the banks' outer edges, where
+       the north edge has no window but the full centre channel, so their ports stand in the end
+       windows, up to about 1.25 mm from their flops (chain 9's ``scan_in`` at x = 11 um, its
+       flops at x = 1,020 to 1,184 um), not beside their slices.
+     - low
+     - The section gives the chain lengths, 317 flops and 770 on the ring clock, which sets the
+       shift at 770 cycles as 768 did in the base, 32 scan pins and 102 pins on the north edge.
+       It places chains 0 to 9 in the west window and 10 to 15 in the east, with scan wires of up
+       to about 1.25 mm that the sign-off times in both modes.
+     - ``make single-scan``, ``make single-check-floorplan`` (pins on their edges), the sign-off's
+       slack check in ``func`` and ``shift``
+   * - L-6
+     - The zone table puts the filter in the middle band where the four bank outputs meet, the
+       pixel output above the pixel port and the group control in the east. The first placement
+       puts the filter, S12b and the output FIFO in the west zone at x = 17 to 537 um and the group
+       control at x = 637 to 736 um. S10's quad registers stand beside the filter at x = 274 to
+       492 um, up to about 1.2 mm from the captures of banks 1 and 3 at x = 1,109 to 1,483 um,
+       and the pixel port registers stand 0.5 to 0.95 mm from the pixel pins. The timing budgets
+       have no row for either hop.
+     - low
+     - The section describes the zones as placed and names the two hops, from the bank captures
+       to S10 and from the pixel port's registers to the pins. Both keep only their own logic and
+       repeaters, and the sign-off's slack check times them.
+     - the sign-off's slack check at the slow corner, ``make single-path-classes``
+   * - L-7
+     - The size correction says that the lanes hold 54% of the three-lane netlist's cells, so one
+       lane takes 45% off. Two lanes of 54% are only 36% of the netlist. The other 9 points come
+       from units outside the lanes that scale with the lane count. The walker goes from 15,402 to
+       12,985 cells, the miss queue from 3,469 to 1,801, the divider from 1,973 to 900, the group
+       broadcast from 728 to 205, the fill bus from 589 to 99 and the top from 1,499 to 1,073,
+       6,597 cells in all.
+     - low
+     - The section derives the 45% from both parts. The planned size of about 41,500 cells rests
+       on the derivative's own synthesis and stands.
+     - ``make single-synth-units``
+   * - L-8
+     - *Shingle-PG interface* has nothing on the derivative. Its ID rows stop at 0x53504704, its
+       examples assume three lanes, and it does not say that ``pix_mask`` is one bit and
+       ``pix_data`` 32 bits. A bench written from it could not check the derivative's ID.
+     - low
+     - The interface gets a section on the derivative with its ID, its port widths and an example
+       of its transfers.
+     - the bench's ID check with the expected value 0x53504705 (L-1)
    * - P-1
      - Proposal to lock the size at 105,000 cells, because a ceiling of twice the plan cannot
        catch a netlist far above it.
