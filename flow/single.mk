@@ -7,7 +7,8 @@ SINGLE_SRC = $(SINGLE_BUILD)/src
 SINGLE_FLOW = $(SINGLE_BUILD)/flow
 SINGLE_LANES ?= 1
 SINGLE_DEFINES = SHINGLE_PG_LANES=$(SINGLE_LANES)
-SINGLE_PATCHES = $(METAL_PATCHES) eco/single.patch
+# The RTL of the derivative after the metal revision's, and the bench's expected ID
+SINGLE_PATCHES = $(METAL_PATCHES) eco/single.patch eco/single_id.patch
 SINGLE_SDC_FUNC ?= $(SINGLE_BUILD)/func.sdc
 SINGLE_SDC_SHIFT ?= constraints/shift.sdc
 SINGLE_SIGNOFF = signoff/shingle_pg_single.toml
