@@ -227,16 +227,38 @@ def build_cases():
     set_transform(cfg, 0.75, 0.0, 3.5, 0.5, 0.25, 1.5)
     cases.append(make_case("cdc_new", cfg, probe))
 
+    # Mirror and clamp folds of tall and wide textures, walked diagonally so that every lane
+    # meets indices from 256 up: the mirrored half of 200 texels, and the far clamp edge of 256
+    cfg = texture_config(alloc, 200, 200, pm.A8, pm.MIRROR, pm.MIRROR)
+    set_transform(cfg, 1.23, 0.11, 3.4, 1.21, 0.93, 1.7)
+    cases.append(make_case("folds_mirror_tall", cfg, spans_of((0, 0, 330), (9, 40, 300))))
+    cfg = texture_config(alloc, 256, 256, pm.A8, pm.CLAMP, pm.CLAMP)
+    set_transform(cfg, 0.91, 0.07, 180.6, 0.83, 0.95, -30.3)
+    cases.append(make_case("folds_clamp_tall", cfg, spans_of((0, 230, 120), (0, 20, 90))))
+
+    # A VALID victim replaced around the lookups of both tiles. Spans 0 to 15 bring sixteen tiles,
+    # one each, as in the lock cases below. Span 16 is the group: lane 0's quad spans tiles
+    # (15, 0) and (16, 0), so (16, 0) is looked up from the first replay and allocated only once
+    # (15, 0) is VALID, and lane 1 misses (16, 1). Span 17 looks up the three tiles that were
+    # fetched first, which a victim choice rotating from slot 0 evicts.
+    cfg = texture_config(alloc, 136, 24, pm.A8, pm.WRAP, pm.WRAP)
+    set_transform(cfg, 1.3, 8.0, 3.75, 8.0, 0.0, 3.75)
+    fill = [(row, column, 1) for column in range(5) for row in range(3)] + [(0, 5, 1)]
+    cases.append(make_case("replace_valid", cfg, spans_of(*fill, (3, 15, 2), (0, 0, 3), (0, 1, 3))))
+
     # Locks: a group in which lane k alone hits a resident tile while the other lanes miss.
     # Span 0 brings the hit tile, spans 1 to 15 fill the other slots, spans 16 to 30 bring
     # tiles that evict, and span 31 is the group. Screen y picks the tile column and screen x
-    # the tile row.
+    # the tile row, and pixels 0 to 2 of a row stay inside their tile. With one lane the group
+    # is span 32 instead, a single quad across tiles (15, 0) and (16, 0), so that the quad
+    # that hits lane 0's tile also misses one.
     for lane in range(pm.LANES):
         cfg = texture_config(alloc, 136, 24, pm.A8, pm.WRAP, pm.WRAP)
-        set_transform(cfg, 0.0, 8.0, 3.75, 8.0, 0.0, 3.75)
+        set_transform(cfg, 1.3, 8.0, 3.75, 8.0, 0.0, 3.75)
         fill = [(row, column, 1) for column in range(5) for row in range(3)]
         evict = [(row, column, 1) for column in range(5, 10) for row in range(3)]
-        cases.append(make_case(f"lock_lane{lane}", cfg, spans_of((lane, 16, 1), *fill, *evict, (0, 16, 3))))
+        cases.append(make_case(f"lock_lane{lane}", cfg,
+                               spans_of((lane, 16, 1), *fill, *evict, (0, 16, 3), (3, 15, 1))))
 
     return cases, {"workload": workload, "apply_second": second}
 
@@ -245,6 +267,18 @@ def check_cases(cases, named):
     workload = named["workload"]
     model = pm.PaintModel(workload.config, workload.memory())
     assert len(model.span_tiles(workload.spans[0])) == 16, "the warm-up span must touch every tile"
+
+    # Every span of a lock case touches the one tile that its place names, and the one-lane group
+    # holds the hit tile and one that no other span brings
+    by_name = {case.name: case for case in cases}
+    for lane in range(pm.LANES):
+        case = by_name[f"lock_lane{lane}"]
+        model = pm.PaintModel(case.config, case.memory())
+        for span in case.spans[:32]:
+            x, y, length = pm.span_fields(span)
+            for pixel in range(length):
+                assert model.span_tiles(pm.span_word(x + pixel, y, 1)) == {(y, x + pixel)}, case.name
+        assert model.span_tiles(case.spans[32]) == {(15, 0), (16, 0)}, case.name
     for case in cases:
         config = case.config
         if config.valid():
@@ -252,7 +286,7 @@ def check_cases(cases, named):
 
 
 def group_tiles(case):
-    """Largest number of tiles that one group of three pixels needs."""
+    """Largest number of tiles that one group of three lanes needs."""
     model = pm.PaintModel(case.config, case.memory())
     largest = 0
     for span in case.spans:
@@ -283,7 +317,7 @@ def write_case(case, directory):
     if error_rows:
         status |= pm.STATUS_READ_ERROR
     header = [
-        1,
+        2,
         len(config.registers()),
         len(case.spans),
         len(pixels),
@@ -299,7 +333,7 @@ def write_case(case, directory):
         config.format,
         config.wrap_u,
         config.wrap_v,
-        replays,
+        *replays,
         len(tiles),
     ]
     files = {
@@ -327,8 +361,9 @@ def main():
     for case in cases:
         pixels, rows, tiles, replays = write_case(case, os.path.join(args.out, case.name))
         if args.list:
-            print(f"{case.name:24s} pixels {pixels:6d} tiles {tiles:4d} rows {rows:5d} fold replays {replays:4d} "
-                  f"tiles per group {group_tiles(case):2d} valid {int(case.config.valid())}")
+            print(f"{case.name:24s} pixels {pixels:6d} tiles {tiles:4d} rows {rows:5d} fold replays "
+                  f"{' '.join(f'{count:4d}' for count in replays)} tiles per group {group_tiles(case):2d} "
+                  f"valid {int(case.config.valid())}")
 
 
 if __name__ == "__main__":

@@ -2,6 +2,7 @@
 
 from dataclasses import dataclass, field
 
+# Largest lane count; the design takes 1 to 3
 LANES = 3
 TILE = 8
 FRACTION_BITS = 16
@@ -283,15 +284,15 @@ class PaintModel:
             banks.setdefault(bank, set()).add((tx, ty))
         return max(len(texels) for texels in banks.values()) - 1
 
-    def fold_replays(self, span):
-        """Lower bound on replays from fold phases alone, over a span's groups."""
+    def fold_replays(self, span, lanes=LANES):
+        """Lower bound on replays from fold phases alone, over a span's groups of the given size."""
         x, y, length = span_fields(span)
         if not self.config.valid():
             return 0
         total = 0
-        for group in range(0, length, LANES):
-            lanes = range(group, min(group + LANES, length))
-            total += max(self.quad_extra_reads(x + i, y) for i in lanes)
+        for group in range(0, length, lanes):
+            pixels = range(group, min(group + lanes, length))
+            total += max(self.quad_extra_reads(x + i, y) for i in pixels)
         return total
 
     def span_tiles(self, span):
@@ -341,13 +342,14 @@ class Case:
         return memory
 
     def evaluate(self):
-        """Pixels, the tiles the spans need, their row reads and the fold replays."""
+        """Pixels, the tiles the spans need, their row reads and the fold replays at one to LANES lanes."""
         model = PaintModel(self.config, self.memory())
         pixels = []
         tiles = set()
-        replays = 0
+        replays = [0] * LANES
         for span in self.spans:
             pixels.extend(model.span_pixels(span))
             tiles |= model.span_tiles(span)
-            replays += model.fold_replays(span)
+            for lanes in range(1, LANES + 1):
+                replays[lanes - 1] += model.fold_replays(span, lanes)
         return pixels, tiles, model.tile_rows(tiles), replays

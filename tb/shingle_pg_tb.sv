@@ -266,8 +266,8 @@ module shingle_pg_tb;
     bit valid;
     slot_name[slot] = name;
     $readmemh(case_path(name, "case.hex"), header, slot * HEADER_WORDS, slot * HEADER_WORDS + HEADER_WORDS - 1);
-    if (field(slot, 0) != 1) begin
-      fail($sformatf("case %s could not be read", name));
+    if (field(slot, 0) != HEADER_VERSION) begin
+      fail($sformatf("case %s could not be read, or is of another layout", name));
       finish_run();
     end
     $readmemh(case_path(name, "config.hex"), config_words, slot * SLOT_CONFIG,
@@ -544,9 +544,9 @@ module shingle_pg_tb;
   endtask
 
   task automatic paint_reset(input real length_ns);
-    real start_ns;
+    longint start_ps;
     avoid_edges();
-    start_ns = $realtime;
+    start_ps = now_ps();
     rst_n = 1'b0;
     paint_resets++;
     if (u_axi.trace) begin
@@ -558,8 +558,8 @@ module shingle_pg_tb;
     if (u_axi.trace) begin
       $display("trace t=%0t cycle %0d paint reset released", $realtime, cycle);
     end
-    if ($realtime - start_ns < reset_ns) begin
-      fail("paint reset shorter than its minimum");
+    if (now_ps() - start_ps < RESET_MINIMUM_PS) begin
+      fail($sformatf("paint reset of %0d ps, shorter than its minimum", now_ps() - start_ps));
     end
   endtask
 
@@ -618,8 +618,8 @@ module shingle_pg_tb;
     throughput = real'(u_pixels.window_pixels) / real'(cycles);
     $display("FIGURE hit_pixels_per_cycle %0.4f", throughput);
     $display("FIGURE hit_latency_cycles %0d", u_pixels.latency_max);
-    if (u_pixels.window_pixels < 3 * cycles) begin
-      fail($sformatf("%0d pixels in %0d cycles, fewer than three a cycle", u_pixels.window_pixels, cycles));
+    if (u_pixels.window_pixels < LANES * cycles) begin
+      fail($sformatf("%0d pixels in %0d cycles, fewer than %0d a cycle", u_pixels.window_pixels, cycles, LANES));
     end
     if (u_pixels.latency_count != 1 || u_pixels.latency_max > 20 || u_pixels.latency_max < 1) begin
       fail($sformatf("hit latency %0d cycles over %0d spans, limit 20", u_pixels.latency_max, u_pixels.latency_count));
@@ -661,7 +661,8 @@ module shingle_pg_tb;
     // Sixteen tiles resident, then a group in which one lane alone hits tile (16, k) and the
     // others miss: the victims are never a tile that the oldest group hit. In round r the hit
     // tile is the (r+1)th tile fetched after a paint reset and r more tiles evict first, so that a
-    // victim choice that rotates from slot 0 reaches the hit tile's slot in every round.
+    // victim choice that rotates from slot 0 reaches the hit tile's slot in every round. With one
+    // lane the group is one quad that holds the hit tile and a missing one.
     u_memory.latency_min = 0;
     u_memory.latency_max = 6;
     for (int lane = 0; lane < LANES; lane++) begin
@@ -679,21 +680,65 @@ module shingle_pg_tb;
         push_spans(4 + lane, 0, 1);
         push_spans(4 + lane, round + 1, 15 - round);
         push_spans(4 + lane, 16, round);
-        push_spans(4 + lane, 31, 1);
+        push_spans(4 + lane, LANES > 1 ? 31 : 32, 1);
         wait_done($sformatf("%s round %0d", name, round));
         u_axi.check_tile_once(4 + lane, $sformatf("%s round %0d", name, round), 16, lane);
+
+        // The other lane count's group, so that every row of the case is read
+        push_spans(4 + lane, LANES > 1 ? 32 : 31, 1);
+        wait_done($sformatf("%s round %0d, second group", name, round));
       end
       check_reads(4 + lane, name);
       check_status(4 + lane);
       check_counters(name);
     end
+    run_replace_sweep();
+  endtask
+
+  // A VALID victim replaced while the oldest group and the two behind it look up the new tiles
+  // and the evicted ones. Every trial applies again, so that the sixteen resident tiles take
+  // the slots in order, then holds ARREADY low for 0 to 11 cycles after the group's eighth row
+  // request. That moves the last fill of lane 1's tile across the cycle in which lane 0's
+  // second tile is allocated. Fabric latencies of 0 to 2 cycles move the replays as well.
+  task automatic run_replace_sweep();
+    int trials;
+    load_case(7, "replace_valid");
+    load_memory(7);
+    program_registers(7);
+    u_memory.ar_stall_percent = 0;
+    u_memory.interleave = 1'b0;
+    trials = 0;
+    for (int latency = 0; latency < 3; latency++) begin
+      u_memory.latency_min = latency;
+      u_memory.latency_max = latency;
+      for (int hold = 0; hold < 12; hold++) begin
+        string what;
+        int requests;
+        what = $sformatf("replace_valid at latency %0d with ARREADY held %0d cycles", latency, hold);
+        apply(7);
+        push_spans(7, 0, 16);
+        wait_done(what);
+        requests = u_axi.requests;
+        push_spans(7, 16, 3);
+        wait_for(what, 4000, 3, requests + 8);
+        u_memory.ar_block = 1'b1;
+        repeat (hold) @(posedge clk);
+        u_memory.ar_block = 1'b0;
+        wait_done(what);
+        check_reads(7, what);
+        trials++;
+      end
+    end
+    check_status(7);
+    check_counters("replace_valid");
+    $display("bench: %0d trials of a VALID victim replaced", trials);
   endtask
 
   task automatic run_folds();
-    string names[7] = '{"folds_13", "folds_13_diagonal", "folds_1x1", "folds_13x1", "folds_1x13", "folds_h5",
-                        "folds_mirror"};
+    string names[9] = '{"folds_13", "folds_13_diagonal", "folds_1x1", "folds_13x1", "folds_1x13", "folds_h5",
+                        "folds_mirror", "folds_mirror_tall", "folds_clamp_tall"};
     foreach (names[index]) begin
-      run_case(index, names[index], 1'b1);
+      run_case(index % SLOTS, names[index], 1'b1);
     end
 
     // Every group folded while the compositor stalls
@@ -726,7 +771,8 @@ module shingle_pg_tb;
     case (which)
       0: return u_axi.outstanding_count;
       1: return u_spans.accepted_count;
-      default: return u_memory.strays_sent;
+      2: return u_memory.strays_sent;
+      default: return u_axi.requests;
     endcase
   endfunction
 
@@ -1183,6 +1229,7 @@ module shingle_pg_tb;
     for (int side = 0; side < 2; side++) begin
       offset = 0.3;
       while (offset < done_ns - request_ns + 120.0) begin
+        boundary_reset(1);
         sweep_trial(side == 1, offset);
         trials++;
         offset += (offset < 250.0 || offset > done_ns - request_ns - 250.0) ? fine : coarse;
@@ -1194,12 +1241,42 @@ module shingle_pg_tb;
     for (int start = 0; start < 3; start++) begin
       offset = 3.0;
       while (offset < 70.0) begin
+        boundary_reset(1);
         sweep_trial(1'b1, 25.0 + 10.0 * start, offset);
         trials++;
         offset += fine;
       end
     end
     $display("bench: %0d reset trials across the configuration transfer", trials);
+  endtask
+
+  // A paint reset of exactly the minimum length across 2^20 ns (1,048,576 ns), where real times
+  // in nanoseconds pass to a coarser spacing. It starts 179.999 ns before, where the two real
+  // times differ by 199.99999999988 ns. The first trial that ends within 20 us of that time
+  // places it, and the new configuration then paints its spans.
+  localparam longint BOUNDARY_PS = 64'd1048576 * 64'd1000;
+  bit boundary_reset_done = 1'b0;
+
+  task automatic boundary_reset(input int slot);
+    longint start_ps;
+    if (boundary_reset_done || now_ps() < BOUNDARY_PS - 20_000_000) begin
+      return;
+    end
+    boundary_reset_done = 1'b1;
+    program_registers(slot);
+    apply(slot);
+    start_ps = BOUNDARY_PS - 179_999;
+    if (now_ps() >= start_ps) begin
+      fail("no time left for the paint reset across 2^20 ns");
+      return;
+    end
+    wait_ns(real'(start_ps - now_ps()) / 1000.0);
+    paint_reset(real'(RESET_MINIMUM_PS) / 1000.0);
+    push_spans(slot, 0, field(slot, HEADER_SPANS));
+    wait_done("spans after the paint reset across 2^20 ns", 20000);
+    check_status(slot);
+    check_counters("after the paint reset across 2^20 ns");
+    $display("bench: paint reset of %0d ps from %0d ps", RESET_MINIMUM_PS, start_ps);
   endtask
 
   task automatic run_apply();

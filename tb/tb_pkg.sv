@@ -1,6 +1,17 @@
 // Testbench constants and record types
 
+// Lane count, from the same macro as the design's top
+`ifndef SHINGLE_PG_LANES
+`define SHINGLE_PG_LANES 3
+`endif
+
 package tb_pkg;
+
+  // The package's own unit makes $time count whole picoseconds
+  timeunit 1ps;
+  timeprecision 1ps;
+
+  localparam int LANES = `SHINGLE_PG_LANES;
 
   // Ring message fields
   localparam logic [1:0] RING_WRITE = 2'd0;
@@ -36,7 +47,8 @@ package tb_pkg;
   localparam int STATUS_IDLE = 5;
 
   // Case header words
-  localparam int HEADER_WORDS = 18;
+  localparam int HEADER_WORDS = 20;
+  localparam int HEADER_VERSION = 2;
   localparam int HEADER_CONFIG_WRITES = 1;
   localparam int HEADER_SPANS = 2;
   localparam int HEADER_PIXELS = 3;
@@ -49,11 +61,12 @@ package tb_pkg;
   localparam int HEADER_WIDTH = 11;
   localparam int HEADER_HEIGHT = 12;
   localparam int HEADER_FORMAT = 13;
-  localparam int HEADER_FOLD_REPLAYS = 16;
-  localparam int HEADER_TILES = 17;
+
+  // Words 16 to 18 hold the fold replays at one, two and three lanes
+  localparam int HEADER_FOLD_REPLAYS = 15 + LANES;
+  localparam int HEADER_TILES = 19;
 
   // Sizes of the testbench's stores
-  localparam int LANES = 3;
   localparam int MEMORY_WORDS = 1 << 17;
   localparam int POOL_PIXELS = 1 << 16;
   localparam int SLOTS = 8;
@@ -98,6 +111,15 @@ package tb_pkg;
     logic [63:0] ready_cycle;
     logic [63:0] order;
   } read_request_t;
+
+  // Shortest reset of either domain
+  localparam longint RESET_MINIMUM_PS = 200_000;
+
+  // Simulation time in picoseconds. Times are compared as integers, since two real times in
+  // nanoseconds a millisecond into a run carry rounding errors of a few tenths of a femtosecond.
+  function automatic longint now_ps();
+    return $time;
+  endfunction
 
   function automatic logic [31:0] next_random(inout logic [31:0] state);
     logic [31:0] value;
