@@ -76,3 +76,19 @@ shingle_pg_modulate_metal,setup_slack_ns,0.347132
 shingle_pg_modulate_metal,synth_cells,75079
 shingle_pg_modulate_metal,timed_endpoints,41992
 shingle_pg_modulate_metal,wire_length_um,4.82243e+06
+shingle_pg_single,bench_hit_latency_cycles,17
+shingle_pg_single,bench_hit_pixels_per_cycle,1
+shingle_pg_single,cell_area_um2,754908
+shingle_pg_single,core_area_um2,1.46517e+06
+shingle_pg_single,die_area_um2,1.48441e+06
+shingle_pg_single,excepted_endpoints,4934
+shingle_pg_single,exceptions,22
+shingle_pg_single,hold_slack_ns,0.062887
+shingle_pg_single,max_delays_ns,6.3
+shingle_pg_single,multicycles,3
+shingle_pg_single,period_ns,6.313
+shingle_pg_single,power_mw,54.1217
+shingle_pg_single,setup_slack_ns,0.451116
+shingle_pg_single,synth_cells,41419
+shingle_pg_single,timed_endpoints,22676
+shingle_pg_single,wire_length_um,2.19455e+06
