@@ -264,3 +264,35 @@ at the ports is the metal revision's, hit latency of 17 cycles included, so a dr
 the metal revision runs unchanged and tells the grade by its ID. The minimum reset length stays
 200 ns, now about 35 ``clk`` cycles. The chip's supply straps must carry about 17% more current
 than for the final revision (figures of run 043).
+
+
+Single-lane derivative
+======================
+
+The derivative ``shingle_pg_single`` is the metal revision's function with one lane, for the
+family's entry part, whose die has a slot of at most 1.8 mm2 for this block between its
+rasterizer and compositor. It has the module name ``shingle_pg`` and the base's port names, but
+``pix_mask`` is one bit and ``pix_data`` 32 bits, and its outline, pins, power grid, clock tree
+and scan chains are its own. Its views are in ``build/handoff/shingle_pg_single/``, from ``make
+single-handoff``, with the file names of the other revisions.
+
+=====================================  ==========================  ==========================
+Item                                   Metal revision              Derivative
+=====================================  ==========================  ==========================
+Die                                    3,872.6 x 782.5 um,         2,100.0 x 706.9 um,
+                                       3.030 mm2                   1.484 mm2
+Banks                                  12                          4
+Pins: north, south, west, east         102, 101, 122, 102          102, 35, 122, 102
+ID register                            0x53504703                  0x53504705
+Pixels a cycle on hits                 3.0                         1.0
+``clk`` mean arrival, slow/typ/fast    1.552 ns slow               1.282 / 0.815 / 0.547 ns
+``ring_clk`` mean arrival, slow/typ/   1.023 ns slow               0.721 / 0.461 / 0.311 ns
+fast
+Port registers from the mean, slow     within 0.316 ns             within 0.282 ns
+Latest ``clk`` sink, slow              1.955 ns                    1.513 ns
+=====================================  ==========================  ==========================
+
+The clocks, port budgets, resets and supplies are those of the sections above. The chip's
+TopMetal2 straps must cross the derivative's 23 TopMetal1 stripes of each net, at the same
+90 um pitch from 30 um and with the same width as the base's. The sign-off's drop analysis
+feeds them where straps every 100 um would cross them (``signoff/shingle_pg_single.feeds.toml``).

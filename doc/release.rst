@@ -1,6 +1,20 @@
 =======================
-Shingle-PG release 1.4
+Shingle-PG release 1.5
 =======================
+
+Release 1.5 adds the single-lane derivative, ``shingle_pg_single``, for the family's entry part,
+whose smaller panel needs one pixel a cycle at 158.4 MHz and whose die has a slot of at most
+1.8 mm2 for this block. It is the metal revision's function with the lane count at 1, set in its
+design description, and reads ID 0x53504705 (``eco/single.patch``). Its outline of 2,100.0 x
+706.9 um, its pins, power grid, clock tree, scan chains and spare cells are its own, derived from
+its own netlist by the same scripts as the three-lane revisions'. The bench now runs at the lane
+count of the design description, and it takes the findings of release 1.4's review: an exact
+reset-length check, mirror and clamp textures taller than 128 texels, and a sweep of a VALID
+victim replaced while its tiles are looked up. The clock checks also measure the slew of every
+clock-tree pin. The five released revisions are built as released.
+
+Release 1.4
+===========
 
 Release 1.4 adds the faster grade, ``shingle_pg_fast``, for the controller's part that runs the
 paint clock at 174.24 MHz. It is the metal revision's function with ``eco/fast.patch`` on top,
@@ -70,7 +84,7 @@ Everything is built from the repository by make. Nothing that the table lists is
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 16 16 16 16 16
+   :widths: 16 14 14 14 14 14 14
 
    * - Deliverable
      - Base revision
@@ -78,6 +92,7 @@ Everything is built from the repository by make. Nothing that the table lists is
      - Final revision
      - Metal revision
      - Faster grade
+     - Derivative
    * - RTL
      - ``rtl/``
      - ``build/idle/src/rtl/``, the base with ``eco/idle.patch`` (``make idle-src``)
@@ -87,12 +102,15 @@ Everything is built from the repository by make. Nothing that the table lists is
        (``make metal-src``)
      - ``build/fast/src/rtl/``, the metal revision's with ``eco/fast.patch`` (``make
        fast-src``)
+     - ``build/single/src/rtl/``, the metal revision's with ``eco/single.patch``, at the lane
+       count of ``build/single/design.json`` (``make single-src``)
    * - Layout (GDS)
      - ``make gds``
      - ``make idle-gds``, the ECO stage on the base's final database
      - ``make modulate-gds``
      - ``make metal-gds``, the metal stage on the final revision's final database
      - ``make fast-gds``
+     - ``make single-gds``
    * - Hand-off views: GDS, LEF abstract, routed netlist, Liberty and SPEF for each corner,
        plain SDC for each mode and corner
      - ``make handoff``, into ``build/handoff/shingle_pg/``
@@ -100,13 +118,16 @@ Everything is built from the repository by make. Nothing that the table lists is
      - ``make handoff``, into ``build/handoff/shingle_pg_modulate/``
      - ``make handoff``, into ``build/handoff/shingle_pg_modulate_metal/``
      - ``make handoff``, into ``build/handoff/shingle_pg_fast/``
+     - ``make handoff``, into ``build/handoff/shingle_pg_single/``
    * - Sign-off
      - ``signoff run signoff/shingle_pg.toml``
      - ``signoff run signoff/shingle_pg_idle.toml``
      - ``signoff run signoff/shingle_pg_modulate.toml``
      - ``make metal-signoff-run``
      - ``make fast-signoff-run``
-   * - All five revisions from a clean checkout, with every check
+     - ``make single-signoff-run``
+   * - All six from a clean checkout, with every check
+     - ``make signoff``
      - ``make signoff``
      - ``make signoff``
      - ``make signoff``
@@ -122,7 +143,9 @@ The metal revision's sign-off holds every cell, the clock tree, the base layers,
 TopMetal1 and their vias to the final revision's final DEF, and ``make metal-supply-check``
 compares its supply wires with the final revision's. The faster grade's sign-off holds its
 outline, pins, pin order and TopMetal1 to the base's final DEF, and ``make fast-supply-check``
-compares its supply wires with the base's.
+compares its supply wires with the base's. The derivative has an outline of its own, so its
+sign-off holds nothing to another layout, and ``make single-check-floorplan`` checks its
+floorplan rules.
 
 Status
 ======
