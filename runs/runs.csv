@@ -52,3 +52,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,uti
 045,2026-12-25,94366a7,synth,,,,,,803368,41423,,derivative's first synthesis at one lane: 41423 cells and 5399 registers against the metal revision's 75091; 45% off where the plan said 40%
 046,2026-12-25,92f6d8a,signoff,0.451,0.000,0.063,0,0,754908,47683,59.9,derivative in its own outline of 2100.0 x 706.9 um: every layout check of the sign-off passed (slack electrical clocks drc lvs routing) and the bench-dependent checks failed while the bench ran three lanes; fence over the band tried and dropped (-0.648 at global route against -0.186); 10-load tree net split
 047,2026-12-25,5fe84df,signoff,0.451,0.000,0.063,0,0,754908,47683,59.9,derivative with the bench at one lane: SIGNOFF PASS and record written; 54.1 mW; IR 0.104%; coverage 100%/99.6%; mutants 27/30 18/20; faster grade's mutants again 29/30 19/20 with its release 1.4 survivor caught by the tall fold textures
+048,2026-12-25,264af55,release,0.451,0.000,0.063,0,0,754908,47683,59.9,make signoff of all six designs from a clean clone with every sign-off a release run: six SIGNOFF PASS with every record passed; 58 own steps passed and the faster grade's floorplan check open; the five three-lane revisions byte for byte as built before this release (derivative's figures in this row)
