@@ -156,7 +156,7 @@ index d6dbb65..1349171 100644
  BENCH_RTL ?= rtl/shingle_pg_pkg.sv $(filter-out rtl/shingle_pg_pkg.sv,$(sort $(wildcard rtl/*.sv)))
  BENCH_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 diff --git a/tb/shingle_pg_tb.sv b/tb/shingle_pg_tb.sv
-index c14c963..2285e64 100644
+index c168909..f38eb71 100644
 --- a/tb/shingle_pg_tb.sv
 +++ b/tb/shingle_pg_tb.sv
 @@ -18,6 +18,7 @@ module shingle_pg_tb;
@@ -167,7 +167,7 @@ index c14c963..2285e64 100644
    int seed = 1;
    logic [31:0] random_state = 32'h1;
    int errors = 0;
-@@ -1403,6 +1404,172 @@ module shingle_pg_tb;
+@@ -1476,6 +1477,172 @@ module shingle_pg_tb;
      end
    endtask
  
@@ -340,7 +340,7 @@ index c14c963..2285e64 100644
    // Power-on and the run
    initial begin
      if (!$value$plusargs("test=%s", test_name)) begin
-@@ -1421,8 +1588,23 @@ module shingle_pg_tb;
+@@ -1494,8 +1661,23 @@ module shingle_pg_tb;
        u_axi.trace = 1'b1;
        u_spans.trace = 1'b1;
      end
@@ -366,7 +366,7 @@ index c14c963..2285e64 100644
      end
  
      rst_n = 1'b0;
-@@ -1439,21 +1621,9 @@ module shingle_pg_tb;
+@@ -1512,21 +1694,9 @@ module shingle_pg_tb;
      fabric_reset = 1'b0;
      repeat (4) @(posedge clk);
  

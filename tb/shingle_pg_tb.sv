@@ -696,39 +696,36 @@ module shingle_pg_tb;
   endtask
 
   // A VALID victim replaced while the oldest group and the two behind it look up the new tiles
-  // and the evicted ones. Every trial applies again, so that the sixteen resident tiles take
-  // the slots in order, then holds ARREADY low for 0 to 11 cycles after the group's eighth row
-  // request. That moves the last fill of lane 1's tile across the cycle in which lane 0's
-  // second tile is allocated. Fabric latencies of 0 to 2 cycles move the replays as well.
+  // and the evicted ones. Lane 0 asks for its second tile only once its first is VALID. Every
+  // trial applies again, so that the sixteen resident tiles take the slots in order. The fabric
+  // answers oldest first after 2 cycles, one A8 row every four cycles, and holds the last row of
+  // lane 0's first tile back by 20 to 51 cycles, so that more and more of lane 1's rows pass it.
+  // That moves the completion of lane 1's tile across the allocation of lane 0's second tile.
   task automatic run_replace_sweep();
     int trials;
     load_case(7, "replace_valid");
     load_memory(7);
     program_registers(7);
     u_memory.ar_stall_percent = 0;
-    u_memory.interleave = 1'b0;
+    u_memory.oldest_first = 1'b1;
+    u_memory.latency_min = 2;
+    u_memory.latency_max = 2;
+    u_memory.late_address = 32'(field(7, HEADER_BASE) + 7 * field(7, HEADER_PITCH) + 15 * 8);
     trials = 0;
-    for (int latency = 0; latency < 3; latency++) begin
-      u_memory.latency_min = latency;
-      u_memory.latency_max = latency;
-      for (int hold = 0; hold < 12; hold++) begin
-        string what;
-        int requests;
-        what = $sformatf("replace_valid at latency %0d with ARREADY held %0d cycles", latency, hold);
-        apply(7);
-        push_spans(7, 0, 16);
-        wait_done(what);
-        requests = u_axi.requests;
-        push_spans(7, 16, 3);
-        wait_for(what, 4000, 3, requests + 8);
-        u_memory.ar_block = 1'b1;
-        repeat (hold) @(posedge clk);
-        u_memory.ar_block = 1'b0;
-        wait_done(what);
-        check_reads(7, what);
-        trials++;
-      end
+    for (int late = 20; late < 52; late++) begin
+      string what;
+      what = $sformatf("replace_valid with a row %0d cycles late", late);
+      u_memory.late_cycles = late;
+      apply(7);
+      push_spans(7, 0, 16);
+      wait_done(what);
+      push_spans(7, 16, field(7, HEADER_SPANS) - 16);
+      wait_done(what);
+      check_reads(7, what);
+      trials++;
     end
+    u_memory.late_cycles = 0;
+    u_memory.oldest_first = 1'b0;
     check_status(7);
     check_counters("replace_valid");
     $display("bench: %0d trials of a VALID victim replaced", trials);
@@ -771,8 +768,7 @@ module shingle_pg_tb;
     case (which)
       0: return u_axi.outstanding_count;
       1: return u_spans.accepted_count;
-      2: return u_memory.strays_sent;
-      default: return u_axi.requests;
+      default: return u_memory.strays_sent;
     endcase
   endfunction
 

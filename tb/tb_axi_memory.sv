@@ -33,6 +33,8 @@ module tb_axi_memory
   int ar_limit = 64;
   int stray_percent = 0;
   bit stray_request = 1'b0;
+  logic [31:0] late_address = 32'hffff_ffff;
+  int late_cycles = 0;
   logic [31:0] random_state = 32'h0a11_5eed;
 
   logic [63:0] memory[MEMORY_WORDS];
@@ -207,7 +209,8 @@ module tb_axi_memory
         request.address = axi_araddr;
         request.length = axi_arlen;
         request.beat = 8'd0;
-        request.ready_cycle = cycle + 64'(pick(random_state, latency_min, latency_max));
+        request.ready_cycle = cycle + 64'(pick(random_state, latency_min, latency_max))
+                              + 64'(axi_araddr == late_address ? late_cycles : 0);
         request.order = order_count;
         order_count++;
         accepted++;
