@@ -384,8 +384,11 @@ model or check that covers the case.
      - The masks drop a slot in the cycle in which its write stands in the write register, and the
        bypass then compares the written tag and its state alone. The RTL did so; the
        specification now says it.
-     - bench run misses, which replaces VALID victims; a case that sweeps the allocation's
-       latency is not in the locked bench
+     - bench run misses, whose case ``replace_valid`` replaces a VALID victim while both tiles
+       are looked up, with the last row of the first tile 20 to 51 cycles late. A fault that
+       updates the masks a cycle late fails it at two lanes. At one and three lanes the
+       lookups of the new tile land a cycle away from the window, so no run reaches it there
+       (section Release 1.5 of the verification)
    * - G-3
      - The budget table said that every AXI input goes straight into a register, with one
        exception. Read literally, ``axi_arvalid`` could not fall on the edge after its transfer,
@@ -446,10 +449,10 @@ model or check that covers the case.
        run can judge the derivative, and neither can the power and IR checks that run the
        workload.
      - high
-     - The bench and the model take the lane count of the design description, in a patch that
-       the derivative's build applies to its copy, as the faster grade's ID patch does. The
-       testbench's package reads ``SHINGLE_PG_LANES``, the ID check expects 0x53504705, the
-       workload run asks for ``LANES`` pixels a cycle, and the cases are made at one lane.
+     - The bench takes the lane count of the design description: the testbench's package reads
+       ``SHINGLE_PG_LANES`` (3 unless set), the workload run asks for ``LANES`` pixels a cycle,
+       and the cases hold the fold replays of each lane count. The derivative's copy expects ID
+       0x53504705 through ``eco/single_id.patch``, as the faster grade's does its own.
      - bench runs workload, misses, folds, resets_paint, resets_ring, resets_both, cdc_sweep and
        apply on the derivative's copy, and the sign-off's power and ir checks
    * - L-2

@@ -95,27 +95,35 @@ Run           Drives and checks                                                 
 ============  ===================================================================  ==============
 workload      A 32 x 32 wrap texture. One 1,920-pixel span brings all 16 tiles     DR-11, R5
               in, then six 1,920-pixel spans back to back with ``pix_ready``
-              high. Throughput over the six spans must be at least 3 pixels a
-              cycle and the hit latency of the first at most 20 cycles. Register
-              read-back, ID, unmapped and read-only registers, pass-through
-              messages. Each row read exactly once. This run also gives the
-              activity for power.
-misses        Misses that move from lane to lane in consecutive groups; steps of   DR-1, DR-2
-              two tiles per pixel on tile corners, so every group needs 12 new
+              high. Throughput over the six spans must be at least one pixel a
+              cycle for each lane (3 with three lanes) and the hit latency of the
+              first at most 20 cycles. Register read-back, ID, unmapped and
+              read-only registers, pass-through messages. Each row read exactly
+              once. This run also gives the activity for power.
+misses        Misses that move from lane to lane in consecutive groups; steps of   DR-1, DR-2,
+              two tiles per pixel on tile corners, so every group needs 12 new     G-2
               tiles, first with random latency and then with rows answered in the
               first cycle after their address; a group missing two tiles on
               different lanes, repeated at each fabric latency from 0 to 12.
               Locks: sixteen tiles resident, then a group in which one lane alone
-              hits a resident tile while the other two miss, for each lane in 16
-              rounds. Each round starts with a paint reset, and in round r the
-              hit tile is the (r+1)th fetched and r more tiles evict first, so
-              that a victim choice rotating from slot 0 reaches its slot. Its
-              rows must be read once.
+              hits a resident tile while the others miss, for each lane in 16
+              rounds, or with one lane a quad that holds the resident tile and a
+              missing one. Each round starts with a paint reset, and in round r
+              the hit tile is the (r+1)th fetched and r more tiles evict first,
+              so that a victim choice rotating from slot 0 reaches its slot. Its
+              rows must be read once. Last, a VALID victim replaced: sixteen
+              tiles resident, a group whose lane 0 asks for its second tile once
+              its first is VALID while lane 1 misses a third, and the groups
+              behind it look up the evicted tiles. In 32 trials the last row of
+              lane 0's first tile is held back 20 to 51 cycles, which moves the
+              completion of lane 1's tile across the second allocation.
 folds         Width and height 13 under wrap with the corner seam, 13 x 1, 1 x     DR-3, R2-2
               13, 1 x 1, a diagonal walk over a 13 x 13 texture, mirror at odd
-              sizes, and H = 5 with y0 = 4 and y1 = 0 in every group, once more
-              with ``pix_ready`` at 50%. COUNT_REPLAYS must rise at least by the
-              fold phases' cost.
+              sizes, mirror at 200 x 200 and clamp at 256 x 256 walked so that
+              every lane folds indices from 256 up on both axes, and H = 5 with
+              y0 = 4 and y1 = 0 in every group, once more with ``pix_ready`` at
+              50%. COUNT_REPLAYS must rise at least by the fold phases' cost at
+              the design's lane count.
 reduction     W = 1000 wrap with A = 1.0 and C = 31000.0 over 1,920 pixels (the    DR-4, R2-1
               16.8 integer part would pass 32,767 at pixel 1,768); steep A with
               large C in wrap and mirror at W = 300, 77 and H = 7, 5; clamp with
@@ -166,7 +174,10 @@ cdc_sweep     An apply from one small configuration to another, with a paint or 
               a paint reset must be the old value or a new count, never another
               value. Every trial ends with STATUS and COUNT_SPANS checked. The
               status copy runs all the time, so the same trials sweep the reset
-              across it.
+              across it. Between two trials, a paint reset of exactly 200 ns from
+              179.999 ns before 2^20 ns (1,048,576 ns), where real times in
+              nanoseconds change their spacing, must pass the length check, which
+              counts whole picoseconds.
 apply         A new texture and transform applied under a continuous stream of 14  DR-8, R2-5
               spans. Spans taken before ``span_ready`` must fall (2 ring and 5
               ``clk`` cycles after CONTROL is written) must match the old
@@ -842,6 +853,7 @@ minimum length compares times as floating-point numbers, and at about 1.05 ms of
 reset of exactly 200 ns measured 199.99999999988 ns and failed the run ``cdc_sweep``. Any change
 that moves the apply's timing can meet it. The grade's RTL keeps the metal revision's timing of
 the apply and passes, and the bench is locked, so the weakness is listed here and left as it is.
+Release 1.5 mends both (section Release 1.5, Findings of release 1.4's review).
 
 
 Release 1.5
@@ -912,3 +924,88 @@ free, 2,953 flip-flop bits in each copy. A bounded check of its outputs with ABC
 in 240 s and no further in 900 s, while by our count of the stages a difference needs about 20
 cycles to reach an output, and PDR stopped undecided at its 2,400 s limit in frame 9. The trial is
 not a make target, and the mutant stays a survivor of every revision's mutants check.
+
+Single-lane derivative
+----------------------
+
+The bench takes its lane count from ``SHINGLE_PG_LANES``, which only the derivative's design
+description sets (to 1), so the three-lane revisions build it as before. At one lane every run
+checks the same pixels, since pixels, rows and tiles do not depend on the lane count, and the
+fold runs compare COUNT_REPLAYS with the bound of the design's own lane count. The workload asks
+for one pixel a cycle for each lane. The lock rounds of ``misses`` use a one-quad group for a
+single lane, where a quad holds the resident tile and a missing one.
+
+===================================  ==========================================================
+Check of the derivative, run 047     Result
+===================================  ==========================================================
+Bench, twelve runs                   all pass; 1.0000 pixels a cycle, hit latency 17 cycles
+Gate-level runs                      24 of 24 on the synthesized and routed netlists
+Coverage                             lines 100% (1,327), branches 99.6% (482 of 484)
+Mutants                              27 of 30, control 18 of 20 (2 and 1 proved equivalent)
+Scan flush (``make single-scan``)    16 chains, 15 of 317 flops and one of 770, none wrong
+Four-state (``make single-xcheck``)  no control output unknown after the resets
+Equivalence                          routed netlist against the RTL through the synthesized
+                                     one, both steps exit 0 (``make single-equivalence``)
+Colour path, constraints             ``make single-multicycle-proof`` and its failing case;
+                                     ``make test_single_sdc`` stops with "matched 31
+                                     registers, planned 32"
+===================================  ==========================================================
+
+Four mutants survived at one lane. Survivor 18 is survivor 22 of the earlier draws. Survivors 13
+and 94 hold the presence bit of lane 0's pixel at 1, in one entry of the output FIFO and at its
+head. Lane 0 carries the first pixel of every group, so with one lane every group's bit is 1,
+and the port register takes the bit only with a group (``(stored | push) & head_pixel``), so
+``pix_mask`` is 0 while ``pix_valid`` is low whatever the bit holds. We read this from ``pixel_output.sv``. It is an argument, since the mutants check left
+both undecided and no proof of ours covers them, and no bench run can catch a change that no
+port shows. Survivor 24 holds bank 3's ``A_MEN`` high, so the bank reads while idle and nothing
+takes the data. The check's analysis of mutants on a RAM's pins did not finish at this size.
+
+Faster grade's mutants again
+----------------------------
+
+The cases ``folds_mirror_tall`` and ``folds_clamp_tall`` of run ``folds`` walk a 200 x 200
+mirror texture and a 256 x 256 clamp texture so that every lane folds indices from 256 up on
+both axes. The faster grade's mutants check ran again with them (run 047). Its survivor of
+release 1.4, bit 8 of a carry term in lane 2's fold of v, now fails run ``folds,reduction``. The
+check caught 29 of 30, one proved equivalent, and 19 of 20, where run 043 caught 28 of 30 and
+19 of 20. The two that survive are survivor 22 and the miss queue's allocation term, which
+``make mutant_proofs`` proves equal at the miss queue's ports on the final revision's file, the
+same bytes as the grade's.
+
+Findings of release 1.4's review
+--------------------------------
+
+The bench's check of a reset's minimum length now counts whole picoseconds, from ``$time`` in a
+package whose time unit is 1 ps. Run ``cdc_sweep`` holds a paint reset of exactly 200 ns that
+starts 179.999 ns before 2^20 ns (1,048,576 ns), where real times in nanoseconds change their
+spacing. With the old check, which compared real times in nanoseconds, put back into the bench of
+commit 264af55, the run failed there ("paint reset shorter than its minimum" at 1,048,596,001
+ps, a Verilator build of our own on the base RTL). With the new check it passes on every design
+(run 048).
+
+G-2 asked for a case that sweeps the allocation's latency around a VALID victim replaced while
+both tiles are looked up. ``replace_valid`` in run ``misses`` brings sixteen tiles in, then a
+group whose lane 0 asks for its second tile once the first is VALID while lane 1 misses another,
+and the groups behind it look up the evicted tiles. The fabric answers oldest first and holds the
+last row of lane 0's first tile back 20 to 51 cycles, 32 trials, which moves the completion of
+lane 1's tile from 11 cycles after to 20 cycles before the new tile's write. A fault planted by
+hand, masks that drop a slot one cycle late, failed the case on the faster grade's RTL built at
+two lanes, and without it the case passed. At one lane it passed with the fault too, and at
+three lanes so did the bench one step before this case's last form.
+The traces show why: the oldest group's lookups of the new tile land at W + 3k at three lanes and
+W - 1 + 3k at one lane, counted from the cycle W in which the lane's tag-write register holds it,
+while the fault shows only at W + 1. The tag broadcast passes one fill-bus stage for each lane,
+and fills complete at most one row every four cycles, so no fabric timing that the bench controls
+puts a lookup at W + 1 at one or three lanes. The window is then out of reach of any bench run at
+the lane counts that ship, and the design's handling of it there rests on the RTL's structure.
+
+The fold cases and the faster grade's survivor are in section Faster grade's mutants again.
+Survivor 22 and the miss queue's allocation term were planted by hand on the faster grade and
+the derivative. All twelve runs passed with each, with cycle counts equal to the design's, so no
+case of ours shows either at a port. The allocation term is proved equal at the miss queue's
+ports (``make mutant_proofs``), and survivor 22's proof stayed undecided, as above.
+
+After commit 264af55, which run 048 signed off, the case's sweep was changed from ARREADY held 0 to
+11 cycles at fabric latencies of 0 to 2 to the late row above, and the patches' bench sections were rebuilt to apply without offsets. Their
+RTL sections, and so every design's RTL, are unchanged. Every run of all six designs passed on
+the final bench in ``signoff run --only design,bench``.
