@@ -90,6 +90,7 @@ SPARE_TYPES ?= sg13g2_xnor2_1 sg13g2_nand2_1 sg13g2_nor2_1 sg13g2_nand3_1 sg13g2
   sg13g2_mux2_1 sg13g2_inv_1 sg13g2_buf_4
 SPARE_PERIOD ?=
 include tools/spare_synth.mk
+$(eval $(call spare_synth,$(SPARE_DIR),$(SPARE_TOP),$(SPARE_RTL),$(SPARE_TYPES),$(SPARE_PERIOD)))
 
 metal-spares: $(SPARE_NETLIST)
 
@@ -104,7 +105,7 @@ METAL_ENV = ECO_WORK=$(METAL_WORK) FLOW_BUILD=$(METAL_FLOW)
 $(METAL_FLOW)/6_route.key: $(SPARE_NETLIST) flow_keys
 	mkdir -p $(METAL_FLOW)
 	@$(call flow_key,$(METAL_BASE) $(METAL_BASE_DEF) $(SPARE_NETLIST) flow/setup.tcl flow/modes.tcl eco/metal_eco.tcl \
-	  eco/metal_route.tcl eco/metal_splice.tcl eco/metal_check.tcl eco/metal_trace.py constraints/metal.sdc $(METAL_PENDING),$(METAL_SPARE_PREFIX) $(METAL_REACH) $(METAL_REPEAT) $(METAL_LONG_NETS) $(METAL_FREE) $(METAL_TRIM) $(METAL_TAP_REACH) $(METAL_ANNEAL) $(METAL_REVISION))
+	  eco/spare_rule.tcl eco/premultiplied_ports.tcl eco/metal_route.tcl eco/metal_splice.tcl eco/metal_check.tcl eco/metal_trace.py constraints/metal.sdc $(METAL_PENDING),$(METAL_SPARE_PREFIX) $(METAL_REACH) $(METAL_REPEAT) $(METAL_LONG_NETS) $(METAL_FREE) $(METAL_TRIM) $(METAL_TAP_REACH) $(METAL_ANNEAL) $(METAL_REVISION))
 
 $(METAL_FLOW)/6_route.odb: SDC_FUNC = $(METAL_SDC_FUNC)
 $(METAL_FLOW)/6_route.odb: $(METAL_FLOW)/6_route.key $(METAL_SDC_FUNC)
@@ -112,7 +113,7 @@ $(METAL_FLOW)/6_route.odb: $(METAL_FLOW)/6_route.key $(METAL_SDC_FUNC)
 	mkdir -p $(METAL_WORK)
 	: > $(METAL_FLOW)/blocked_spares.txt
 	for round in 1 2 3 4 5 6; do \
-	  FLOW_INPUT=$(METAL_BASE) $(METAL_ENV) ECO_NETLIST=$(SPARE_NETLIST) ECO_SPARE_PREFIX=$(METAL_SPARE_PREFIX) \
+	  FLOW_INPUT=$(METAL_BASE) $(METAL_ENV) ECO_NETLIST=$(SPARE_NETLIST) ECO_PORTS=eco/premultiplied_ports.tcl ECO_SPARE_PREFIX=$(METAL_SPARE_PREFIX) \
 	    ECO_REACH=$(METAL_REACH) ECO_REPEAT=$(METAL_REPEAT) ECO_LONG_NETS='$(METAL_LONG_NETS)' ECO_TRIM=$(METAL_TRIM) \
 	    ECO_TAP_REACH=$(METAL_TAP_REACH) ECO_ANNEAL=$(METAL_ANNEAL) ECO_BLOCKED=$(METAL_FLOW)/blocked_spares.txt ECO_REVISION=$(METAL_REVISION) \
 	    ECO_REVISION_HIGH='$(METAL_REVISION_HIGH)' ECO_REVISION_LOW='$(METAL_REVISION_LOW)' \

@@ -79,6 +79,7 @@ report_checks -scenes {slow shift_slow} -path_delay max -group_path_count 50 -en
   > $reports/6_route_setup_ends.rpt
 set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
 puts "eco: $limits slew, load and fanout misses"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_route_limits.rpt
 
 # Verdicts
 # The router's rules, opens and antennas always stop the stage. A timing or limit miss stops it
@@ -93,7 +94,8 @@ proc pending {key} {
   return [regexp -line "^[string map {. \\.} $key](\\s|\$)" $text]
 }
 set fatal [expr {$violations || $opens || $antennas}]
-foreach {key failed} [list metal_eco_setup $setup_misses metal_eco_hold $hold_misses metal_eco_limits $limits] {
+set prefix [expr {[info exists ::env(ECO_KEY)] ? $::env(ECO_KEY) : "metal_eco"}]
+foreach {key failed} [list ${prefix}_setup $setup_misses ${prefix}_hold $hold_misses ${prefix}_limits $limits] {
   if {!$failed} {
     puts "eco: PASS $key"
   } elseif {[pending $key]} {

@@ -109,10 +109,12 @@ foreach net [$block getNets] {
 }
 
 # Free spares by type
-# A spare is free while no output pin of it carries a net. Its tie nets are routed again once it
-# leaves them, so a spare on a tie net with wire on Metal5 or above can't be taken. Held wires
-# may cover a spare's open output, which the router then can't reach. The route of an earlier
-# round names such spares (ECO_BLOCKED), and this round passes them over.
+# A spare is free by the rule of eco/spare_rule.tcl. Its tie nets are routed again once it leaves
+# them, so a spare on a tie net with wire on Metal5 or above can't be taken. Held wires may cover
+# a spare's open output, which the router then can't reach. The route of an earlier round names
+# such spares (ECO_BLOCKED), and this round passes them over. A free flop stands under its master
+# and the clock port that its clock pin traces back to (sg13g2_sdfrbpq_1@clk).
+source [file join [file dirname [info script]] spare_rule.tcl]
 set blocked {}
 if {[info exists ::env(ECO_BLOCKED)] && [file exists $::env(ECO_BLOCKED)]} {
   set file [open $::env(ECO_BLOCKED)]
@@ -123,17 +125,15 @@ set spare_prefix $::env(ECO_SPARE_PREFIX)
 set free [dict create]
 set spare_count 0
 set upper_ties 0
+set free_flops 0
 foreach inst [$block getInsts] {
   if {![string match "$spare_prefix*" [$inst getName]]} continue
   incr spare_count
+  if {[spare_taken $inst] ne ""} continue
+  set flop [spare_is_flop $inst]
   set used 0
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-      set used 1
-    }
-  }
-  if {$used} continue
-  foreach iterm [$inst getITerms] {
+    if {$flop && [[$iterm getMTerm] getName] ne "D"} continue
     if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial] && [upper_shapes [$iterm getNet]]} {
       set used 1
     }
@@ -143,9 +143,17 @@ foreach inst [$block getInsts] {
     continue
   }
   if {[$inst getName] in $blocked} continue
-  dict lappend free [[$inst getMaster] getName] $inst
+  set key [[$inst getMaster] getName]
+  if {$flop} {
+    set clock [spare_clock $inst]
+    if {![llength $clock] || [lindex $clock 1] % 2} continue
+    append key @[lindex $clock 0]
+    incr free_flops
+  }
+  dict lappend free $key $inst
 }
-puts "eco: $spare_count spares in the layout, [llength [concat {*}[dict values $free]]] of them free, $upper_ties more on ties routed above Metal4, [llength $blocked] with no way into their outputs"
+puts "eco: $spare_count spares in the layout, [llength [concat {*}[dict values $free]]] of them free ($free_flops flops),\
+  $upper_ties more on ties routed above Metal4, [llength $blocked] with no way into their outputs"
 
 # New logic from the spare synthesis
 set netlist [open $::env(ECO_NETLIST)]
@@ -177,55 +185,70 @@ if {![llength $gates]} {
   error "eco: no gates in $::env(ECO_NETLIST)"
 }
 
-# Ports of the new logic on the layout's nets, found by register and port names
-# The new logic sets the error flag through the flag's own feedback, the pins of its Q in the
-# fan-in of its D, where the flag holds its value outside APPLY_CHECK. The final revision's
-# check path into D, which has little slack to spare, keeps its gates.
-set cfg_error [find_instance {u_config_sync.cfg\[0\]$*}]
-set flag_q [pin_net $cfg_error Q]
-set cone {}
-set frontier [list [pin_net $cfg_error D]]
-for {set level 0} {$level < 4} {incr level} {
-  set next {}
-  foreach net $frontier {
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isOutputSignal] || $inst eq $cfg_error || [$inst isBlock]} continue
-      dict set cone [$inst getName] 1
-      foreach input [$inst getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [$input getNet] ne $flag_q} {
-          lappend next [$input getNet]
-        }
+# Registers and constants of the new logic
+# Synthesis maps a register to a flop without a scan mux (ECO_FLOP_MAP), which goes onto a spare
+# scan flop of its clock. Its clock pin names the port of its clock and stays on the spare's tree,
+# and a reset pin held high by a tie of the netlist stays on the spare's tie. Any other use of a
+# constant has no spare to come from.
+set flop_map [expr {[info exists ::env(ECO_FLOP_MAP)] ? $::env(ECO_FLOP_MAP) : {}}]
+set constants [dict create]
+set kept {}
+foreach gate $gates {
+  lassign $gate name master pins
+  if {[regexp {^sg13g2_tie(hi|lo)$} $master -> level]} {
+    foreach {pin net} $pins {
+      dict set constants $net [expr {$level eq "hi"}]
+    }
+  } else {
+    lappend kept $gate
+  }
+}
+set gates {}
+set clock_ports {}
+set registers [dict create]
+foreach gate $kept {
+  lassign $gate name master pins
+  if {[dict exists $flop_map $master]} {
+    set clock ""
+    set kept_pins {}
+    foreach {pin net} $pins {
+      if {$pin eq "CLK"} {
+        set clock $net
+      } elseif {$pin eq "RESET_B" && [dict exists $constants $net] && [dict get $constants $net]} {
+        continue
+      } else {
+        lappend kept_pins $pin $net
       }
     }
+    if {$clock eq "" || [dict exists $constants $clock]} {
+      error "eco: register $name has no clock port"
+    }
+    lappend clock_ports $clock
+    dict set registers $name [dict get $pins Q]
+    lappend gates [list $name "[dict get $flop_map $master]@$clock" $kept_pins]
+  } else {
+    lappend gates $gate
   }
-  set frontier $next
 }
-set feedback {}
-foreach iterm [$flag_q getITerms] {
-  if {[$iterm isInputSignal] && [dict exists $cone [[$iterm getInst] getName]]} {
-    lappend feedback [$iterm getInst] [[$iterm getMTerm] getName]
+foreach gate $gates {
+  foreach {pin net} [lindex $gate 2] {
+    if {[dict exists $constants $net] || ($net in $clock_ports && $pin ne "CLK")} {
+      error "eco: gate [lindex $gate 0] takes $net on pin $pin, which no spare can give"
+    }
   }
 }
-if {![llength $feedback]} {
-  error "eco: the error flag's Q reaches no gate in the fan-in of its D"
+proc library_master {master} {
+  return [lindex [split $master @] 0]
 }
-puts "eco: the flag's feedback enters its next state at [expr {[llength $feedback] / 2}] pins"
-set sources [dict create \
-  error_hold $flag_q \
-  rst_both_n [pin_net [find_instance {u_config_sync.rst_both_n$*}] Q] \
-  rst_paint_sync_n [pin_net [find_instance u_paint_reset.u_timed_bypass] X]]
-for {set bit 0} {$bit < 3} {incr bit} {
-  dict set sources "apply_state\[$bit\]" [pin_net [find_instance "u_config_sync.apply_state\\\[$bit\\\]\$*"] Q]
-}
-for {set bit 0} {$bit < 32} {incr bit} {
-  dict set sources "modulate\[$bit\]" [pin_net [find_instance "u_config_sync.cfg\\\[[expr {$bit + 1}]\\\]\$*"] Q]
-}
-set sinks [dict create error_hold_checked $feedback]
-set through_port error_hold
-set through_sink error_hold_checked
+
+# Ports of the new logic on the layout's nets, found by register and port names
+# The change's own script (ECO_PORTS) sets sources, the layout's net of each input port, and
+# sinks, the pins that each output port drives. through_port and through_sink name the input and
+# output between which the new logic sits on a path of the layout.
+source $::env(ECO_PORTS)
 
 dict for {port direction} $ports {
+  if {$port in $clock_ports} continue
   if {($direction eq "input" && ![dict exists $sources $port]) || ($direction eq "output" && ![dict exists $sinks $port])} {
     error "eco: port $port of the new logic has no place in the layout"
   }
@@ -292,10 +315,11 @@ set loads_of [dict create]
 foreach gate $gates {
   lassign $gate name master pins
   foreach {pin net} $pins {
-    if {[[[ord::get_db] findMaster $master] findMTerm $pin] eq "NULL"} {
+    set mterm [[[ord::get_db] findMaster [library_master $master]] findMTerm $pin]
+    if {$mterm eq "NULL"} {
       error "eco: $master has no pin $pin"
     }
-    if {[[[[ord::get_db] findMaster $master] findMTerm $pin] getIoType] eq "OUTPUT"} {
+    if {[$mterm getIoType] eq "OUTPUT"} {
       dict set driver_of $net $name
     } else {
       dict lappend loads_of $net $name
@@ -329,6 +353,16 @@ while {[llength $reached]} {
 # strip, pull neither end towards the other. Repeaters take them later.
 set long_nets $::env(ECO_LONG_NETS)
 
+# Centres of the pins of a port that drives a net, for an input of the new logic read at a port
+proc port_pin_points {net} {
+  set points {}
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend points [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $points
+}
+
 set spare_of [dict create]
 proc gate_centre {gate} {
   lassign $gate name master pins
@@ -352,6 +386,8 @@ proc gate_centre {gate} {
         lappend points $near
       } elseif {$driver ne ""} {
         lappend points [centre $driver]
+      } else {
+        lappend points {*}[port_pin_points [dict get $::sources $net]]
       }
     } elseif {[dict exists $::sinks $net]} {
       lappend points [centre [lindex [dict get $::sinks $net] 0]]
@@ -369,6 +405,9 @@ proc gate_centre {gate} {
         }
       }
     }
+  }
+  if {![llength $points]} {
+    set points [cone_points $name]
   }
   if {![llength $points]} {
     error "eco: gate $name connects to nothing placed"
@@ -408,6 +447,49 @@ proc release_spare {name master} {
   dict unset ::spare_of $name
 }
 
+# A register of the new logic comes first, since its next state depends on its own output. Until
+# its neighbours are placed it counts at the ports and sinks that the gates around it reach.
+proc cone_points {name} {
+  set points {}
+  set seen [dict create $name 1]
+  set frontier [list $name]
+  for {set level 0} {$level < 4 && [llength $frontier]} {incr level} {
+    set next {}
+    foreach gate $frontier {
+      foreach {pin net} [dict get $::pins_of $gate] {
+        if {[dict exists $::sources $net]} {
+          set driver [net_driver [dict get $::sources $net]]
+          if {$driver ne ""} {
+            lappend points [centre $driver]
+          } else {
+            lappend points {*}[port_pin_points [dict get $::sources $net]]
+          }
+        } elseif {[dict exists $::sinks $net]} {
+          lappend points [centre [lindex [dict get $::sinks $net] 0]]
+        }
+        set others [expr {[dict exists $::loads_of $net] ? [dict get $::loads_of $net] : {}}]
+        if {[dict exists $::driver_of $net]} {
+          lappend others [dict get $::driver_of $net]
+        }
+        foreach other $others {
+          if {![dict exists $seen $other] && ![string match *@* [dict get $::gate_master $other]]} {
+            dict set seen $other 1
+            lappend next $other
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $points
+}
+set pins_of [dict create]
+set gate_master [dict create]
+foreach gate $gates {
+  dict set pins_of [lindex $gate 0] [lindex $gate 2]
+  dict set gate_master [lindex $gate 0] [lindex $gate 1]
+}
+
 set last_point [dict create]
 set waiting $gates
 while {[llength $waiting]} {
@@ -415,7 +497,7 @@ while {[llength $waiting]} {
   foreach gate $waiting {
     lassign $gate name master pins
     set ready 1
-    foreach {pin net} $pins {
+    foreach {pin net} [expr {[string match *@* $master] ? {} : $pins}] {
       if {[dict exists $driver_of $net] && [dict get $driver_of $net] ne $name && ![dict exists $spare_of [dict get $driver_of $net]]} {
         set ready 0
       }
@@ -500,8 +582,11 @@ proc gate_cost {name} {
 set names [dict keys $spare_of]
 set master_of [dict create]
 set same_master [dict create]
+foreach gate $gates {
+  dict set gate_master [lindex $gate 0] [lindex $gate 1]
+}
 foreach name $names {
-  set master [[[dict get $spare_of $name] getMaster] getName]
+  set master [dict get $gate_master $name]
   dict set master_of $name $master
   dict lappend same_master $master $name
 }
@@ -577,9 +662,10 @@ puts [format "eco: annealing, %d of %d moves taken, wire estimate from %s to %s 
 # (its buffers and inverter pairs) with a pin nearest to it and a free load within the fanout
 # limit of 8, so that no flop drives a long new stub.
 set new_nets [dict create]
+set net_prefix [expr {[info exists ::env(ECO_NET_PREFIX)] ? $::env(ECO_NET_PREFIX) : "metal_"}]
 proc new_net {name} {
   if {![dict exists $::new_nets $name]} {
-    set net [odb::dbNet_create [ord::get_db_block] "metal_[string trim [string map {[ _ ] {}} $name] _]"]
+    set net [odb::dbNet_create [ord::get_db_block] "$::net_prefix[string trim [string map {[ _ ] {}} $name] _]"]
     if {$net eq "NULL"} {
       error "eco: net for $name can't be made"
     }
@@ -611,6 +697,34 @@ proc iterm_centre {iterm} {
   return [centre [$iterm getInst]]
 }
 
+# A taken flop keeps its output net, which goes on driving its scan chain and takes the new loads.
+# The net takes the RTL register's name (ECO_REGISTER_PREFIX and the register's name in the
+# netlist), so that constraints and checks find the register while its instance keeps the spare's.
+set chain_loads {}
+set renamed {}
+dict for {name signal} $registers {
+  set net [[[lindex [dict get $placed $name] 0] findITerm Q] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend chain_loads $iterm
+    }
+  }
+  set old_name [$net getName]
+  set new_name "$::env(ECO_REGISTER_PREFIX)[lindex [split $name \$] 0]"
+  if {[$block findNet $new_name] ne "NULL" || ![$net rename $new_name]} {
+    error "eco: the output net of register $name can't be named $new_name"
+  }
+  dict set start_pins $new_name [dict get $start_pins $old_name]
+  dict unset start_pins $old_name
+  lappend renamed [list $old_name $new_name]
+  dict set new_nets $signal $net
+}
+set file [open $work/renamed_nets.txt w]
+foreach pair $renamed {
+  puts $file [join $pair " "]
+}
+close $file
+
 set port_loads [dict create]
 foreach gate $gates {
   lassign $gate name master pins
@@ -619,7 +733,7 @@ foreach gate $gates {
     set iterm [$spare findITerm $pin]
     if {![$iterm isOutputSignal] && [dict exists $sources $signal]} {
       dict lappend port_loads $signal $iterm
-    } else {
+    } elseif {[$iterm getNet] ne [new_net $signal]} {
       connect $iterm [new_net $signal]
     }
   }
@@ -753,56 +867,70 @@ dict for {port sink} $sinks {
 # The new logic's inputs and output can lie far apart, and a spare gate of the smallest size
 # drives a long wire slowly. A new net whose loads lie more than ECO_REPEAT um from its driver
 # gets free spare buffers along the way, each the nearest one to its point on the line, one for
-# every ECO_REPEAT um.
+# every ECO_REPEAT um. Far loads on both sides of the driver along the strip get a line each, since
+# one line to their centre would end near the driver. A taken flop's scan load keeps its place.
 set repeat [expr {$::env(ECO_REPEAT) * $dbu}]
 dict for {signal net} $new_nets {
   set driver [net_driver $net]
   if {$driver eq ""} continue
   set far {}
   foreach iterm [$net getITerms] {
+    if {$iterm in $chain_loads} continue
     if {[$iterm isInputSignal] && [distance [centre $driver] [iterm_centre $iterm]] > $repeat} {
       lappend far $iterm
     }
   }
   if {![llength $far]} continue
-  set x 0
-  set y 0
-  foreach iterm $far {
-    set x [expr {$x + [lindex [iterm_centre $iterm] 0]}]
-    set y [expr {$y + [lindex [iterm_centre $iterm] 1]}]
-  }
-  set target [list [expr {$x / [llength $far]}] [expr {$y / [llength $far]}]]
   lassign [centre $driver] start_x start_y
-  set count [expr {int(ceil([distance [centre $driver] $target] / $repeat)) - 1}]
-  set from $net
-  for {set step 1} {$step <= $count} {incr step} {
-    set share [expr {double($step) / ($count + 1)}]
-    set point [list [expr {int($start_x + $share * ([lindex $target 0] - $start_x))}] \
-      [expr {int($start_y + $share * ([lindex $target 1] - $start_y))}]]
-    set best ""
-    dict for {master spares} $free {
-      if {![regexp {^sg13g2_buf_} $master]} continue
-      foreach spare $spares {
-        if {$best eq "" || [distance [centre $spare] $point] < [distance [centre $best] $point]} {
-          set best $spare
+  set west {}
+  set east {}
+  foreach iterm $far {
+    if {[lindex [iterm_centre $iterm] 0] < $start_x} {
+      lappend west $iterm
+    } else {
+      lappend east $iterm
+    }
+  }
+  set lines [expr {[llength $west] && [llength $east] ? [list west $west east $east] : [list "" $far]}]
+  foreach {side loads} $lines {
+    set x 0
+    set y 0
+    foreach iterm $loads {
+      set x [expr {$x + [lindex [iterm_centre $iterm] 0]}]
+      set y [expr {$y + [lindex [iterm_centre $iterm] 1]}]
+    }
+    set target [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
+    set count [expr {int(ceil([distance [centre $driver] $target] / $repeat)) - 1}]
+    set from $net
+    for {set step 1} {$step <= $count} {incr step} {
+      set share [expr {double($step) / ($count + 1)}]
+      set point [list [expr {int($start_x + $share * ([lindex $target 0] - $start_x))}] \
+        [expr {int($start_y + $share * ([lindex $target 1] - $start_y))}]]
+      set best ""
+      dict for {master spares} $free {
+        if {![regexp {^sg13g2_buf_} $master]} continue
+        foreach spare $spares {
+          if {$best eq "" || [distance [centre $spare] $point] < [distance [centre $best] $point]} {
+            set best $spare
+          }
         }
       }
+      if {$best eq "" || [distance [centre $best] $point] > $reach} {
+        error [format "eco: no free spare buffer within %s um of (%s, %s) to repeat %s" $::env(ECO_REACH) \
+          [um [lindex $point 0]] [um [lindex $point 1]] [$net getName]]
+      }
+      set master [[$best getMaster] getName]
+      dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $best]
+      connect [$best findITerm A] $from
+      set from [new_net "${signal}[expr {$side eq "" ? "" : "_$side"}]_repeat$step"]
+      connect [$best findITerm X] $from
+      lappend buffers [list $best $point]
+      puts [format "eco: spare buffer %s (%s) repeats %s at (%s, %s), %s um from its point" [$best getName] $master \
+        [$net getName] [um [lindex [centre $best] 0]] [um [lindex [centre $best] 1]] [um [distance [centre $best] $point]]]
     }
-    if {$best eq "" || [distance [centre $best] $point] > $reach} {
-      error [format "eco: no free spare buffer within %s um of (%s, %s) to repeat %s" $::env(ECO_REACH) \
-        [um [lindex $point 0]] [um [lindex $point 1]] [$net getName]]
+    foreach iterm $loads {
+      connect $iterm $from
     }
-    set master [[$best getMaster] getName]
-    dict set free $master [lsearch -all -inline -not -exact [dict get $free $master] $best]
-    connect [$best findITerm A] $from
-    set from [new_net "${signal}_repeat$step"]
-    connect [$best findITerm X] $from
-    lappend buffers [list $best $point]
-    puts [format "eco: spare buffer %s (%s) repeats %s at (%s, %s), %s um from its point" [$best getName] $master \
-      [$net getName] [um [lindex [centre $best] 0]] [um [lindex [centre $best] 1]] [um [distance [centre $best] $point]]]
-  }
-  foreach iterm $far {
-    connect $iterm $from
   }
 }
 
@@ -825,7 +953,7 @@ if {$::env(ECO_REVISION) ne ""} {
     }
     set spare_net [$other getNet]
     if {$spare_net eq "NULL"} {
-      set spare_net [odb::dbNet_create $block "metal_revision_$bit"]
+      set spare_net [odb::dbNet_create $block "${net_prefix}revision_$bit"]
     } elseif {[sink_count $spare_net]} {
       error "eco: both tie cells of revision bit $bit have loads"
     }
@@ -916,7 +1044,10 @@ puts "eco: [llength $changed] nets changed: [llength $rerouted] routed again, of
 
 # Spares used by type
 set used [dict create]
-foreach entry [concat [dict values $placed] $buffers] {
+dict for {name entry} $placed {
+  dict incr used [dict get $gate_master $name]
+}
+foreach entry $buffers {
   dict incr used [[[lindex $entry 0] getMaster] getName]
 }
 dict for {master count} $used {

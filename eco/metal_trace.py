@@ -78,6 +78,14 @@ def main():
     args = parser.parse_args()
     start = read_nets(args.start)
     final = read_nets(args.final)
+    # Output nets of taken spare flops carry their registers' names
+    with open(f'{args.work}/renamed_nets.txt') as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) != 2 or words[0] not in start:
+                sys.exit(f'{args.work}/renamed_nets.txt: unread line: {line.strip()}')
+            start[words[1]] = start.pop(words[0])
+            print(f'{words[1]}: output net {words[0]} of a taken spare flop, renamed')
     rerouted = read_table(f'{args.work}/rerouted_nets.txt', 2)
     gates = read_table(f'{args.work}/spare_gates.txt', 2)
     changes = {}
