@@ -4,6 +4,8 @@
 Whenever the error flag takes the colour's comparison (check_colour, with rst_both_n high), the
 colour must hold the value it had one cycle before, so that the comparison had two cycles.
 --judge STATE moves the colour check to another apply state, to show that the proof can fail.
+--status adds the same for the refused colour's register of the status revision, and
+--load-always lets that register take the comparison in every cycle, which must fail.
 """
 
 import argparse
@@ -28,6 +30,25 @@ ASSERTION = """
 
 """
 
+# The refused colour's register of the status revision takes the comparison only where the flag
+# does, so its path from the colour has two cycles as well.
+STATUS_ASSERTION = """
+  // Two-cycle path of the refused colour's register
+  logic colour_error_before;
+  logic held_before;
+
+  always_ff @(posedge clk) begin
+    colour_error_before <= colour_error;
+    held_before <= rst_both_n & !check_colour;
+    if (formal_cycle == 5'd16 && held_before) begin
+      assert (colour_error == colour_error_before);
+    end
+  end
+
+"""
+
+STATUS_LOAD = "    end else if (check_colour) begin\n      colour_error <= colour_invalid;"
+
 CHECK_COLOUR = re.compile(r"assign check_colour = rst_paint_sync_n & \(apply_state == (APPLY_\w+)\);")
 
 
@@ -36,6 +57,9 @@ def main():
     parser.add_argument("source")
     parser.add_argument("output")
     parser.add_argument("--judge", help="apply state in which the copy judges the colour")
+    parser.add_argument("--status", action="store_true", help="also assert on the refused colour's register")
+    parser.add_argument("--load-always", action="store_true",
+                        help="let the refused colour's register take the comparison in every cycle")
     args = parser.parse_args()
 
     text = open(args.source).read()
@@ -45,9 +69,17 @@ def main():
     if args.judge:
         text = CHECK_COLOUR.sub(f"assign check_colour = rst_paint_sync_n & (apply_state == {args.judge});", text)
 
+    assertions = ASSERTION
+    if args.status or args.load_always:
+        if text.count(STATUS_LOAD) != 1:
+            sys.exit("colour_path: expected one load of colour_error in APPLY_START")
+        assertions += STATUS_ASSERTION
+    if args.load_always:
+        text = text.replace(STATUS_LOAD, "    end else begin\n      colour_error <= colour_invalid;")
+
     end = text.rindex("endmodule")
     with open(args.output, "w") as output:
-        output.write(text[:end] + ASSERTION + text[end:])
+        output.write(text[:end] + assertions + text[end:])
 
 
 if __name__ == "__main__":

@@ -1,5 +1,6 @@
-# Proof of the two-cycle path of the colour check (constraints/metal.sdc, constraints/fast.sdc), on
-# the sources of the metal revision, the faster grade and the single-lane derivative
+# Proof of the two-cycle path of the colour check (constraints/metal.sdc, constraints/fast.sdc,
+# constraints/status.sdc), on the sources of the metal revision, the faster grade, the single-lane
+# derivative and the status revision
 
 MULTICYCLE_DIR := $(BUILD)/multicycle
 MULTICYCLE_FILES := shingle_pg_pkg.sv bit_sync.sv status_counters.sv clock_gate.sv reset_sync.sv
@@ -68,4 +69,21 @@ test_single_multicycle_proof: single-src
 	@status=$(call multicycle_status,$(MULTICYCLE_DIR)/single_judged_in_check); \
 	echo "single-lane derivative, colour judged in APPLY_CHECK: $${status:-ERROR}, expected FAIL"; \
 	grep -h "failed assertion" $(MULTICYCLE_DIR)/single_judged_in_check/sby.log | sed 's/^.*summary: */    /'; \
+	[ "$$status" = FAIL ]
+
+# The same proof on the status revision's sources, with the refused colour's register asserted too
+.PHONY: status-multicycle-proof test_status_multicycle_proof
+
+status-multicycle-proof: status-src
+	$(call multicycle_design,$(MULTICYCLE_DIR)/status_proof,--status,$(STATUS_SRC))
+	@status=$(call multicycle_status,$(MULTICYCLE_DIR)/status_proof); \
+	echo "colour check and refused colour's register of the status revision, two cycles: $${status:-ERROR} ($$(grep -h 'Elapsed clock' $(MULTICYCLE_DIR)/status_proof/sby.log | sed 's/.*: //'))"; \
+	[ "$$status" = PASS ]
+
+# The refused colour's register taking the comparison in every cycle must give a counterexample
+test_status_multicycle_proof: status-src
+	$(call multicycle_design,$(MULTICYCLE_DIR)/status_load_always,--load-always,$(STATUS_SRC))
+	@status=$(call multicycle_status,$(MULTICYCLE_DIR)/status_load_always); \
+	echo "status revision, refused colour's register loaded in every cycle: $${status:-ERROR}, expected FAIL"; \
+	grep -h "failed assertion" $(MULTICYCLE_DIR)/status_load_always/sby.log | sed 's/^.*summary: */    /'; \
 	[ "$$status" = FAIL ]
