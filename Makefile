@@ -16,6 +16,7 @@ include tools/equivalence.mk
 include eco/eco.mk
 include eco/idle.mk
 include eco/metal.mk
+include eco/status.mk
 include eco/fast.mk
 include flow/single.mk
 include flow/breakdown.mk
