@@ -47,10 +47,10 @@ check-function-modulate: modulate-src
 # Every patched copy is made first, so that the steps that run beside the others find their sources built. The
 # derivative's checks start at once, the faster grade's once the base's layout is built, and revision 1.1's and the metal
 # revision's function checks then too.
-SIDE_CHECKS ?= check-function-idle check-function-metal
+SIDE_CHECKS ?= check-function-idle check-function-metal check-function-status
 
 .PHONY: sources side-checks
-sources: modulate-src idle-src metal-src fast-src single-src
+sources: modulate-src idle-src metal-src fast-src single-src status-src
 
 side-checks:
 	scripts/run_checks.sh $(SIDE_CHECKS)
@@ -59,10 +59,10 @@ check:
 	scripts/run_checks.sh sources bg:single-checks ci_flow ci_route bg:fast-checks bg:side-checks check-function \
 	  check-function-modulate mutant_proofs test_mutant_proofs power-equivalence test_power_equivalence metal-multicycle-proof \
 	  test_metal_multicycle_proof equivalence modulate-check-floorplan modulate-check-route modulate-equivalence supply_check \
-	  test_supply_check idle-check-route idle-equivalence wait:side-checks metal-check-route metal-equivalence \
-	  metal-supply-check wait:fast-checks wait:single-checks
+	  test_supply_check idle-check-route idle-equivalence wait:side-checks metal-check-route bg:status-checks metal-equivalence \
+	  metal-supply-check wait:fast-checks wait:single-checks wait:status-checks
 
-# Sign-off of all six designs from a clean checkout, with the project's own checks and hand-off
+# Sign-off of all seven designs from a clean checkout, with the project's own checks and hand-off
 BASE_CHECKS = signoff-run clock_checks test_clock_checks scan_check test_scan_check xcheck test_xcheck
 MODULATE_CHECKS = modulate-signoff-run modulate-clock-checks modulate-check-floorplan modulate-scan modulate-xcheck \
   modulate-equivalence supply_check test_supply_check
@@ -71,10 +71,12 @@ METAL_CHECKS = metal-signoff-run metal-clock-checks metal-scan metal-xcheck meta
   metal-multicycle-proof test_metal_multicycle_proof
 FAST_CHECKS_SIGNOFF = fast-signoff-run fast-clock-checks fast-check-floorplan fast-scan fast-xcheck fast-equivalence \
   fast-supply-check fast-multicycle-proof test_fast_multicycle_proof fast-span-proof test_fast_span_proof test_fast_sdc
+STATUS_CHECKS_SIGNOFF = status-signoff-run status-clock-checks status-scan status-xcheck status-equivalence status-supply-check \
+  status-multicycle-proof test_status_multicycle_proof test_spare_check test_status_sdc
 SINGLE_CHECKS_SIGNOFF = single-signoff-run single-clock-checks single-check-floorplan single-scan single-xcheck \
   single-equivalence single-multicycle-proof test_single_multicycle_proof test_single_sdc
 HANDOFF_CHECKS = handoff check_handoff test_check_handoff modulate-check-handoff idle-check-handoff metal-check-handoff \
-  fast-check-handoff single-check-handoff
+  fast-check-handoff single-check-handoff status-check-handoff
 
 # SIGNOFF_ARGS=--record writes the runs' figures to runs/signoff.csv
 SIGNOFF_ARGS ?=
@@ -84,7 +86,7 @@ signoff-run: gds
 
 signoff:
 	scripts/run_checks.sh $(BASE_CHECKS) $(MODULATE_CHECKS) $(IDLE_CHECKS) $(METAL_CHECKS) $(FAST_CHECKS_SIGNOFF) \
-	  $(SINGLE_CHECKS_SIGNOFF) $(HANDOFF_CHECKS)
+	  $(SINGLE_CHECKS_SIGNOFF) $(STATUS_CHECKS_SIGNOFF) $(HANDOFF_CHECKS)
 
 clean:
 	rm -rf $(BUILD)/*

@@ -987,11 +987,44 @@ A metal change is made on the final revision's routed database by a scripted sta
    changed DEF, and the stage checks the router's rules, opens, antennas and the timing of the
    new paths, and traces every rerouted net to the change or names it as a neighbour.
 
-A spare is free while none of its outputs carries a net. A spare flop's output drives its scan
-chain from the start, so the stage takes no flop yet, and a change that needs one waits for the
-rule of finding S-1. The metal revision's sign-off keeps the base layers, ports, pins, pin order, outline and clock tree of the
-final revision, holds Metal5, TopMetal1 and their vias to it as well, and counts 0 cells added,
-removed, resized and moved.
+A spare gate is free while none of its outputs carries a net. The metal revision's sign-off
+keeps the base layers, ports, pins, pin order, outline and clock tree of the final revision, holds
+Metal5, TopMetal1 and their vias to it as well, and counts 0 cells added, removed, resized and
+moved.
+
+Spare flops
+-----------
+
+A spare flop's output drives the next scan input of its chain from the start, so the rule for
+gates would never find one free. A spare flop is free while its data input is on a tie net and
+its output drives only the next scan input of its chain (or the chain's scan output). A change
+that takes it moves its data pin onto the new logic and leaves its output net in place, which
+keeps driving the chain and gains the new loads. The clock, scan input and scan enable pins never
+move. The chains' order and lengths and the clock tree's loads are therefore those of the layout
+that the change starts from. The stage checks the rule on every spare that it took against the
+starting layout, and the check fails on a spare flop whose output drives any other net.
+
+The change's netlist maps each register to ``sg13g2_dfrbpq_1``, the spare flop without its scan
+mux, and the stage puts it onto a spare ``sg13g2_sdfrbpq_1``. Synthesis knows the clock of each
+register by the port that drives its clock pin. The stage traces each spare flop's clock pin
+through the tree's buffers and inverters to the port, and a register takes the nearest free spare
+of its own clock within 450 um. The stage gives the output net of each taken flop the RTL
+register's name, so that constraints, the crossing check and equivalence find the register by
+name while its instance keeps the spare's.
+
+The spare flops have no load enable. Synthesis builds the enable ahead of the data pin, from a
+spare ``sg13g2_mux2_1`` that feeds the output back, and the clear from a gate on the same path.
+The registers of the configuration synchronizer clear synchronously with both resets, so a new
+register there does the same and its reset pin stays on its tie high. An asynchronous reset pin
+would have to tap a net of the paint or ring reset tree, which clears on one reset alone, and
+``rst_both_n`` is a register whose output changes during scan shift, so a reset pin on it would
+clear the flop in mid-shift. A change that needs an asynchronous reset taps the tree of that
+reset, which ``test_mode`` holds inactive in shift mode.
+
+A new path from a flop to a flop has the taken flop's clock-to-output delay and at least one
+gate, and both flops hang on leaves of the same tree. The stage reports hold on every new path at
+the fast corner. A path that misses hold gets free spare buffers ahead of its data pin, the
+nearest ones first, until it meets hold at the fast corner with setup still met at the slow one.
 
 Premultiplied colour check
 --------------------------
@@ -1013,10 +1046,63 @@ same proof fails when the colour is judged in APPLY_CHECK. The flag is set on th
 APPLY_START, before the apply can reach APPLY_ACK and raise its acknowledge, so STATUS.CONFIG_ERROR
 stands as in the final revision when software sees the apply end.
 
-A metal change adds no crossing between ``clk`` and ``ring_clk``. A change that needs one waits
-for a revision of the base layers, because the crossing check and the scan stitching know the
-synchronizers by their names.
+The premultiplied check adds no crossing between ``clk`` and ``ring_clk``. A change that needs a
+new synchronizer waits for a revision of the base layers, because the crossing check and the scan
+stitching know the synchronizers by their names. A change that only widens a bundle which an
+existing synchronizer already qualifies can be made in metal, as the status revision below does.
 
+
+Refused colour status
+---------------------
+
+Revision ``shingle_pg_modulate_status`` is the metal revision with STATUS bit 6, COLOUR_ERROR,
+made as a second change of the same masks on the metal revision's routed database. The ID
+register's revision field reads 0x06. The bit tells a refused MODULATE colour apart from every
+other invalid configuration. CONFIG_ERROR keeps its meaning and is set by either.
+
+The bit takes three registers, all in the configuration synchronizer.
+
+=========================  ============  ==================================================
+Register                   Clock         Next value
+=========================  ============  ==================================================
+``colour_error``           ``clk``       0 while ``rst_both_n`` is low, else the colour
+                                         check's verdict in APPLY_START, else held
+``snapshot_colour_error``  ``clk``       0 while ``rst_both_n`` is low, else
+                                         ``colour_error`` with the status snapshot's load,
+                                         else held
+``status_colour_error``    ``ring_clk``  0 while ``ring_both_clear`` is high, else
+                                         ``snapshot_colour_error`` with the status copy,
+                                         else held
+=========================  ============  ==================================================
+
+``colour_error`` therefore lives exactly as ``cfg.error``: each apply sets or clears it, and only
+both resets together clear it otherwise. The ring side sees it as every other STATUS bit, through
+the status snapshot, so a read shows the paint side at most 16 ``ring_clk`` cycles old, and a
+ring reset alone keeps the copy. The ring node ORs ``status_colour_error`` into bit 6 of the
+response of a STATUS read of its own node, a bit that the metal revision holds at 0 there, so
+every other message keeps its value.
+
+``colour_error`` takes the colour check's output ``colour_invalid`` from the net that the metal
+revision built, which runs through spare repeaters from the comparison at the east end of the
+strip to the error flag in its west half. The new logic taps that net where it passes. The
+verdict is taken in APPLY_START, two cycles after the colour loads, as the flag takes it. The
+comparison's output settles 7.0 ns after the launching edge at the slow corner, clock tree
+included, and a register beside it needs its data by about 7.5 ns, before the taps and the
+register's own gates. The path from the colour's registers to ``colour_error`` therefore has two
+cycles as well. ``constraints/status.sdc`` gives it as a multicycle path and finds the register
+by its output net, and the colour check's formal proof also shows that ``colour_error`` holds
+outside APPLY_START (``make status-multicycle-proof``).
+
+The path from ``snapshot_colour_error`` to ``status_colour_error`` crosses from ``clk`` to
+``ring_clk``. The functional constraints bound every path between the two clocks to 6.3 ns, so
+the new path is bound too. Its enable is the status copy's, which follows from the synchronized
+snapshot request. The crossing check takes the pair with the status bundle, whose qualified entry
+(``u_config_sync.snapshot_*`` to ``u_config_sync.status_*``) finds the two spare flops by their
+output nets, which carry the RTL's names. The other new paths stay inside one clock.
+
+Since the metal revision's base layers equal the final revision's, both metal changes go to one
+metal respin of the final revision. The status revision's sign-off holds the metal revision's base
+layers, placement, ports, pins, pin order, outline, clock tree, Metal5, TopMetal1 and their vias.
 
 Faster grade
 ============

@@ -150,11 +150,17 @@ test_spare_check: status-eco
 	@echo "spare check with a taken flop that drives a gate: FAIL, as expected"
 
 # The project's own checks on the status change
-.PHONY: status-signoff-run status-clock-checks status-check-route status-early status-scan status-xcheck \
+.PHONY: status-signoff-run status-frozen status-clock-checks status-check-route status-early status-scan status-xcheck \
   status-equivalence status-supply-check status-handoff status-check-handoff status-routed-image test_status_sdc
 
 status-signoff-run: status-gds status-synth
 	signoff run $(STATUS_SIGNOFF) $(STATUS_SIGNOFF_VARS) --out $(STATUS_SIGNOFF_OUT) $(SIGNOFF_ARGS)
+
+# The frozen layers, cells and pins against the metal revision
+STATUS_FROZEN_OUT ?= $(BUILD)/signoff_frozen_status
+
+status-frozen: status-gds
+	signoff run $(STATUS_SIGNOFF) $(STATUS_SIGNOFF_VARS) --only frozen --out $(STATUS_FROZEN_OUT)
 
 # The sign-off's early checks of constraints and taps on the change's DEF before its route
 STATUS_EARLY_OUT ?= $(BUILD)/signoff_early_status
@@ -209,11 +215,12 @@ test_status_sdc: status-final
 	  if [ $$code -ne 1 ] || ! grep -q 'colour_error is driven by 0 cells' $(STATUS_SDC_TEST)/renamed.log; then \
 	    echo "expected the verdict's query to stop on the renamed net, got exit $$code"; exit 1; fi
 
-# Continuous integration of the status change: its function checks, proof and constraint test,
-# its stage with the early sign-off and the spare check's own test, and the route, supply and
-# equivalence checks
-STATUS_CI_CHECKS ?= check-function-status status-multicycle-proof test_status_multicycle_proof status-early test_spare_check \
-  test_status_sdc status-check-route status-supply-check status-equivalence
+# Continuous integration of the status change once the metal revision's layout is built: its
+# proof and constraint test, its stage with the early sign-off and the spare check's own test,
+# and the route, frozen-layer, supply and equivalence checks. Its function checks run with the
+# other revisions' (SIDE_CHECKS).
+STATUS_CI_CHECKS ?= status-multicycle-proof test_status_multicycle_proof status-early test_spare_check test_status_sdc \
+  status-check-route status-frozen status-supply-check status-equivalence
 
 .PHONY: status-checks
 status-checks:

@@ -33,6 +33,7 @@ handoff:
 	$(MAKE) --no-print-directory metal-handoff
 	$(MAKE) --no-print-directory fast-handoff
 	$(MAKE) --no-print-directory single-handoff
+	$(MAKE) --no-print-directory status-handoff
 
 handoff-revision: $(HANDOFF_GDS) $(HANDOFF_NETLIST) $(HANDOFF_DB)
 	rm -rf $(HANDOFF_DIR)

@@ -13,7 +13,7 @@ xcheck_run = mkdir -p $(XCHECK_BUILD); printf '%s\n' $(BENCH_DEFINES) $(XCHECK_S
 
 xcheck: $(XCHECK_SOURCES)
 	@start=$$(date +%s); $(call xcheck_run,,$(XCHECK_BUILD)/xcheck.log); status=$$?; \
-	  grep -E 'known from|row reads|XCHECK|ERROR' $(XCHECK_BUILD)/xcheck.log; echo "simulation $$(($$(date +%s) - start)) s"; \
+	  grep -E 'known from|row reads|STATUS|XCHECK|ERROR' $(XCHECK_BUILD)/xcheck.log; echo "simulation $$(($$(date +%s) - start)) s"; \
 	  if [ $$status -ne 0 ] || [ "$$(tail -n 1 $(XCHECK_BUILD)/xcheck.log)" != "XCHECK PASS" ]; then \
 	    echo "FAIL xcheck: see $(XCHECK_BUILD)/xcheck.log"; exit 1; fi
 

@@ -51,6 +51,8 @@ module xcheck_tb;
   logic [10:0]  pending_reads [$];
   int           beat = 0;
   bit           beat_taken = 1'b0;
+  logic [31:0]  status;
+  logic [31:0]  identity;
 
   string names [CONTROLS];
 
@@ -189,6 +191,18 @@ module xcheck_tb;
     ring_in_valid = 1'b0;
   endtask
 
+  // A read's response comes back on the ring output, which the ring monitor checks for unknown bits
+  task automatic ring_read(input logic [7:0] address, output logic [31:0] data);
+    @(negedge ring_clk);
+    ring_in_valid = 1'b1;
+    ring_in_data = {2'd1, NODE_ID, address, 32'd0};
+    do @(posedge ring_clk); while (ring_in_ready !== 1'b1);
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    while (ring_out_valid !== 1'b1) @(posedge ring_clk);
+    data = ring_out_data[31:0];
+  endtask
+
   task automatic idle(input int cycles);
     repeat (cycles) @(posedge clk);
   endtask
@@ -232,6 +246,14 @@ module xcheck_tb;
     span_valid = 1'b0;
     while (pixels < SPAN_LENGTH) @(posedge clk);
     idle(IDLE_CYCLES);
+
+    // STATUS and ID after the resets and the apply
+    ring_read(8'h02, status);
+    ring_read(8'h00, identity);
+    $display("STATUS %h, ID %h", status, identity);
+    if ($isunknown({status, identity}) && errors++ < 10) begin
+      $error("register read unknown at %t", $realtime);
+    end
 
     // Verdict
     for (int index = 0; index < CONTROLS; index++) begin
