@@ -34,25 +34,27 @@
    // Both resets, paint side
    always_ff @(posedge clk) begin
      paint_both_history <= {paint_both_history[PAINT_BOTH_CYCLES-2:0], !paint_reset_port_n & !ring_reset_seen_n};
-@@ -467,6 +480,17 @@
+@@ -467,6 +480,19 @@
      end
    end
  
 +  // Refused colour
-+  // Each apply sets or clears it in APPLY_START, where the colour is judged, and only both
-+  // resets together clear it otherwise, so it lives exactly as cfg.error does.
++  // It clears in APPLY_CHECK and sets in APPLY_START on the same edges as cfg.error, so it is
++  // never set while cfg.error is clear.
 +  always_ff @(posedge clk) begin
 +    if (!rst_both_n) begin
 +      colour_error <= 1'b0;
-+    end else if (check_colour) begin
-+      colour_error <= colour_invalid;
++    end else if (check_config) begin
++      colour_error <= 1'b0;
++    end else if (check_colour && colour_invalid) begin
++      colour_error <= 1'b1;
 +    end
 +  end
 +
    // Apply progress
    // An apply cut short by a paint reset after its load leaves apply_open set, and the
    // state machine then starts the divider again on the configuration already loaded.
-@@ -516,6 +540,14 @@
+@@ -516,6 +542,14 @@
      end
    end
  

@@ -1,7 +1,8 @@
 // STATUS.COLOUR_ERROR of revision shingle_pg_modulate_status, built from spare cells.
-// The paint side keeps the verdict of the last apply's colour check and copies it into the
-// status snapshot with the rest of the snapshot. The ring side copies the snapshot with the
-// status copy and sets bit 6 of a STATUS read in the response that the ring node registers.
+// The paint side keeps the verdict of the last apply's colour check, cleared and set on the edges
+// on which cfg.error takes its parts, and copies it into the status snapshot with the rest of the
+// snapshot. The ring side copies the snapshot with the status copy and sets bit 6 of a STATUS
+// read in the response that the ring node registers.
 
 module colour_status #(
   parameter logic [5:0] NODE_ID = 6'h21
@@ -23,11 +24,13 @@ module colour_status #(
   output logic        read_data_status
 );
 
-  // State code of APPLY_START and message fields, as in config_sync and ring_node
+  // State codes of APPLY_CHECK and APPLY_START and message fields, as in config_sync and ring_node
+  localparam logic [2:0] APPLY_CHECK = 3'd2;
   localparam logic [2:0] APPLY_START = 3'd3;
   localparam logic [1:0] OP_READ = 2'd1;
   localparam logic [7:0] ADDR_STATUS = 8'h02;
 
+  logic check_config;
   logic check_colour;
   logic load_snapshot;
   logic copy_status;
@@ -36,6 +39,7 @@ module colour_status #(
   logic snapshot_colour_error;
   logic status_colour_error;
 
+  assign check_config = rst_paint_sync_n & (apply_state == APPLY_CHECK);
   assign check_colour = rst_paint_sync_n & (apply_state == APPLY_START);
   assign load_snapshot = rst_paint_sync_n & !status_request & !status_acknowledge_seen;
   assign copy_status = rst_ring_sync_n & status_request_seen & !status_acknowledge;
@@ -44,8 +48,10 @@ module colour_status #(
   always_ff @(posedge clk) begin
     if (!rst_both_n) begin
       colour_error <= 1'b0;
-    end else if (check_colour) begin
-      colour_error <= colour_invalid;
+    end else if (check_config) begin
+      colour_error <= 1'b0;
+    end else if (check_colour && colour_invalid) begin
+      colour_error <= 1'b1;
     end
   end
 

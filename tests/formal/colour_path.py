@@ -31,7 +31,7 @@ ASSERTION = """
 """
 
 # The refused colour's register of the status revision takes the comparison only where the flag
-# does, so its path from the colour has two cycles as well.
+# does, and clears in APPLY_CHECK, so its path from the colour has two cycles as well.
 STATUS_ASSERTION = """
   // Two-cycle path of the refused colour's register
   logic colour_error_before;
@@ -39,7 +39,7 @@ STATUS_ASSERTION = """
 
   always_ff @(posedge clk) begin
     colour_error_before <= colour_error;
-    held_before <= rst_both_n & !check_colour;
+    held_before <= rst_both_n & !check_colour & !check_config;
     if (formal_cycle == 5'd16 && held_before) begin
       assert (colour_error == colour_error_before);
     end
@@ -47,7 +47,7 @@ STATUS_ASSERTION = """
 
 """
 
-STATUS_LOAD = "    end else if (check_colour) begin\n      colour_error <= colour_invalid;"
+STATUS_LOAD = "    end else if (check_colour && colour_invalid) begin\n      colour_error <= 1'b1;"
 
 CHECK_COLOUR = re.compile(r"assign check_colour = rst_paint_sync_n & \(apply_state == (APPLY_\w+)\);")
 
@@ -75,7 +75,7 @@ def main():
             sys.exit("colour_path: expected one load of colour_error in APPLY_START")
         assertions += STATUS_ASSERTION
     if args.load_always:
-        text = text.replace(STATUS_LOAD, "    end else begin\n      colour_error <= colour_invalid;")
+        text = text.replace(STATUS_LOAD, "    end else if (colour_invalid) begin\n      colour_error <= 1'b1;")
 
     end = text.rindex("endmodule")
     with open(args.output, "w") as output:
