@@ -327,7 +327,10 @@ revision and revision 1.1 of the base (section Revision 1.1) meet the definition
 
 Every STATUS bit except APPLY_PENDING, and every counter, is a copy that the paint side sends to
 the ring domain. A read shows the paint side as it was at most 16 ``ring_clk`` cycles earlier.
-A ring reset alone keeps these copies. After a paint reset the ring keeps the last copy until
+A ring reset alone keeps these copies. The snapshot that the paint side holds while the ring
+domain is in reset is the first copy taken after it, so the first reads after a ring reset alone
+can show the paint side as it was when that reset began, and the bound holds again from the next
+copy on, within 16 ``ring_clk`` cycles. After a paint reset the ring keeps the last copy until
 the first copy taken after the reset arrives. Only both resets clear them.
 
 
@@ -621,6 +624,51 @@ final revision, and only an apply judges the colour.
 
 Because only a premultiplied colour is accepted, every pixel of this revision is premultiplied
 (section Final revision, Pixel values).
+
+
+Revision shingle_pg_modulate_status
+===================================
+
+Revision ``shingle_pg_modulate_status`` is the metal revision with a second change in the same
+metal layers. Everything in the section Revision shingle_pg_modulate_metal holds for it, except
+its ID and STATUS bit 6, which tells a refused colour apart from every other invalid
+configuration.
+
+====  ======  ======  ==========  ==========  ===================================================
+Addr  Name    Access  Reset       Cleared by  Fields
+====  ======  ======  ==========  ==========  ===================================================
+0x00  ID      RO      0x53504706  never       0x53504706, so that software can tell this
+                                              revision from the metal revision's 0x53504703.
+0x02  STATUS  RO      0x00000000  see below   Bits 5 to 0 as in the metal revision, bit 6
+                                              COLOUR_ERROR, bits 31 to 7 read 0.
+====  ======  ======  ==========  ==========  ===================================================
+
+===  ============  ==========================  ==============================================
+Bit  Name          Cleared by                  Set when
+===  ============  ==========================  ==============================================
+2    CONFIG_ERROR  a valid apply, both resets  The applied configuration is invalid, its colour
+                                               included. Each apply sets or clears it.
+6    COLOUR_ERROR  an apply whose colour is    The applied colour is not premultiplied. Each
+                   premultiplied, both resets  apply sets or clears it.
+===  ============  ==========================  ==============================================
+
+COLOUR_ERROR lives exactly as CONFIG_ERROR. It is cleared and set on the same paint clock edges
+during an apply, so it never reads 1 while CONFIG_ERROR reads 0. It reaches the ring domain as
+the other copies do, so a read shows it at most 16 ``ring_clk`` cycles old, a ring reset alone or
+a paint reset alone keeps it, and only both resets together clear it. A refused texture with a
+valid colour sets CONFIG_ERROR alone.
+
+For example, with a valid texture, the writes and reads below give these STATUS values once
+CONTROL.APPLY has cleared (APPLIED and IDLE are set, bits 0 and 5):
+
+=========================================  ==========================  ===========
+Sequence                                   CONFIG_ERROR, COLOUR_ERROR  STATUS
+=========================================  ==========================  ===========
+MODULATE = 0x80818080, CONTROL = 1         1, 1                        0x00000065
+MODULATE = 0x80808080, CONTROL = 1         0, 0                        0x00000021
+TEX_PITCH = 0x11 (not a multiple of 32),   1, 0                        0x00000025
+CONTROL = 1
+=========================================  ==========================  ===========
 
 
 Faster grade shingle_pg_fast
