@@ -10,8 +10,10 @@ was written. The S cases were worked through the plan of the spare cells and the
 change of release 1.3 while its scripts were still drafts. The G cases were worked through the
 plan of the faster grade of release 1.4, its section of the specification, after its RTL had been
 changed and measured and before its release. The L cases were worked through the plan of the
-single-lane derivative of release 1.5, its section of the specification, before its layout. P-1
-and P-2 are proposals that were not taken. The table gives the severity, the fix or the reason for none, and the bench run,
+single-lane derivative of release 1.5, its section of the specification, before its layout. The
+C cases were worked through the plan of the status revision of release 1.6, its sections Spare
+flops and Refused colour status, with the stage's first run at hand. P-1 and P-2 are proposals
+that were not taken. The table gives the severity, the fix or the reason for none, and the bench run,
 model or check that covers the case.
 
 .. list-table::
@@ -260,12 +262,14 @@ model or check that covers the case.
        Q moves to the new net, which leaves the next flop's scan input undriven and breaks the
        chain. The stage also has no step for a flop's reset pin, which stays on its tie.
      - high
-     - Open. The rule is that a spare flop is free while its D is on a tie net, its Q keeps the
-       scan net and takes the new loads as well, its reset pin moves to a net of its domain's
-       reset tree, and its clock pin never moves, so the chain stays whole. The metal stage does
-       not have it yet and takes no flop. The premultiplied change needs none.
-     - none yet; the scan shift simulation of the metal revision shows its chains whole with no
-       flop taken
+     - Closed in release 1.6 by the rule of section Spare flops of the specification. A spare flop
+       is free while its data input is tied and its output drives only the next scan input of its
+       chain. A change moves its data pin and keeps its clock, scan and output nets, and the
+       output net takes the new loads and the RTL register's name. Registers of the configuration
+       synchronizer clear synchronously, so their reset pins stay on their ties.
+     - ``make test_spare_check`` (fails on a taken flop whose output also drives a gate),
+       ``make status-scan`` (the chains' lengths as the metal revision's, flushed), and the status
+       revision's sign-off
    * - S-2
      - The premultiplied check was synthesized onto the spare types. With the large group's seven
        types alone the synthesis stops, because it needs a buffer type. With all ten gate types
@@ -536,6 +540,49 @@ model or check that covers the case.
      - The interface gets a section on the derivative with its ID, its port widths and an example
        of its transfers.
      - the bench's ID check with the expected value 0x53504705 (L-1)
+   * - C-1
+     - The plan said the refused colour's register meets one cycle where it is placed. The stage
+       put it beside the snapshot registers, where it taps ``colour_invalid`` after three of the
+       metal revision's repeaters at about 8.04 ns. Its path from ``cfg[3]`` then arrives at
+       8.383 ns at the slow corner against 7.319 ns required, 1.064 ns short, and even a free flop
+       25 um from the comparison misses by about 0.3 ns.
+     - high
+     - The register takes the comparison in APPLY_START, as the error flag does, so the path has
+       two cycles. ``constraints/status.sdc`` gives it as a multicycle path and finds the register
+       by its output net, and the colour check's proof also asserts that the register holds
+       outside APPLY_START. The specification now says so.
+     - ``make status-multicycle-proof`` and its failing case ``make test_status_multicycle_proof``,
+       ``make test_status_sdc``, the sign-off's slack check
+   * - C-2
+     - After a refused colour, the next apply of a valid one clears CONFIG_ERROR on the edge into
+       APPLY_START, while the refused colour's register, judged in APPLY_START, keeps its 1 for
+       one more cycle. A snapshot loaded then carries COLOUR_ERROR = 1 with CONFIG_ERROR = 0. In a
+       simulation of 60 such pairs every valid apply showed it on the paint side for one cycle,
+       and 24 ring edges copied it. A paint reset whose timed copy falls in APPLY_START stretches
+       it to 52 ``clk`` cycles.
+     - low
+     - The register clears in APPLY_CHECK and sets in APPLY_START, on the edges on which
+       ``cfg.error`` takes its parts, so COLOUR_ERROR never reads 1 while CONFIG_ERROR reads 0.
+       The RTL and the spare logic do so.
+     - bench run apply on the status revision (refused then valid colour), and
+       ``make status-multicycle-proof``, whose assertion allows the clear in APPLY_CHECK
+   * - C-3
+     - The interface bounds every status copy at 16 ``ring_clk`` cycles. The snapshot that the
+       paint side holds while the ring domain is in reset is the first copy after it. A refused
+       colour applied during a ring reset alone of 1 us, after a paint reset, showed 0 at the
+       first read after the ring reset while the paint side had held 1 for about 50 ring cycles.
+       This holds for every status copy of every revision.
+     - low
+     - The interface now says that the first copy after a ring reset alone can be as old as that
+       reset, and that the bound holds again from the next copy. No design change.
+     - none by a bench run; the statement is the interface's (section Registers)
+   * - C-4
+     - *Shingle-PG interface* and the verification notes had nothing on the status revision: no
+       ID 0x53504706 and no row for STATUS bit 6, so a bench could not be written from them.
+     - medium
+     - The interface has a section on the revision with its ID, the bit's row, its relation to
+       CONFIG_ERROR and an example, and the verification notes describe its cases.
+     - the bench's ID and STATUS checks for the revision (``eco/colour_status_bench.patch``)
    * - P-1
      - Proposal to lock the size at 105,000 cells, because a ceiling of twice the plan cannot
        catch a netlist far above it.

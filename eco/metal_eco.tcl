@@ -784,6 +784,8 @@ dict for {port loads} $port_loads {
   set other_low {}
   foreach entry [repeater_tree [dict get $sources $port]] {
     lassign $entry net polarity
+    # A port's own net keeps its buffer as its only load
+    if {[llength [$net getBTerms]]} continue
     if {[upper_shapes $net]} {
       if {!$polarity} {
         lappend same_high $net
