@@ -150,7 +150,7 @@ test_spare_check: status-eco
 	@echo "spare check with a taken flop that drives a gate: FAIL, as expected"
 
 # The project's own checks on the status change
-.PHONY: status-signoff-run status-frozen status-clock-checks status-check-route status-early status-scan status-xcheck \
+.PHONY: status-signoff-run status-frozen status-frozen-final status-clock-checks status-check-route status-early status-scan status-xcheck \
   status-equivalence status-supply-check status-handoff status-check-handoff status-routed-image test_status_sdc
 
 status-signoff-run: status-gds status-synth
@@ -161,6 +161,15 @@ STATUS_FROZEN_OUT ?= $(BUILD)/signoff_frozen_status
 
 status-frozen: status-gds
 	signoff run $(STATUS_SIGNOFF) $(STATUS_SIGNOFF_VARS) --only frozen --out $(STATUS_FROZEN_OUT)
+
+# Both metal changes on the final revision: the same frozen check against the final revision's
+# final DEF, and the wire pieces that each mask gains and loses against it
+STATUS_FROZEN_FINAL_OUT ?= $(BUILD)/signoff_frozen_status_final
+
+status-frozen-final: status-gds
+	signoff run $(STATUS_SIGNOFF) -D build=$(STATUS_BUILD) -D flow=$(STATUS_FLOW) -D start=$(MOD_FLOW)/final/$(MOD_TOP).def \
+	  --only frozen --out $(STATUS_FROZEN_FINAL_OUT)
+	$(PYTHON) scripts/route_diff.py --layers $(MOD_FLOW)/final/$(MOD_TOP).def $(STATUS_FLOW)/final/$(FLOW_TOP).def
 
 # The sign-off's early checks of constraints and taps on the change's DEF before its route
 STATUS_EARLY_OUT ?= $(BUILD)/signoff_early_status

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Lists the signal nets whose pins or routes differ between two DEF files of one block."""
+"""Lists the signal nets whose pins or routes differ between two DEF files of one block, or the
+changed wire pieces of each mask."""
 import argparse
 import re
 import sys
@@ -41,13 +42,40 @@ def split(lines):
     return pins, wires
 
 
+VIA_LAYERS = re.compile(r'\b(Via[1-4]|TopVia[12])\w*')
+
+
+def layer_wires(nets):
+    """Wire pieces of every net, whatever its name, by the layer and via that they use."""
+    pieces = {}
+    for lines in nets.values():
+        for wire in split(lines)[1]:
+            wire = re.sub(r'^\s*(\+ ROUTED|NEW)\s+', '', wire).rstrip(';').strip()
+            if not wire:
+                continue
+            for layer in {wire.split()[0]} | set(VIA_LAYERS.findall(wire)):
+                pieces.setdefault(layer, set()).add(wire)
+    return pieces
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('start')
     parser.add_argument('final')
+    parser.add_argument('--layers', action='store_true', help='count the changed wire pieces of each mask instead')
     args = parser.parse_args()
     start = read_nets(args.start)
     final = read_nets(args.final)
+
+    if args.layers:
+        start_pieces = layer_wires(start)
+        final_pieces = layer_wires(final)
+        for layer in sorted(set(start_pieces) | set(final_pieces)):
+            before = start_pieces.get(layer, set())
+            after = final_pieces.get(layer, set())
+            state = 'changed' if before != after else 'unchanged'
+            print(f'{layer}: {len(before - after)} pieces gone, {len(after - before)} new, {state}')
+        return
 
     changed = 0
     for name in sorted(final):
