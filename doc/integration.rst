@@ -3,9 +3,10 @@ Shingle-PG integration notes
 ============================
 
 Shingle-PG is handed to chip integration as one flat hard block, ``shingle_pg``, with twelve
-texel SRAMs inside, in four revisions: the base revision, its revision 1.1 (``shingle_pg_idle``),
-the final revision with the modulate colour (``shingle_pg_modulate``) and the final revision's
-metal change (``shingle_pg_modulate_metal``). All have the module name ``shingle_pg``, the same
+texel SRAMs inside, in five revisions: the base revision, its revision 1.1 (``shingle_pg_idle``),
+the final revision with the modulate colour (``shingle_pg_modulate``), the final revision's
+metal change (``shingle_pg_modulate_metal``) and its second metal change
+(``shingle_pg_modulate_status``). All have the module name ``shingle_pg``, the same
 ports, outline, pins and power grid, so a chip can take any of them. This note lists the views, and
 what the chip must provide at the block's pins, clocks, resets and supplies. The ports and their behaviour are defined in *Shingle-PG
 interface*, section Ports, which is the pin list of the block. The outline, the pin sides and
@@ -231,6 +232,33 @@ new wires (``clk`` mean arrival 1.552 ns slow, port registers within 0.316 ns, l
 sink 1.955 ns, from ``make metal-clock-checks``). Its timing views and constraints are its own,
 in ``build/handoff/shingle_pg_modulate_metal/``. Its constraints add one multicycle path inside
 the block, from the colour's registers to the error flag, which no port sees.
+
+
+Status revision
+===============
+
+Revision ``shingle_pg_modulate_status`` is the metal revision with a second change of the same
+masks, Metal1 to Metal4 and their vias. Every cell, the clock tree, the base layers, Metal5,
+TopMetal1 and their vias are the metal revision's and so the final revision's, and a chip takes it
+in place of either without other changes. Both metal changes go to one metal respin of the final
+revision, whose base layers stay as they are.
+
+=====================================  ==========================  ==========================
+Item                                   Metal revision              Status revision
+=====================================  ==========================  ==========================
+ID register                            0x53504703                  0x53504706
+STATUS bit 6                           reads 0                     COLOUR_ERROR, set by an
+                                                                   apply of a colour with red,
+                                                                   green or blue above alpha
+``clk`` mean arrival, slow             1.552 ns                    1.563 ns
+Latest ``clk`` sink, slow              1.955 ns                    1.968 ns
+Port registers from the mean, slow     within 0.316 ns             within 0.299 ns
+=====================================  ==========================  ==========================
+
+The clock figures come from ``make status-clock-checks``. The revision's timing views and
+constraints are its own, in ``build/handoff/shingle_pg_modulate_status/``. Its constraints add a
+second multicycle path inside the block, from the colour's registers to the refused colour's
+register, which no port sees.
 
 
 Faster grade

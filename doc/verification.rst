@@ -1009,3 +1009,109 @@ After commit 264af55, which run 048 signed off, the case's sweep was changed fro
 11 cycles at fabric latencies of 0 to 2 to the late row above, and the patches' bench sections were rebuilt to apply without offsets. Their
 RTL sections, and so every design's RTL, are unchanged. Every run of all six designs passed on
 the final bench in ``signoff run --only design,bench``.
+
+
+Release 1.6
+===========
+
+Status revision
+---------------
+
+Revision ``shingle_pg_modulate_status`` reports a refused colour in STATUS.COLOUR_ERROR (bit 6)
+beside CONFIG_ERROR, and its ID reads 0x53504706. Its bench is the metal revision's with
+``eco/colour_status_bench.patch`` on top. The model sets bit 6 of header word 8 for every colour
+with red, green or blue above alpha, so the check of each case's STATUS compares bit 6 as well,
+and every other STATUS read of the bench expects it clear where the applied colour is
+premultiplied. The headers of ``modulate_unpremultiplied`` and of the three cases above alpha
+change from 0x04 to 0x44, and the four runs that read the ID expect the new value.
+
+The premultiplied trial of run ``modulate`` ends with seven applies on the texture of
+``modulate_equal_alpha``. Each STATUS read must equal the whole word, so each bit is seen set and
+cleared by an apply, and COLOUR_ERROR is seen cleared by an apply that is refused for its pitch
+alone. The first two rows are the interface's example.
+
+==========================  ==========  =========  ==========
+Apply                       MODULATE    TEX_PITCH  STATUS
+==========================  ==========  =========  ==========
+``status_colour_refused``   0x80818080  64         0x00000065
+``modulate_equal_alpha``    0x80808080  64         0x00000021
+``status_pitch_refused``    0x80808080  32         0x00000025
+``status_colour_refused``   0x80818080  64         0x00000065
+``status_pitch_refused``    0x80808080  32         0x00000025
+``status_both_refused``     0x80818080  32         0x00000065
+``modulate_equal_alpha``    0x80808080  64         0x00000021
+==========================  ==========  =========  ==========
+
+The reset runs end with sweeps across the status snapshot, with ``status_colour_refused`` applied
+first. Each trial restarts the snapshot's four-phase cycle with a paint reset, then starts the
+reset under test 0.3 to 300 ns later in steps of 0.93 ``clk`` cycles, 52 trials over more than
+one cycle of the snapshot (about 220 ns). A STATUS read is offered so that the ring takes it in
+the first ring cycle after the release (at the first ring edge after a paint reset, or once
+``ring_in_ready`` rises after a ring reset), and a second read follows once the copy has caught
+up. APPLIED, CONFIG_ERROR and COLOUR_ERROR must all read 1 after a reset alone and all 0 after
+both.
+
+================  ====================================================  =======================
+Run               Sweeps                                                Also read
+================  ====================================================  =======================
+``resets_paint``  paint reset alone                                     during the reset
+``resets_ring``   ring reset alone; ring reset, then a paint reset      while the paint side is
+                  from 1 ns after its release                           in reset
+``resets_both``   both, released together; both, with the ring          while the paint side is
+                  released 200 ns before the paint side                 in reset
+================  ====================================================  =======================
+
+A ring reset alone can't show a lost ring copy by itself. The paint side keeps its request high
+through the ring reset, so the ring copies the paint side's bit at the first edge after its
+register file leaves reset, one edge before ``ring_in_ready`` rises. The second sweep of
+``resets_ring`` holds that copy off with the paint reset behind it, and the second sweep of
+``resets_both`` does the same for the clear of both resets. That every cycle of the transfer is
+reached rests on the sweep's length against the snapshot's cycle, since the snapshot's phase is
+not visible at the ports.
+
+Each check below was shown to fail on a bad input. The faulty copies ran in a Verilator build of
+our own with the same sources and options as the sign-off's, each fault chosen by a plusarg in a
+scratch copy of ``config_sync.sv`` and ``ring_node.sv``. With no fault chosen all twelve runs
+passed. The bench stops after 40 errors.
+
+=============================================  ===========================  ================================
+Fault                                          Runs that fail               First failure
+=============================================  ===========================  ================================
+colour bit never set                           4 (resets, modulate)         ``modulate_unpremultiplied``
+                                                                            reads 0x25, expected 0x65
+ring copy cleared by a ring reset alone        1 (``resets_ring``)          first cycle after a ring
+                                                                            reset with a paint reset behind
+paint bit cleared by a paint reset alone       2                            paint reset alone
+paint bit kept through both resets             1                            both resets, first cycle
+                                                                            after the release
+bit set by any invalid configuration           2 (formats, modulate)        ``format_bad_pitch`` reads
+                                                                            0x65, expected 0x25
+snapshot bit cleared by a paint reset          1                            during a paint reset
+ring copy kept through both resets             1                            ring released 200 ns first
+refused texture keeps an old colour bit        1 (modulate)                 ``status_pitch_refused``
+revision field 0x03                            4                            ID reads 0x53504703
+bit in position 7                              4                            STATUS reads 0xa5
+=============================================  ===========================  ================================
+
+Without the second sweeps, all 52 trials of the plain ring-reset sweep passed with the ring copy
+cleared by a ring reset alone, and the plain sweep of both resets passed with the ring copy kept
+through them. The second sweeps were added for these two faults.
+
+==================  ====================================================================
+Check               Result on the status revision's RTL (eco/colour_status_bench.patch)
+==================  ====================================================================
+Bench               12 of 12 runs, 3.0 pixels a cycle, hit latency 17, 7.7 s of
+                    simulation
+Coverage            100% of 1,370 lines, 99.8% of 505 branches (the else at
+                    ``coord_unit.sv`` line 124 missed)
+Mutants             28 of 30 and 19 of 20 on control. Survivors 15, 22 and 92 are the
+                    metal revision's (section Surviving mutants); no mutant was drawn in
+                    the new logic
+==================  ====================================================================
+
+The two-cycle path of the refused colour's register is proved with the colour check's proof on
+the revision's ``config_sync.sv`` (``make status-multicycle-proof``): beside the colour's
+assertion, ``colour_error`` must hold in every cycle outside APPLY_CHECK and APPLY_START while
+``rst_both_n`` is high. ``make test_status_multicycle_proof`` lets the register take the
+comparison in every cycle and fails. The four-state check now reads STATUS and ID over the ring
+after the apply, on every revision, and fails on an unknown bit in the response.
