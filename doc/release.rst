@@ -1,6 +1,22 @@
 =======================
-Shingle-PG release 1.5
+Shingle-PG release 1.6
 =======================
+
+Release 1.6 adds revision ``shingle_pg_modulate_status``, a second change of the final
+revision's lower metal masks, for the tapeout in which the final revision's base layers are
+frozen first. It is the metal revision with STATUS bit 6, COLOUR_ERROR, which tells a refused
+MODULATE colour apart from every other invalid configuration, and it reads ID 0x53504706. The bit
+takes three registers, so the metal stage now takes spare flops: a spare flop is free while its
+data input is tied and its output drives only the next scan input of its chain, and a change
+keeps its clock, scan and output nets (finding S-1 of *Shingle-PG design review*, closed). The
+change is made on the metal revision's routed database in Metal1 to Metal4 and Via1 to Via3
+alone, with no cell added, removed, resized or moved, so both metal changes go to one metal
+respin of the final revision. The metal revision's stage, run again with the generalized
+scripts, gives its released DEF and GDS byte for byte, and the six released designs are built as
+released.
+
+Release 1.5
+===========
 
 Release 1.5 adds the single-lane derivative, ``shingle_pg_single``, for the family's entry part,
 whose smaller panel needs one pixel a cycle at 158.4 MHz and whose die has a slot of at most
@@ -84,7 +100,7 @@ Everything is built from the repository by make. Nothing that the table lists is
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 14 14 14 14 14 14
+   :widths: 16 12 12 12 12 12 12 12
 
    * - Deliverable
      - Base revision
@@ -93,6 +109,7 @@ Everything is built from the repository by make. Nothing that the table lists is
      - Metal revision
      - Faster grade
      - Derivative
+     - Status revision
    * - RTL
      - ``rtl/``
      - ``build/idle/src/rtl/``, the base with ``eco/idle.patch`` (``make idle-src``)
@@ -104,6 +121,8 @@ Everything is built from the repository by make. Nothing that the table lists is
        fast-src``)
      - ``build/single/src/rtl/``, the metal revision's with ``eco/single.patch``, at the lane
        count of ``build/single/design.json`` (``make single-src``)
+     - ``build/status/src/rtl/``, the metal revision's with ``eco/colour_status.patch``
+       (``make status-src``)
    * - Layout (GDS)
      - ``make gds``
      - ``make idle-gds``, the ECO stage on the base's final database
@@ -111,6 +130,7 @@ Everything is built from the repository by make. Nothing that the table lists is
      - ``make metal-gds``, the metal stage on the final revision's final database
      - ``make fast-gds``
      - ``make single-gds``
+     - ``make status-gds``, the metal stage on the metal revision's final database
    * - Hand-off views: GDS, LEF abstract, routed netlist, Liberty and SPEF for each corner,
        plain SDC for each mode and corner
      - ``make handoff``, into ``build/handoff/shingle_pg/``
@@ -119,6 +139,7 @@ Everything is built from the repository by make. Nothing that the table lists is
      - ``make handoff``, into ``build/handoff/shingle_pg_modulate_metal/``
      - ``make handoff``, into ``build/handoff/shingle_pg_fast/``
      - ``make handoff``, into ``build/handoff/shingle_pg_single/``
+     - ``make handoff``, into ``build/handoff/shingle_pg_modulate_status/``
    * - Sign-off
      - ``signoff run signoff/shingle_pg.toml``
      - ``signoff run signoff/shingle_pg_idle.toml``
@@ -126,7 +147,9 @@ Everything is built from the repository by make. Nothing that the table lists is
      - ``make metal-signoff-run``
      - ``make fast-signoff-run``
      - ``make single-signoff-run``
-   * - All six from a clean checkout, with every check
+     - ``make status-signoff-run``
+   * - All seven from a clean checkout, with every check
+     - ``make signoff``
      - ``make signoff``
      - ``make signoff``
      - ``make signoff``
@@ -145,7 +168,10 @@ compares its supply wires with the final revision's. The faster grade's sign-off
 outline, pins, pin order and TopMetal1 to the base's final DEF, and ``make fast-supply-check``
 compares its supply wires with the base's. The derivative has an outline of its own, so its
 sign-off holds nothing to another layout, and ``make single-check-floorplan`` checks its
-floorplan rules.
+floorplan rules. The status revision's sign-off holds every cell, the clock tree, the base
+layers, Metal5, TopMetal1 and their vias to the metal revision's final DEF, ``make
+status-frozen-final`` holds them to the final revision's as well, and ``make status-supply-check``
+compares its supply wires with the metal revision's.
 
 Status
 ======
