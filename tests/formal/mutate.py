@@ -81,6 +81,125 @@ MUTANTS = {
          "      end\n"),
     ],
 
+    # pixel_output, the derivative's lane 0: entry 1's presence bit stuck at 1
+    13: [
+        ("pixel_output.sv",
+         "    logic        stored_pixel;\n",
+         "    (* keep *) logic        stored_pixel;\n"),
+        ("pixel_output.sv",
+         "    assign entry_pixel[i] = stored_pixel;\n",
+         "    assign entry_pixel[i] = stored_pixel | 1'(i == 1);\n"),
+    ],
+
+    # pixel_output, the derivative's lane 0: the head's presence bit stuck at 1
+    94: [
+        ("pixel_output.sv",
+         "    logic        stored_pixel;\n",
+         "    (* keep *) logic        stored_pixel;\n"),
+        ("pixel_output.sv",
+         "  assign head_pixel = stored ? stored_head_pixel : push_pixel;\n",
+         "  assign head_pixel = 1'b1;\n"),
+    ],
+
+    # bank_sram, the derivative's lane 0: bank 3's A_MEN stuck at 1
+    24: [
+        ("bank_sram.sv",
+         "module bank_sram (",
+         "module bank_sram #(\n  parameter bit MUTANT = 1'b0\n) ("),
+        ("bank_sram.sv",
+         "  assign memory_enable = enable & ~scan_en;\n",
+         "  assign memory_enable = MUTANT ? 1'b1 : (enable & ~scan_en);\n"),
+        ("paint_lane.sv",
+         "    bank_sram u_bank (",
+         "    bank_sram #(.MUTANT(bank == 3)) u_bank ("),
+    ],
+
+    # Not of the draw. The opposite faults of 13 and 94, and bank 3 enabled for its writes only,
+    # which the ports show. The proofs of 13, 94 and 24 must reject them.
+    "entry_pixel_low": [
+        ("pixel_output.sv",
+         "    logic        stored_pixel;\n",
+         "    (* keep *) logic        stored_pixel;\n"),
+        ("pixel_output.sv",
+         "    assign entry_pixel[i] = stored_pixel;\n",
+         "    assign entry_pixel[i] = stored_pixel & 1'(i != 1);\n"),
+    ],
+    "head_pixel_low": [
+        ("pixel_output.sv",
+         "    logic        stored_pixel;\n",
+         "    (* keep *) logic        stored_pixel;\n"),
+        ("pixel_output.sv",
+         "  assign head_pixel = stored ? stored_head_pixel : push_pixel;\n",
+         "  assign head_pixel = 1'b0;\n"),
+    ],
+    "bank_read_off": [
+        ("bank_sram.sv",
+         "module bank_sram (",
+         "module bank_sram #(\n  parameter bit MUTANT = 1'b0\n) ("),
+        ("bank_sram.sv",
+         "  assign memory_enable = enable & ~scan_en;\n",
+         "  assign memory_enable = (MUTANT ? write : enable) & ~scan_en;\n"),
+        ("paint_lane.sv",
+         "    bank_sram u_bank (",
+         "    bank_sram #(.MUTANT(bank == 3)) u_bank ("),
+    ],
+
+    # Not of the draw. The walker leaves the first pixel out of every group, and a replayed lookup
+    # loses its pixel bit. The proofs of lane 0's pixel bit must reject them.
+    "first_pixel_off": [
+        ("span_walker.sv",
+         "      group_mask[k] = group_valid & (remaining > 12'(k));\n",
+         "      group_mask[k] = group_valid & (remaining > 12'(k + 1));\n"),
+    ],
+    "replay_pixel_low": [
+        ("tag_lookup.sv",
+         "  assign replay_pixel = history[1].pixel;\n",
+         "  assign replay_pixel = 1'b0;\n"),
+    ],
+
+    # Not of the draw. The lane's valid and present masks take a tag write one cycle after it
+    # stands in the write register, while the tile copy and the bypass keep their timing. The
+    # lookup proof must reject it.
+    "mask_late": [
+        ("tag_lookup.sv",
+         "  logic        tag_clk;\n",
+         "  logic        tag_clk;\n"
+         "  logic [15:0] mask_select;\n"
+         "  logic        mask_clear;\n"
+         "  logic        mask_present;\n"
+         "  logic        mask_valid;\n"),
+        ("tag_lookup.sv",
+         "  // Tag copy, written from the write register at the end of its cycle\n",
+         "  always_ff @(posedge clk or negedge rst_n) begin\n"
+         "    if (!rst_n) begin\n"
+         "      mask_select <= 16'd0;\n"
+         "      mask_clear <= 1'b0;\n"
+         "    end else begin\n"
+         "      mask_select <= tag_write_select;\n"
+         "      mask_clear <= tag_write_clear;\n"
+         "    end\n"
+         "  end\n"
+         "\n"
+         "  always_ff @(posedge clk) begin\n"
+         "    mask_present <= tag_write_present;\n"
+         "    mask_valid <= tag_write_valid;\n"
+         "  end\n"
+         "\n"
+         "  // Tag copy, written from the write register at the end of its cycle\n"),
+        ("tag_lookup.sv",
+         "    .enable((|tag_write_select) | tag_write_clear),\n",
+         "    .enable((|tag_write_select) | tag_write_clear | (|mask_select) | mask_clear),\n"),
+        ("tag_lookup.sv",
+         "        if (tag_write_select[slot]) begin\n"
+         "          tag_present[slot] <= tag_write_present;\n"
+         "          tag_valid[slot] <= tag_write_valid;\n"
+         "        end else if (tag_write_clear) begin\n",
+         "        if (mask_select[slot]) begin\n"
+         "          tag_present[slot] <= mask_present;\n"
+         "          tag_valid[slot] <= mask_valid;\n"
+         "        end else if (mask_clear) begin\n"),
+    ],
+
     # Not of the draw. The final revision's allocation registers clocked whenever a tile is
     # picked, where the registers load only on an allocation. The proof must reject it, which
     # shows that it reads each clock gate's enable.
