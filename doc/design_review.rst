@@ -388,11 +388,11 @@ model or check that covers the case.
      - The masks drop a slot in the cycle in which its write stands in the write register, and the
        bypass then compares the written tag and its state alone. The RTL did so; the
        specification now says it.
-     - bench run misses, whose case ``replace_valid`` replaces a VALID victim while both tiles
-       are looked up, with the last row of the first tile 20 to 51 cycles late. A fault that
-       updates the masks a cycle late fails it at two lanes. At one and three lanes the
-       lookups of the new tile land a cycle away from the window, so no run reaches it there
-       (section Release 1.5 of the verification)
+     - ``make lookup-proof``, k-induction at every lane's lookup with the tag store and the
+       fill bus, at three lanes and at one lane: every lookup hits a slot exactly when the slot
+       holds its tile as VALID, the cycle after the write register takes a new tile included.
+       ``make test_lookup_proof`` fails with masks a cycle late at both counts. Bench run misses
+       (``replace_valid``) fails that fault at two lanes
    * - G-3
      - The budget table said that every AXI input goes straight into a register, with one
        exception. Read literally, ``axi_arvalid`` could not fall on the edge after its transfer,

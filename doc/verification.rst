@@ -1115,3 +1115,82 @@ assertion, ``colour_error`` must hold in every cycle outside APPLY_CHECK and APP
 ``rst_both_n`` is high. ``make test_status_multicycle_proof`` lets the register take the
 comparison in every cycle and fails. The four-state check now reads STATUS and ID over the ring
 after the apply, on every revision, and fails on an unknown bit in the response.
+
+Survivors of the derivative
+---------------------------
+
+Survivors 13, 94 and 24 of the derivative's mutants check are now proved equal to its RTL at one
+lane (``make survivor-proofs``). At one lane the top connects lane 0's output FIFO straight to
+``pix_valid``, ``pix_mask[0]`` and ``pix_data``, so 13 and 94 are proved at ``pixel_output`` with
+the top's depth of eight groups. The inputs are free, except that ``scan_en`` is low and every
+push carries lane 0's pixel. Two more proofs on the derivative's copy back that second condition:
+the walker and the broadcast set lane 0's bit in every group they send, and the lane with its
+decision loop, the filter and the modulate stage push only groups with that bit. The FIFO miters
+are proved by ABC's PDR on the outputs alone, because the claim that every stored entry holds a
+pixel spans the pointers.
+
+Survivor 24 holds bank 3's ``A_MEN`` high. Its data reaches the ports only through the capture at
+the SRAM pins, the gather stage and a confirmed group, so it is proved at the lane with
+``group_control`` (``tests/formal/lane_loop.sv``), with the quad compared as the filter's input
+register takes it. Each SRAM is modelled by its output register as the kit's behavioural model
+has it, with every mask bit set and BIST off, and a read loads a value that both copies share.
+That stands for equal arrays, so the miter also claims in every cycle that both copies write
+alike and read one address. k-induction at depth 6 with smtbmc and Z3 proves it, with every
+register equal except bank 3's output, its capture and the quad registers. With ``scan_en`` high
+the copies differ, since the mutant's bank then works during shift. That shows only at the SRAM
+pins, and no check of ours covers an SRAM's enable during shift. ``make test_survivor_proofs``
+must fail on faults that the ports show, and it does.
+
+==============================  ======  ======================================================
+Run                             Time    Result
+==============================  ======  ======================================================
+``make survivor-proofs``        365 s   13 PASS (PDR, 153 s), 94 PASS (PDR, 128 s), 24 PASS
+                                        (k-induction, 76 s), lane 0's pixel bit PASS at the
+                                        walker and at the lane (PDR, 1 s or less each)
+``make test_survivor_proofs``   15 s    FAIL for entry 1's and the head's presence bit stuck at
+                                        0 (steps 5 and 2), bank 3 enabled for writes only (step
+                                        5), the walker leaving out lane 0's pixel (step 8) and a
+                                        replay losing it (step 12)
+==============================  ======  ======================================================
+
+A PDR run on survivor 24's outputs without the register claims stopped undecided at its
+1,200 s limit in frame 8, and is not a target. The derivative's check of release 1.5 also left
+survivor 104 of the control draw, ``load_snapshot`` held at 1 in the logic of
+``snapshot_spans``, which the section Single-lane derivative did not name. The snapshot of the
+span count then reloads in every cycle, and the ring side copies it with the synchronized
+request, so a read can show a count a few cycles fresher than the held snapshot. From the RTL we
+expect no run to see it, since every count the bench reads has settled, but no proof of ours
+covers it and it stays a survivor.
+
+Lookups after a tag write
+-------------------------
+
+``make lookup-proof`` proves that every lookup sees the tags as the tag store broadcast them, on
+the final revision's copy at three lanes and on the derivative's at one lane (finding G-2). The
+harness (``tests/formal/lookup_harness.sv``) holds the tag store, the fill bus and every lane's
+``tag_lookup``, with quads, fold phases and fill writes free. Allocations and completions are
+free within the tag store's own rules, and no completion comes at an apply. The paint reset is
+held for LANES + 2 cycles and then released. A reference table takes each broadcast write
+LANES + 1 cycles after it leaves the tag store, when it stands in every lane's write register. In
+every later cycle each corner must hit a slot exactly when that slot holds the corner's tile as
+VALID, in the write register or in the table. That includes the cycle after the write register
+takes a new tile: the lookup hits the slot with the new tile only when it is VALID, and never
+with the old one. Claims that the write register and the tag copy follow the reference make the
+proof inductive at depth 6 (smtbmc, Z3), and cover statements reach the review's case, a VALID
+tile replaced and a lookup of the old or the new tile in the next cycle. The bank address
+(``hit_slot``) is not covered, since it needs unique tiles.
+
+``make test_lookup_proof`` plants masks that take a write a cycle late. A bounded check of the
+lookup's own claims then fails at both lane counts, first on a tile that turns VALID in the write
+register and misses in the next cycle, which is not the replacement case itself.
+
+==========================  ======  ==========================================================
+Run                         Time    Result
+==========================  ======  ==========================================================
+``make lookup-proof``       269 s   three lanes PASS (250 s), cover PASS (12 s); one lane PASS
+                                    (22 s), cover PASS (5 s)
+``make test_lookup_proof``  44 s    FAIL at step 12 at three lanes, at step 8 at one lane
+==========================  ======  ==========================================================
+
+PDR on an earlier form of the harness without those claims stopped undecided at 1,200 s in
+frame 15. Each target ran on a machine shared with other jobs.
