@@ -76,6 +76,22 @@ shingle_pg_modulate_metal,setup_slack_ns,0.347132
 shingle_pg_modulate_metal,synth_cells,75079
 shingle_pg_modulate_metal,timed_endpoints,41992
 shingle_pg_modulate_metal,wire_length_um,4.82243e+06
+shingle_pg_modulate_status,bench_hit_latency_cycles,17
+shingle_pg_modulate_status,bench_hit_pixels_per_cycle,3
+shingle_pg_modulate_status,cell_area_um2,1.41188e+06
+shingle_pg_modulate_status,core_area_um2,2.99719e+06
+shingle_pg_modulate_status,die_area_um2,3.03019e+06
+shingle_pg_modulate_status,excepted_endpoints,5418
+shingle_pg_modulate_status,exceptions,24
+shingle_pg_modulate_status,hold_slack_ns,0.090228
+shingle_pg_modulate_status,max_delays_ns,6.3
+shingle_pg_modulate_status,multicycles,3
+shingle_pg_modulate_status,period_ns,6.313
+shingle_pg_modulate_status,power_mw,135.383
+shingle_pg_modulate_status,setup_slack_ns,0.285212
+shingle_pg_modulate_status,synth_cells,75097
+shingle_pg_modulate_status,timed_endpoints,41998
+shingle_pg_modulate_status,wire_length_um,4.83694e+06
 shingle_pg_single,bench_hit_latency_cycles,17
 shingle_pg_single,bench_hit_pixels_per_cycle,1
 shingle_pg_single,cell_area_um2,754908
