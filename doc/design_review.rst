@@ -550,7 +550,8 @@ model or check that covers the case.
      - The register takes the comparison in APPLY_START, as the error flag does, so the path has
        two cycles. ``constraints/status.sdc`` gives it as a multicycle path and finds the register
        by its output net, and the colour check's proof also asserts that the register holds
-       outside APPLY_START. The specification now says so.
+       outside APPLY_START. The specification now says so. A placement by timing was not added,
+       since with two cycles every new path keeps at least +1.752 ns of setup (run 049).
      - ``make status-multicycle-proof`` and its failing case ``make test_status_multicycle_proof``,
        ``make test_status_sdc``, the sign-off's slack check
    * - C-2
