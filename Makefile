@@ -71,7 +71,7 @@ METAL_CHECKS = metal-signoff-run metal-clock-checks metal-scan metal-xcheck meta
   metal-multicycle-proof test_metal_multicycle_proof
 FAST_CHECKS_SIGNOFF = fast-signoff-run fast-clock-checks fast-check-floorplan fast-scan fast-xcheck fast-equivalence \
   fast-supply-check fast-multicycle-proof test_fast_multicycle_proof fast-span-proof test_fast_span_proof test_fast_sdc
-STATUS_CHECKS_SIGNOFF = status-signoff-run status-clock-checks status-scan status-xcheck status-equivalence status-supply-check \
+STATUS_CHECKS_SIGNOFF = status-signoff-run status-clock-checks status-check-floorplan status-scan status-xcheck status-equivalence status-supply-check \
   status-multicycle-proof test_status_multicycle_proof test_spare_check test_status_sdc status-frozen-final
 SINGLE_CHECKS_SIGNOFF = single-signoff-run single-clock-checks single-check-floorplan single-scan single-xcheck \
   single-equivalence single-multicycle-proof test_single_multicycle_proof test_single_sdc survivor-proofs \

@@ -150,7 +150,7 @@ test_spare_check: status-eco
 	@echo "spare check with a taken flop that drives a gate: FAIL, as expected"
 
 # The project's own checks on the status change
-.PHONY: status-signoff-run status-frozen status-frozen-final status-clock-checks status-check-route status-early status-scan status-xcheck \
+.PHONY: status-signoff-run status-frozen status-frozen-final status-check-floorplan status-clock-checks status-check-route status-early status-scan status-xcheck \
   status-equivalence status-supply-check status-handoff status-check-handoff status-routed-image test_status_sdc
 
 status-signoff-run: status-gds status-synth
@@ -176,6 +176,13 @@ STATUS_EARLY_OUT ?= $(BUILD)/signoff_early_status
 
 status-early: status-eco
 	signoff run $(STATUS_SIGNOFF) $(STATUS_SIGNOFF_VARS) --early $(STATUS_WORK)/patched.def --out $(STATUS_EARLY_OUT) -j $(THREADS)
+
+# The floorplan rules on the final layout, with the spares that the metal changes took counted and
+# the registers on spare flops found by their output nets
+status-check-floorplan: status-final
+	mkdir -p $(STATUS_FLOW)/reports
+	$(FLOORPLAN_CHECK) --spare-reach 141 --netlist $(STATUS_FLOW)/synth/$(FLOW_TOP).v $(STATUS_FLOW)/final/$(FLOW_TOP).def \
+	  > $(STATUS_FLOW)/reports/check_floorplan.txt; status=$$?; cat $(STATUS_FLOW)/reports/check_floorplan.txt; exit $$status
 
 status-clock-checks: status-final
 	$(STATUS_MAKE) clock_checks
@@ -229,7 +236,7 @@ test_status_sdc: status-final
 # and the route, frozen-layer, supply and equivalence checks. Its function checks run with the
 # other revisions' (SIDE_CHECKS).
 STATUS_CI_CHECKS ?= status-multicycle-proof test_status_multicycle_proof status-early test_spare_check test_status_sdc \
-  status-check-route status-frozen status-supply-check status-equivalence
+  status-check-route status-frozen status-check-floorplan status-supply-check status-equivalence
 
 .PHONY: status-checks
 status-checks:

@@ -85,7 +85,7 @@ def read_lef(paths):
 
 def read_def(path):
     design = {"rows": [], "components": {}, "pins": {}, "special_layers": set(),
-              "net_layers": set(), "connected": set(), "units": None, "die": None}
+              "net_layers": set(), "connected": set(), "outputs": {}, "units": None, "die": None}
     section = None
     for statement in statements(path):
         words = statement.split()
@@ -134,6 +134,8 @@ def read_def(path):
             for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement):
                 if instance != "PIN":
                     design["connected"].add((unescape(instance), pin))
+                    if pin == "Q":
+                        design["outputs"][unescape(instance)] = unescape(words[1])
     if design["units"] is None or design["die"] is None:
         raise CheckError(f"{path} has no UNITS or DIEAREA")
     return design
@@ -344,6 +346,12 @@ def main():
     rule("utilization", failures, figures)
 
     # Reach of the spare groups
+    # A metal change puts a register onto a spare flop, whose output net takes the register's name
+    stand_ins = {}
+    for name, net in design["outputs"].items():
+        component = design["components"].get(name)
+        if SPARE.match(name) and component and SCAN_FLOP.search(component["master"]) and not net.startswith("scan_"):
+            stand_ins[net] = name
     if groups or args.spare_reach is not None:
         zones = {}
         centres = []
@@ -356,8 +364,12 @@ def main():
             rule("spares", ["no spare cells in the layout"], "")
         else:
             reach, x, y = farthest_site(row_boxes, centres, 1.92)
-            text = (f"{len(centres)} groups ({summary}), {spare_cells} cells; the farthest row site, at "
-                    f"{x:.0f} {y:.0f} um, lies {reach:.0f} um from a group's centre")
+            taken = [name for name in design["components"] if SPARE.match(name)
+                     and ((name, "Y") in design["connected"] or (name, "X") in design["connected"]
+                          or name in stand_ins.values())]
+            text = (f"{len(centres)} groups ({summary}), {spare_cells} cells"
+                    + (f", {len(taken)} of them taken by metal changes" if taken else "")
+                    + f"; the farthest row site, at {x:.0f} {y:.0f} um, lies {reach:.0f} um from a group's centre")
             # The lowest row runs beside the south banks only, so its two parts mark the strip's ends
             lowest = sorted(row for row in row_boxes if row[1] == min(box[1] for box in row_boxes))
             if len(lowest) == 2:
@@ -426,6 +438,8 @@ def main():
     flops = [name for name, master in netlist.items() if FLOP.search(master)]
     for name in flops:
         component = design["components"].get(name)
+        if component is None and name.split("$")[0] in stand_ins:
+            continue
         if component is None:
             failures.append(f"flop {name} of the netlist is missing")
         elif not SCAN_FLOP.search(component["master"]):
@@ -440,7 +454,8 @@ def main():
             if (name, pin) not in design["connected"]:
                 failures.append(f"{name} has {pin} open")
     rule("scan", failures[:20] + ([f"and {len(failures) - 20} more"] if len(failures) > 20 else []),
-         f"{len(scan)} scan flops, each with SCD and SCE connected")
+         f"{len(scan)} scan flops, each with SCD and SCE connected"
+         + (f", {len(stand_ins)} registers on spare flops" if stand_ins else ""))
 
     failed = 0
     for name, failures, passed in results:
