@@ -1022,9 +1022,10 @@ clear the flop in mid-shift. A change that needs an asynchronous reset taps the 
 reset, which ``test_mode`` holds inactive in shift mode.
 
 A new path from a flop to a flop has the taken flop's clock-to-output delay and at least one
-gate, and both flops hang on leaves of the same tree. The stage reports hold on every new path at
-the fast corner. A path that misses hold gets free spare buffers ahead of its data pin, the
-nearest ones first, until it meets hold at the fast corner with setup still met at the slow one.
+gate, and both flops hang on leaves of the same tree, so hold is met without delay cells in most
+changes. The stage reports hold on every new path at the fast corner and stops on a miss. The
+status revision's new paths keep +0.192 ns. A change whose new path missed hold would have to take
+free spare buffers ahead of the data pin, the nearest first, which the stage does not do yet.
 
 Premultiplied colour check
 --------------------------
