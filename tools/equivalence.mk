@@ -37,10 +37,10 @@ eqcheck_run = cd "$$(cd $(1) && pwd -P)" && $(EQCHECK_EXE) --config job.yaml > r
 # each step passes in about a minute, and both steps make the same claim, so the chain makes it
 # for the routed netlist.
 EQUIVALENCE_VIA_SYNTH ?= 0
-# EQCHECK_SPARE_PREFIX names the spare cells of a metal change whose flops hold registers: in the
+# EQUIVALENCE_SPARE_PREFIX names the spare cells of a metal change whose flops hold registers: in the
 # routed step each such flop takes the name of the synthesized register that its output net names
 # (tools/pair_registers.py), since the checker pairs registers by instance name.
-EQCHECK_SPARE_PREFIX ?=
+EQUIVALENCE_SPARE_PREFIX ?=
 EQCHECK_FIRST = $(if $(filter 1,$(EQUIVALENCE_VIA_SYNTH)),$(FLOW_BUILD)/synth/$(FLOW_TOP).v,$(EQCHECK_NETLIST))
 
 equivalence: $(EQCHECK_DIR)/in/reference.v $(EQCHECK_NETLIST) $(FLOW_BUILD)/synth/$(FLOW_TOP).v
@@ -54,7 +54,7 @@ ifeq ($(EQUIVALENCE_VIA_SYNTH),1)
 	cp $(EQCHECK_DIR)/in/netlist.v $(EQCHECK_DIR)/routed/in/golden.v
 	cp $(EQCHECK_DIR)/in/reference.v.boxes $(EQCHECK_DIR)/routed/in/
 	$(PYTHON) tools/remove_ports.py $(EQCHECK_REMOVED_PORTS) < $(EQCHECK_NETLIST) \
-	  $(if $(EQCHECK_SPARE_PREFIX),| $(PYTHON) tools/pair_registers.py $(EQCHECK_DIR)/in/netlist.v '$(EQCHECK_SPARE_PREFIX)') \
+	  $(if $(EQUIVALENCE_SPARE_PREFIX),| $(PYTHON) tools/pair_registers.py $(EQCHECK_DIR)/in/netlist.v '$(EQUIVALENCE_SPARE_PREFIX)') \
 	  > $(EQCHECK_DIR)/routed/in/netlist.v
 	$(call eqcheck_job,tools/eqcheck_netlists.yaml.in,$(EQCHECK_DIR)/routed)
 	@($(call eqcheck_run,$(EQCHECK_DIR)/routed, of the routed netlist against the synthesized one))
