@@ -197,7 +197,7 @@ status-xcheck: status-src
 	$(STATUS_MAKE) xcheck
 
 status-equivalence: status-final status-synth
-	$(STATUS_MAKE) equivalence EQUIVALENCE_VIA_SYNTH=1 EQCHECK_SPARE_PREFIX=$(METAL_SPARE_PREFIX)
+	$(STATUS_MAKE) equivalence EQUIVALENCE_VIA_SYNTH=1 EQUIVALENCE_SPARE_PREFIX=$(METAL_SPARE_PREFIX)
 
 # The grid and TopMetal1 against the metal revision, whose own check holds them to the final revision
 status-supply-check: status-final
