@@ -55,3 +55,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,uti
 048,2026-12-25,264af55,release,0.451,0.000,0.063,0,0,754908,47683,59.9,make signoff of all six designs from a clean clone with every sign-off a release run: six SIGNOFF PASS with every record passed; 58 own steps passed and the faster grade's floorplan check open; the five three-lane revisions byte for byte as built before this release (derivative's figures in this row)
 049,2026-12-25,ef035b6,eco,1.752,0.000,0.192,,0,1411883,88917,63.2,status change's metal stage on the metal revision's final database: first complete run failed its limit check (ring copy flop 0.31 pF against 0.30) and far loads on both sides got their own repeaters; then the register cleared in APPLY_CHECK and no port net tapped after the sign-off's port-buffer item failed; new-path slack in the WNS and hold columns
 050,2026-12-25,9bd8be9,signoff,0.285,0.000,0.090,0,0,1411883,88917,63.2,status revision: SIGNOFF PASS with record written; 0 0 0 0 cells and 139 nets rerouted against the metal revision; 376 against the final revision with Metal5 and Via4 unchanged; 135.4 mW; IR 0.102%; coverage 100%/99.8%; mutants 28/30 19/20
+051,2026-12-25,31254c6,release,0.285,0.000,0.090,0,0,1411883,88917,63.2,make signoff of all seven designs from a clean clone with every sign-off a release run: seven SIGNOFF PASS with every record passed; 75 own steps passed and the faster grade's floorplan check open; the six released designs byte for byte as run 048 with frozen 8 0 0 0 33 and 0 0 0 0 248; status revision as run 050 (its figures in this row)
