@@ -1098,15 +1098,15 @@ cleared by a ring reset alone, and the plain sweep of both resets passed with th
 through them. The second sweeps were added for these two faults.
 
 ==================  ====================================================================
-Check               Result on the status revision's RTL (eco/colour_status_bench.patch)
+Check               Result on the status revision's RTL, run 050 and release run 051
 ==================  ====================================================================
-Bench               12 of 12 runs, 3.0 pixels a cycle, hit latency 17, 7.7 s of
-                    simulation
+Bench               12 of 12 runs, 3.0 pixels a cycle, hit latency 17, 8.2 s of
+                    simulation, and every run on the synthesized and routed netlists
 Coverage            100% of 1,370 lines, 99.8% of 505 branches (the else at
                     ``coord_unit.sv`` line 124 missed)
 Mutants             28 of 30 and 19 of 20 on control. Survivors 15, 22 and 92 are the
-                    metal revision's (section Surviving mutants); no mutant was drawn in
-                    the new logic
+                    metal revision's (section Surviving mutants), 92 proved equal on the
+                    same ``miss_queue.sv``; no mutant was drawn in the new logic
 ==================  ====================================================================
 
 The two-cycle path of the refused colour's register is proved with the colour check's proof on
