@@ -179,7 +179,7 @@ status-early: status-eco
 
 # The floorplan rules on the final layout, with the spares that the metal changes took counted and
 # the registers on spare flops found by their output nets
-status-check-floorplan: status-final
+status-check-floorplan: status-final status-synth
 	mkdir -p $(STATUS_FLOW)/reports
 	$(FLOORPLAN_CHECK) --spare-reach 141 --netlist $(STATUS_FLOW)/synth/$(FLOW_TOP).v $(STATUS_FLOW)/final/$(FLOW_TOP).def \
 	  > $(STATUS_FLOW)/reports/check_floorplan.txt; status=$$?; cat $(STATUS_FLOW)/reports/check_floorplan.txt; exit $$status
