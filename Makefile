@@ -49,14 +49,33 @@ check-function-modulate: modulate-src
 # revision's function checks then too.
 SIDE_CHECKS ?= check-function-idle check-function-metal check-function-status
 
-.PHONY: sources side-checks
+.PHONY: sources side-checks disk_space test_disk_space
+
+# The free space that make check needs under build/: a clean run leaves about 19 GB there, and a
+# full disk fails steps at random. The check fails when less is free, and its own test sees it
+# fail against a need that no disk meets.
+CHECK_DISK_GB ?= 24
+
+disk_space:
+	@mkdir -p $(BUILD)
+	@free=$$(df -Pk $(BUILD)/ | awk 'NR == 2 { print int($$4 / 1048576) }'); \
+	  if [ -z "$$free" ]; then echo "disk: free space under $(BUILD)/ could not be read"; exit 1; fi; \
+	  if [ "$$free" -lt $(CHECK_DISK_GB) ]; then \
+	    echo "disk: $$free GB free under $(BUILD)/, below the $(CHECK_DISK_GB) GB that make check needs"; exit 1; fi; \
+	  echo "disk: $$free GB free under $(BUILD)/, at least $(CHECK_DISK_GB) GB needed"
+
+test_disk_space:
+	@if $(MAKE) --no-print-directory disk_space CHECK_DISK_GB=1000000000; then \
+	  echo "disk check passed a need of 1,000,000,000 GB, expected a failure"; exit 1; fi
+	@echo "disk check with a need of 1,000,000,000 GB: failed, as expected"
+
 sources: modulate-src idle-src metal-src fast-src single-src status-src
 
 side-checks:
 	scripts/run_checks.sh $(SIDE_CHECKS)
 
 check:
-	scripts/run_checks.sh sources bg:single-checks ci_flow ci_route bg:fast-checks bg:side-checks check-function \
+	scripts/run_checks.sh disk_space test_disk_space sources bg:single-checks ci_flow ci_route bg:fast-checks bg:side-checks check-function \
 	  check-function-modulate mutant_proofs test_mutant_proofs power-equivalence test_power_equivalence metal-multicycle-proof \
 	  test_metal_multicycle_proof equivalence modulate-check-floorplan modulate-check-route modulate-equivalence supply_check \
 	  test_supply_check idle-check-route idle-equivalence wait:side-checks metal-check-route bg:status-checks metal-equivalence \

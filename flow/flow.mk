@@ -197,9 +197,11 @@ FLOORPLAN_BAD = tests/cases/floorplan_bad
 test_check_floorplan:
 	mkdir -p $(FLOW_BUILD)
 	$(FLOORPLAN_CHECK) --netlist $(FLOORPLAN_BAD)/netlist.v $(FLOORPLAN_BAD)/placed.def > $(FLOW_BUILD)/check_floorplan_bad.txt; \
-	  status=$$?; cat $(FLOW_BUILD)/check_floorplan_bad.txt; \
-	  if [ $$status -ne 1 ]; then echo "expected exit 1 from the check, got $$status"; exit 1; fi
+	  status=$$?; if [ $$status -ne 1 ]; then cat $(FLOW_BUILD)/check_floorplan_bad.txt; echo "expected exit 1 from the check, got $$status"; exit 1; fi
 	sed -n 's/^FAIL \([a-z]*\):.*/\1/p' $(FLOW_BUILD)/check_floorplan_bad.txt | sort -u | diff $(FLOORPLAN_BAD)/expected.txt -
+	@echo "floorplan check on the bad case: exit 1, $$(grep -c '^FAIL ' $(FLOW_BUILD)/check_floorplan_bad.txt) findings in the expected rules" \
+	  "($$(sed -n 's/^FAIL \([a-z]*\):.*/\1/p' $(FLOW_BUILD)/check_floorplan_bad.txt | sort -u | tr '\n' ' ' | sed 's/ $$//'));" \
+	  "the list is in $(FLOW_BUILD)/check_floorplan_bad.txt"
 
 # Flow of continuous integration
 # Synthesis to placement, the floorplan rules and their own test, then the sign-off's early checks

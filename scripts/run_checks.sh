@@ -3,11 +3,12 @@
 # Every step runs even after a failure. A failing step whose name is a key of signoff/pending
 # counts as open, not failed, and the last line counts the steps. A step written bg:NAME starts
 # make NAME in the background, with its output in build/checks/NAME.log, and wait:NAME waits for
-# it and takes its verdict.
+# it and takes its verdict. The last lines name the failed steps and the free disk space.
 
 passed=0
 failed=0
 open=0
+failed_steps=
 logs=build/checks
 mkdir -p $logs
 
@@ -24,6 +25,7 @@ verdict() {
   else
     result=FAIL
     failed=$((failed + 1))
+    failed_steps="$failed_steps $step"
   fi
   echo "=== $step $result after $(($(date +%s) - start)) s"
 }
@@ -60,5 +62,7 @@ for step in "$@"; do
   esac
 done
 echo "open steps listed in signoff/pending: $open"
+[ -z "$failed_steps" ] || echo "failed steps:$failed_steps"
+echo "disk at the end: $(df -Pk $logs/ | awk 'NR == 2 { print int($4 / 1048576) }') GB free under $logs/"
 echo "checks: $passed passed, $failed failed"
 [ $failed -eq 0 ]
