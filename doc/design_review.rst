@@ -390,9 +390,11 @@ model or check that covers the case.
        specification now says it.
      - ``make lookup-proof``, k-induction at every lane's lookup with the tag store and the
        fill bus, at three lanes and at one lane: every lookup hits a slot exactly when the slot
-       holds its tile as VALID, the cycle after the write register takes a new tile included.
-       ``make test_lookup_proof`` fails with masks a cycle late at both counts. Bench run misses
-       (``replace_valid``) fails that fault at two lanes
+       holds its tile as VALID, and reads each texel of a hit from its bank at that slot's
+       address, the cycle after the write register takes a new tile included.
+       ``make test_lookup_proof`` fails with masks a cycle late, and with a bank address that
+       takes its slot from the copy alone, at both counts. Bench run misses
+       (``replace_valid``) fails the masks' fault at two lanes
    * - G-3
      - The budget table said that every AXI input goes straight into a register, with one
        exception. Read literally, ``axi_arvalid`` could not fall on the edge after its transfer,

@@ -1177,20 +1177,68 @@ VALID, in the write register or in the table. That includes the cycle after the 
 takes a new tile: the lookup hits the slot with the new tile only when it is VALID, and never
 with the old one. Claims that the write register and the tag copy follow the reference make the
 proof inductive at depth 6 (smtbmc, Z3), and cover statements reach the review's case, a VALID
-tile replaced and a lookup of the old or the new tile in the next cycle. The bank address
-(``hit_slot``) is not covered, since it needs unique tiles.
+tile replaced and a lookup of the old or the new tile in the next cycle.
 
-``make test_lookup_proof`` plants masks that take a write a cycle late. A bounded check of the
-lookup's own claims then fails at both lane counts, first on a tile that turns VALID in the write
-register and misses in the next cycle, which is not the replacement case itself.
+The same proof covers the bank side of every lookup, by the rule of section Tile cache of
+*Shingle-PG specification*: texel (x, y) is read from bank 2 · (y & 1) + (x & 1) at address
+{slot, y[2:1], x[2:1]}. Each bank reads the texel of its column and row parity, and on an axis
+whose two indices share a parity it reads index 0 in phase 0 and index 1 in phase 1. A group
+whose sequence number the committed phase does not carry is at phase 0. The claims are these:
+
+* ``bank_check``: a bank that reads a texel whose tile is VALID in some slot is enabled and
+  carries the texel's row and column bits with that corner's ``hit_slot``.
+* ``hit_slot_check``: each corner's ``hit_slot`` is the slot that holds its tile as VALID, in
+  the write register or in the table. The harness allocates tiles freely and can put one tile in
+  two slots, which the miss queue's merge (rule 4) never does, so this claim is made where
+  exactly one slot holds the tile.
+* ``fill_check``: a bank is written exactly when the lane's fill register owns its bank pair, at
+  the fill's address. A reference fill register takes each fill write LANES + 1 cycles after it
+  enters the bus.
+* ``select_check``: in the next cycle the read description gives S10 each corner's bank
+  (the parities), the split flags and the phase of that lookup.
+
+Together the first two give the address {slot, y[2:1], x[2:1]} for every hit on a tile that one
+slot holds, the cycle after the write register takes a new tile included. Each ``bank_check`` has
+its corner as a constant. An earlier form with one claim per bank over a variable corner and the
+reference's slot stopped at the 1,200 s limit at three lanes (TIMEOUT, base case passed at depth
+6, induction step at depth 6 still open), while one lane passed in 84 s. Two more cover
+statements reach a bank read of the new tile in the review's case and a bank read in the last
+phase of a corner seam.
+
+``make test_lookup_proof`` plants five faults, and a bounded check of the lookup's own claims
+must fail on each at both lane counts, on the claim that the table names. Masks that take a write
+a cycle late fail first on a tile that turns VALID in the write register and misses in the next
+cycle, which is not the replacement case itself. A bank address that takes its slot from the
+copy's hits alone reads slot 0 for a hit through the bypass. It fails in the first cycle in which
+a VALID tile can stand in the write register, and no hit claim fails with it.
+
+=============================================================  ======================  =========
+Fault                                                          Claims that fail        Step at
+                                                                                       3 and 1
+                                                                                       lanes
+=============================================================  ======================  =========
+Valid and present masks take a write a cycle late              ``slot_check``,         12, 8
+                                                               ``tile_check``,
+                                                               ``hit_slot_check``
+Bank address takes its slot from the copy's hits alone         ``hit_slot_check``      11, 7
+Bank column follows the committed phase of another group       ``bank_check``          11, 7
+Fill write goes to the other bank pair                         ``fill_check``          9, 5
+Read description carries the committed phase of another group  ``select_check``        6, 4
+=============================================================  ======================  =========
 
 ==========================  ======  ==========================================================
 Run                         Time    Result
 ==========================  ======  ==========================================================
-``make lookup-proof``       269 s   three lanes PASS (250 s), cover PASS (12 s); one lane PASS
-                                    (22 s), cover PASS (5 s)
-``make test_lookup_proof``  44 s    FAIL at step 12 at three lanes, at step 8 at one lane
+``make lookup-proof``       618 s   three lanes PASS (568 s), cover PASS (11 s); one lane PASS
+                                    (28 s), cover PASS (3 s)
+``make test_lookup_proof``  152 s   FAIL on each of the five faults at both lane counts, on
+                                    the claims named above
 ==========================  ======  ==========================================================
 
-PDR on an earlier form of the harness without those claims stopped undecided at 1,200 s in
-frame 15. Each target ran on a machine shared with other jobs.
+A second run of the two targets, one after the other, took 597 s for the three-lane proof and
+32 s for one lane, and every fault failed on its claim again. The three-lane proof takes about
+half of its 1,200 s limit. Before the bank claims,
+``make lookup-proof`` took 269 s (three lanes 250 s, one lane 22 s), and masks a cycle late
+failed at the same steps. PDR on an earlier form of the harness without the claims on the write
+register and the tag copy stopped undecided at 1,200 s in frame 15. Each target ran on a machine
+shared with other jobs, and the runs of the two targets in the table ran at the same time.

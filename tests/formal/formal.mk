@@ -307,18 +307,35 @@ lookup-proof: modulate-src single-src
 	done; \
 	exit $$failed
 
-# Masks a cycle late must fail the lookup's own claims, checked without the claims that make the
-# proof inductive, at both lane counts
+# Planted faults must fail the lookup's own claims, checked without the claims that make the proof
+# inductive, at both lane counts. Each fault names the claim that must fail: masks a cycle late a
+# hit claim, and each fault of the bank side the bank claim it breaks.
+LOOKUP_FAULTS := mask_late address_copy_slot column_phase_unmatched fill_pair_swapped read_phase_unmatched
+LOOKUP_CLAIM_mask_late := \.\(slot\|tile\)_check
+LOOKUP_CLAIM_address_copy_slot := hit_slot_check
+LOOKUP_CLAIM_column_phase_unmatched := bank_check
+LOOKUP_CLAIM_fill_pair_swapped := fill_check
+LOOKUP_CLAIM_read_phase_unmatched := select_check
+LOOKUP_TEXT_mask_late := masks a cycle late
+LOOKUP_TEXT_address_copy_slot := bank address slot from the copy alone
+LOOKUP_TEXT_column_phase_unmatched := bank column on another group's phase
+LOOKUP_TEXT_fill_pair_swapped := fill on the other bank pair
+LOOKUP_TEXT_read_phase_unmatched := read description on another group's phase
+
+# Fault $(2) planted in the copy of revision $(1). The blank line ends the recipe line.
+define lookup_fault
+	$(FORMAL_PYTHON) tests/formal/mutate.py $(2) $(FORMAL_SOURCES_$(1)) $(LOOKUP_DIR)/$(1)_$(2)_rtl
+	$(call lookup_run,$(1),$(LOOKUP_DIR)/$(1)_$(2),$(LOOKUP_DIR)/$(1)_$(2)_rtl,LOOKUP_ONLY,bmc)
+
+endef
+
 test_lookup_proof: modulate-src single-src
-	$(FORMAL_PYTHON) tests/formal/mutate.py mask_late $(FORMAL_SOURCES_modulate) $(LOOKUP_DIR)/modulate_mask_late_rtl
-	$(call lookup_run,modulate,$(LOOKUP_DIR)/modulate_mask_late,$(LOOKUP_DIR)/modulate_mask_late_rtl,LOOKUP_ONLY,bmc)
-	$(FORMAL_PYTHON) tests/formal/mutate.py mask_late $(FORMAL_SOURCES_single) $(LOOKUP_DIR)/single_mask_late_rtl
-	$(call lookup_run,single,$(LOOKUP_DIR)/single_mask_late,$(LOOKUP_DIR)/single_mask_late_rtl,LOOKUP_ONLY,bmc)
+	$(foreach fault,$(LOOKUP_FAULTS),$(foreach revision,$(LOOKUP_REVISIONS),$(call lookup_fault,$(revision),$(fault))))
 	@failed=0; \
-	for run in modulate:3 single:1; do \
-	  $(call lookup_report,_mask_late,bmc); \
-	  echo "lookup of the $${run%%:*} copy, LANES=$$lanes, masks a cycle late: $${status:-ERROR} ($$time), expected FAIL"; \
+	$(foreach fault,$(LOOKUP_FAULTS),for run in modulate:3 single:1; do \
+	  $(call lookup_report,_$(fault),bmc); \
+	  echo "lookup of the $${run%%:*} copy, LANES=$$lanes, $(LOOKUP_TEXT_$(fault)): $${status:-ERROR} ($$time), expected FAIL"; \
 	  grep -h "failed assertion" $$dir/bmc.log | sed 's/^.*summary: */    /'; \
-	  [ "$$status" = FAIL ] && grep -q "failed assertion .*_check " $$dir/bmc.log || failed=1; \
-	done; \
+	  [ "$$status" = FAIL ] && grep -q "failed assertion .*$(LOOKUP_CLAIM_$(fault)) " $$dir/bmc.log || failed=1; \
+	done; ) \
 	exit $$failed

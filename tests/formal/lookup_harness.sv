@@ -206,6 +206,30 @@ module lookup_harness
     end
   end
 
+  // Reference fill writes. A fill write stands in every lane's fill register LANES + 1 cycles
+  // after it enters the bus, and owns the bank pair of its row's y parity in that cycle.
+  typedef struct packed {
+    logic       valid;
+    logic       ypar;
+    logic [7:0] addr;
+  } fill_t;
+
+  fill_t [LANES:0] fill_travel;
+  logic  [3:0]     fill_owned;
+
+  always_ff @(posedge clk) begin
+    fill_travel[0] <= '{valid: rst_n && fill_valid, ypar: fill_ypar, addr: fill_addr};
+    for (int stage = 1; stage <= LANES; stage++) begin
+      fill_travel[stage] <= fill_travel[stage - 1];
+      fill_travel[stage].valid <= rst_n && fill_travel[stage - 1].valid;
+    end
+  end
+
+  fill_t fill_written;
+
+  assign fill_written = fill_travel[LANES];
+  assign fill_owned = fill_written.valid ? (fill_written.ypar ? 4'b1100 : 4'b0011) : 4'b0000;
+
   // Lanes
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [15:0] candidate [4];
@@ -213,6 +237,11 @@ module lookup_harness
     logic [3:0]  write_slot;
     logic [15:0] copy_hit [4];
     logic [3:0]  tile_hit;
+    logic [3:0]  held;
+    logic [3:0]  single;
+    logic [3:0]  holder [4];
+    logic [3:0]  bank_claimed;
+    logic [15:0] bank_tile [4];
 
     tag_lookup u_lookup (
       .clk(clk),
@@ -341,6 +370,141 @@ module lookup_harness
           tile_check: assert (tile_hit[corner] == (|holds));
         end
       end
+
+      // Slot number of the bank address. It is claimed only where one slot holds the tile, as
+      // the miss queue's merge keeps it, because the harness allocates tiles freely and may
+      // hold one tile twice.
+      always_comb begin
+        logic twice;
+
+        single[corner] = 1'b0;
+        twice = 1'b0;
+        holder[corner] = 4'd0;
+        for (int slot = 0; slot < TAGS; slot++) begin
+          twice = twice | (single[corner] & holds[slot]);
+          single[corner] = single[corner] | holds[slot];
+          holder[corner] = holder[corner] | (holds[slot] ? 4'(slot) : 4'd0);
+        end
+        held[corner] = single[corner];
+        single[corner] = single[corner] & ~twice;
+      end
+
+      always_comb begin
+        if (rst_n && single[corner]) begin
+          hit_slot_check: assert (u_lookup.hit_slot[corner] == holder[corner]);
+        end
+      end
+    end
+
+    // Fold phase. An axis whose two indices differ but share a parity is read in two phases,
+    // index 0 first. Only the group whose phase S10 committed resumes it, and every other
+    // group is at phase 0.
+    logic fold_x;
+    logic fold_y;
+    logic resumed;
+    logic phase_column;
+    logic phase_row;
+
+    assign fold_x = (quad_x0[lane][0] == quad_x1[lane][0]) && (quad_x0[lane] != quad_x1[lane]);
+    assign fold_y = (quad_y0[lane][0] == quad_y1[lane][0]) && (quad_y0[lane] != quad_y1[lane]);
+    assign resumed = phase_valid[lane] && (phase_seq[lane] == quad_seq[lane]);
+    assign phase_column = resumed && phase_x[lane];
+    assign phase_row = resumed && phase_y[lane];
+
+    // Bank pins. Texel (x, y) is read from bank 2 * (y & 1) + (x & 1) at {slot, y[2:1], x[2:1]}.
+    // Each bank reads the texel of its column and row parity that the phase asks for, and a
+    // bank that the fill register owns is written at the fill's address instead.
+    for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+      localparam bit COLUMN = bank % 2;
+      localparam bit ROW = bank / 2;
+
+      logic        column_used;
+      logic        column_index;
+      logic        row_used;
+      logic        row_index;
+      logic [1:0]  corner;
+      logic        read;
+
+      always_comb begin
+        if (fold_x) begin
+          column_used = (quad_x0[lane][0] == COLUMN);
+          column_index = phase_column;
+        end else begin
+          column_used = (quad_x0[lane][0] == COLUMN) || (quad_x1[lane][0] == COLUMN);
+          column_index = (quad_x0[lane][0] != COLUMN);
+        end
+        if (fold_y) begin
+          row_used = (quad_y0[lane][0] == ROW);
+          row_index = phase_row;
+        end else begin
+          row_used = (quad_y0[lane][0] == ROW) || (quad_y1[lane][0] == ROW);
+          row_index = (quad_y0[lane][0] != ROW);
+        end
+      end
+
+      assign corner = {row_index, column_index};
+      assign read = quad_valid[lane] && quad_pixel[lane] && column_used && row_used
+                    && !fill_owned[bank];
+      assign bank_claimed[bank] = read && single[corner];
+      assign bank_tile[bank] = candidate[corner];
+
+      always_comb begin
+        if (rst_n) begin
+          fill_check: assert ((u_lookup.bank_write[bank] == fill_owned[bank])
+                              && (!fill_owned[bank] || (u_lookup.bank_enable[bank]
+                                  && (u_lookup.bank_address[bank] == fill_written.addr))));
+        end
+      end
+
+      // Each claim takes the slot from the lookup's own hit_slot, which hit_slot_check ties to
+      // the reference, and has its corner as a constant. With the reference's slot and a
+      // variable corner, the induction at three lanes ran past its 1,200 s limit.
+      for (genvar texel = 0; texel < 4; texel++) begin : g_texel
+        logic [10:0] texel_x;
+        logic [10:0] texel_y;
+
+        assign texel_x = (texel % 2 == 1) ? quad_x1[lane] : quad_x0[lane];
+        assign texel_y = (texel / 2 == 1) ? quad_y1[lane] : quad_y0[lane];
+
+        always_comb begin
+          if (rst_n && read && (corner == 2'(texel)) && held[texel]) begin
+            bank_check: assert (u_lookup.bank_enable[bank] && (u_lookup.bank_address[bank]
+                                == {u_lookup.hit_slot[texel], texel_y[2:1], texel_x[2:1]}));
+          end
+        end
+      end
+    end
+
+    // Read description to S10, which places bank {y & 1, x & 1} at each corner by the parities
+    // and the phase of the cycle before
+    logic       looked;
+    logic [1:0] looked_x_parity;
+    logic [1:0] looked_y_parity;
+    logic [1:0] looked_fold;
+    logic [1:0] looked_phase;
+    logic [1:0] read_fold;
+    logic [1:0] read_phase;
+
+    assign read_fold = {u_lookup.read_split_y, u_lookup.read_split_x};
+    assign read_phase = {u_lookup.read_phase_y, u_lookup.read_phase_x};
+
+    always_ff @(posedge clk) begin
+      looked <= rst_n && quad_valid[lane];
+      looked_x_parity <= {quad_x1[lane][0], quad_x0[lane][0]};
+      looked_y_parity <= {quad_y1[lane][0], quad_y0[lane][0]};
+      looked_fold <= {fold_y, fold_x};
+      looked_phase <= {phase_row, phase_column};
+    end
+
+    always_comb begin
+      if (rst_n) begin
+        select_check: assert ((u_lookup.read_valid == looked)
+                              && (!looked
+                                  || ((u_lookup.read_x_parity == looked_x_parity)
+                                      && (u_lookup.read_y_parity == looked_y_parity)
+                                      && (read_fold == looked_fold)
+                                      && (read_phase == looked_phase))));
+      end
     end
   end
 
@@ -366,6 +530,9 @@ module lookup_harness
              && (seen_state[replaced_slot] == TAG_VALID));
       cover (replaced && quad_valid[LANES - 1] && quad_pixel[LANES - 1]
              && (g_lane[LANES - 1].candidate[0] == replaced_new));
+      cover (replaced && g_lane[0].bank_claimed[0] && (g_lane[0].bank_tile[0] == replaced_new));
+      cover (g_lane[0].fold_x && g_lane[0].fold_y && g_lane[0].phase_column && g_lane[0].phase_row
+             && (|g_lane[0].bank_claimed));
     end
   end
 

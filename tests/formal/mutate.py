@@ -200,6 +200,37 @@ MUTANTS = {
          "        end else if (mask_clear) begin\n"),
     ],
 
+    # Not of the draw. Faults in the lookup's bank side, which the lookup proof's bank claims
+    # must reject. The bank address takes its slot from the copy's hits alone, so a tile that
+    # hits through the write register's bypass is read from slot 0 while its hit stays right.
+    "address_copy_slot": [
+        ("tag_lookup.sv",
+         "      hit_slot[corner] = write_hit[corner] ? tag_write_slot : 4'd0;\n",
+         "      hit_slot[corner] = 4'd0;\n"),
+    ],
+
+    # The bank column of a folded quad follows the committed phase of any group, where only
+    # the group of that sequence number resumes it
+    "column_phase_unmatched": [
+        ("tag_lookup.sv",
+         "        column_pick[parity] = phase_x_now;\n",
+         "        column_pick[parity] = phase_x;\n"),
+    ],
+
+    # The fill write takes the bank pair of the other y parity
+    "fill_pair_swapped": [
+        ("tag_lookup.sv",
+         "(fill_write_ypar ? 4'b1100 : 4'b0011)",
+         "(fill_write_ypar ? 4'b0011 : 4'b1100)"),
+    ],
+
+    # The read description tells S10 the committed phase of any group
+    "read_phase_unmatched": [
+        ("tag_lookup.sv",
+         "    read_phase_x <= phase_x_now;\n",
+         "    read_phase_x <= phase_x;\n"),
+    ],
+
     # Not of the draw. The final revision's allocation registers clocked whenever a tile is
     # picked, where the registers load only on an allocation. The proof must reject it, which
     # shows that it reads each clock gate's enable.
