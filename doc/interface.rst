@@ -232,9 +232,10 @@ it sets STATUS.ID_ERROR. Its response is ignored.
 
 ``axi_rready`` is high except in the following cycles.
 
-* The cycle after each accepted beat, when the applied format is a 16-bit one.
+* The cycle after each accepted beat, when the applied format is a 16-bit one or an invalid
+  code (5 to 7).
 * The three cycles after each accepted beat, when the applied format is A8.
-* While both resets are low, from at most 7 ``clk`` cycles after both fall.
+* While both resets are low, from at most 12 ``clk`` cycles after both fall.
 
 During a paint reset alone ``axi_rready`` stays high, so beats keep draining.
 
@@ -314,9 +315,10 @@ Bit  Name           Cleared by                  Set when
 3    READ_ERROR     apply, paint reset          A beat with an error response arrived.
 4    ID_ERROR       apply, paint reset          A beat with an ID that was not outstanding was
                                                 accepted.
-5    IDLE           any activity                No span, group or pixel is in the block, the
-                                                output FIFO included, no read is outstanding
-                                                and no apply is running.
+5    IDLE           any activity                No span, group, pixel or beat (a stray one
+                                                included) is in the block, the output FIFO
+                                                included, no read is outstanding and no apply
+                                                is running.
 ===  =============  ==========================  ==============================================
 
 In the base revision IDLE leaves out two of these conditions (finding D-4 of *Shingle-PG design
@@ -331,7 +333,8 @@ A ring reset alone keeps these copies. The snapshot that the paint side holds wh
 domain is in reset is the first copy taken after it, so the first reads after a ring reset alone
 can show the paint side as it was when that reset began, and the bound holds again from the next
 copy on, within 16 ``ring_clk`` cycles. After a paint reset the ring keeps the last copy until
-the first copy taken after the reset arrives. Only both resets clear them.
+the first copy taken after the reset arrives, within 16 ``ring_clk`` cycles after ``rst_n``
+rises. Only both resets clear them.
 
 
 Configuration and apply
@@ -363,7 +366,7 @@ flight. Pixels that wait in the output FIFO do not hold it up. From then on CONT
 the result of the apply.
 
 Every apply empties the texture cache and clears READ_ERROR and ID_ERROR, whether or not a
-register changed. The block may read any texel of the texture at any time between two applies.
+register changed. The cache keeps the texels it has read until the next apply or paint reset.
 Software must therefore leave texture memory unchanged between applies, and apply after it
 rewrites it, even when the registers stay the same. Otherwise pixels may show old or new texels.
 
@@ -385,13 +388,16 @@ Output                                 Paint reset alone       Ring reset alone 
 =====================================  ======================  ================  ==================
 ``span_ready``                         0                       unaffected        0
 ``pix_valid``, ``pix_mask``            0                       unaffected        0
-``axi_arvalid``                        kept with its address,  unaffected        0 within 7 ``clk``
+``axi_arvalid``                        kept with its address,  unaffected        0 within 12 ``clk``
                                        ID and length until                       cycles
                                        accepted, then 0
-``axi_rready``                         1 within 3 ``clk``      unaffected        0 within 7 ``clk``
+``axi_rready``                         1 within 3 ``clk``      unaffected        0 within 12 ``clk``
                                        cycles                                    cycles
 ``ring_in_ready``, ``ring_out_valid``  unaffected              0                 0
 =====================================  ======================  ================  ==================
+
+``span_ready``, ``pix_valid`` and ``pix_mask`` fall as soon as ``rst_n`` falls, and
+``ring_in_ready`` and ``ring_out_valid`` as soon as ``ring_rst_n`` falls, between clock edges.
 
 A paint reset alone discards every span, group and pixel in the block and empties the cache. It
 keeps the applied configuration, APPLIED and CONFIG_ERROR and the record of outstanding reads.
@@ -409,8 +415,9 @@ The paint side goes on painting. ``ring_in_ready`` rises within 5 ``ring_clk`` c
 ``ring_rst_n`` rises, and a message offered in the first cycle after the release waits for it.
 
 Both resets together also clear the applied configuration and the record of outstanding reads.
-If reads are outstanding, the fabric port must be reset with the block, because their beats are
-no longer expected.
+An overlap shorter than 200 ns can clear that record too. If reads are outstanding, the fabric
+port must be reset with the block whenever the two resets overlap, because their beats are no
+longer expected.
 
 
 Where requests meet
@@ -462,7 +469,9 @@ Where requests meet
    * - A ring reset during an apply.
      - The ring comes out of reset with CONTROL.APPLY at 0. The paint side either completes the
        apply with the values of the request, if it had already taken them, or drops it and
-       keeps its previous configuration. ``span_ready`` rises again in both cases.
+       keeps its previous configuration. ``span_ready`` rises again in both cases. After both
+       resets, a dropped first apply leaves no configuration, and ``span_ready`` stays low until
+       the next apply completes.
    * - A ring reset while the node holds a message.
      - The message is lost.
    * - ``pix_ready`` stays low.
