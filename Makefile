@@ -75,7 +75,7 @@ side-checks:
 	scripts/run_checks.sh $(SIDE_CHECKS)
 
 check:
-	scripts/run_checks.sh disk_space test_disk_space sources bg:single-checks ci_flow ci_route bg:fast-checks bg:side-checks check-function \
+	scripts/run_checks.sh disk_space test_disk_space test_floorplan_pending sources bg:single-checks ci_flow ci_route bg:fast-checks bg:side-checks check-function \
 	  check-function-modulate mutant_proofs test_mutant_proofs power-equivalence test_power_equivalence metal-multicycle-proof \
 	  test_metal_multicycle_proof equivalence modulate-check-floorplan modulate-check-route modulate-equivalence supply_check \
 	  test_supply_check idle-check-route idle-equivalence wait:side-checks metal-check-route bg:status-checks metal-equivalence \
@@ -88,7 +88,7 @@ MODULATE_CHECKS = modulate-signoff-run modulate-clock-checks modulate-check-floo
 IDLE_CHECKS = idle-signoff-run idle-clock-checks idle-check-floorplan idle-scan idle-xcheck idle-equivalence idle-supply-check
 METAL_CHECKS = metal-signoff-run metal-clock-checks metal-scan metal-xcheck metal-equivalence metal-supply-check \
   metal-multicycle-proof test_metal_multicycle_proof
-FAST_CHECKS_SIGNOFF = fast-signoff-run fast-clock-checks fast-check-floorplan fast-scan fast-xcheck fast-equivalence \
+FAST_CHECKS_SIGNOFF = fast-signoff-run fast-clock-checks fast-check-floorplan test_floorplan_pending fast-scan fast-xcheck fast-equivalence \
   fast-supply-check fast-multicycle-proof test_fast_multicycle_proof fast-span-proof test_fast_span_proof test_fast_sdc
 STATUS_CHECKS_SIGNOFF = status-signoff-run status-clock-checks status-check-floorplan status-scan status-xcheck status-equivalence status-supply-check \
   status-multicycle-proof test_status_multicycle_proof test_spare_check test_status_sdc status-frozen-final

@@ -115,9 +115,10 @@ fast-signoff-run: fast-gds fast-synth
 fast-clock-checks: fast-final
 	$(FAST_MAKE) clock_checks
 
-# Utilization with and without the spares, and every row site within reach of a spare group
+# Utilization with and without the spares, and every row site within reach of a spare group. A
+# rule may miss only where signoff/pending has a row fast-check-floorplan-RULE.
 fast-check-floorplan: fast-place
-	$(FAST_MAKE) -o $(FAST_FLOW)/3_place.odb check_floorplan FLOORPLAN_SPARES="--spare-reach 141"
+	$(FAST_MAKE) -o $(FAST_FLOW)/3_place.odb check_floorplan FLOORPLAN_SPARES="--spare-reach 141" FLOORPLAN_KEY=$@
 
 fast-check-route: fast-final
 	$(FAST_MAKE) check_route

@@ -183,12 +183,17 @@ image: $(FLOW_IMAGE)
 FLOORPLAN_UTILIZATION ?= --util-min 55 --util-max 65
 # --spare-reach UM: spare groups must exist, with every row site within UM of a group's centre
 FLOORPLAN_SPARES ?=
+# FLOORPLAN_KEY=STEP: a rule may miss only where signoff/pending has a row STEP-RULE, such as
+# fast-check-floorplan-utilization. Its miss is printed as 'PENDING STEP-RULE: figure', and
+# every other rule still fails the check.
+FLOORPLAN_KEY ?=
+FLOORPLAN_LISTED = $(if $(FLOORPLAN_KEY),--key $(FLOORPLAN_KEY) --pending $(PENDING))
 FLOORPLAN_CHECK = $(PYTHON) scripts/check_floorplan.py --lef $(TECH_LEF) --lef $(SC_LEF) --lef $(SRAM_LEF)
 
 check_floorplan: $(FLOW_BUILD)/3_place.odb
 	mkdir -p $(FLOW_BUILD)/reports
-	$(FLOORPLAN_CHECK) $(FLOORPLAN_UTILIZATION) $(FLOORPLAN_SPARES) --netlist $(FLOW_BUILD)/synth/$(FLOW_TOP).v $(FLOW_BUILD)/3_place.def \
-	  > $(FLOW_BUILD)/reports/check_floorplan.txt; status=$$?; cat $(FLOW_BUILD)/reports/check_floorplan.txt; exit $$status
+	$(FLOORPLAN_CHECK) $(FLOORPLAN_UTILIZATION) $(FLOORPLAN_SPARES) $(FLOORPLAN_LISTED) --netlist $(FLOW_BUILD)/synth/$(FLOW_TOP).v \
+	  $(FLOW_BUILD)/3_place.def > $(FLOW_BUILD)/reports/check_floorplan.txt; status=$$?; cat $(FLOW_BUILD)/reports/check_floorplan.txt; exit $$status
 
 # The rules must reject a floorplan that breaks them, each for its own reason: exit 1 (a rule
 # failed, where 2 would be a check that could not run) and exactly the expected rules failing
@@ -202,6 +207,40 @@ test_check_floorplan:
 	@echo "floorplan check on the bad case: exit 1, $$(grep -c '^FAIL ' $(FLOW_BUILD)/check_floorplan_bad.txt) findings in the expected rules" \
 	  "($$(sed -n 's/^FAIL \([a-z]*\):.*/\1/p' $(FLOW_BUILD)/check_floorplan_bad.txt | sort -u | tr '\n' ' ' | sed 's/ $$//'));" \
 	  "the list is in $(FLOW_BUILD)/check_floorplan_bad.txt"
+
+# The check on a case's DEF and netlist, FLOORPLAN_CASE=DIR, as a step for the test below
+FLOORPLAN_CASE ?= $(FLOORPLAN_BAD)
+
+floorplan_case:
+	$(FLOORPLAN_CHECK) $(FLOORPLAN_UTILIZATION) $(FLOORPLAN_LISTED) --netlist $(FLOORPLAN_CASE)/netlist.v $(FLOORPLAN_CASE)/placed.def
+
+# A row of signoff/pending lets the rule that it names miss, and no other. Through run_checks.sh
+# with the real list, the bad case must fail as the faster grade's check with only utilization
+# listed, the case that misses utilization alone must be open there with its figure, and the
+# same case must fail as the base's check, which no row names.
+FLOORPLAN_UTILIZATION_ONLY = tests/cases/floorplan_utilization
+FLOORPLAN_PENDING_TEST = $(FLOW_BUILD)/floorplan_pending
+FLOORPLAN_EXPECT_BAD = FAIL exit 1 failed: halo layers orientation pins rotation scan listed: fast-check-floorplan-utilization 0.7%
+FLOORPLAN_EXPECT_OPEN = OPEN exit 0 failed: listed: fast-check-floorplan-utilization 69.9%
+FLOORPLAN_EXPECT_BASE = FAIL exit 1 failed: utilization listed:
+
+# Runs the check on case $(1) as step $(2)'s and compares the verdict, the exit code, the failed
+# rules and the listed misses with $(3)
+define floorplan_pending_case
+FLOORPLAN_CASE=$(1) FLOORPLAN_KEY=$(2) scripts/run_checks.sh floorplan_case > $(FLOORPLAN_PENDING_TEST)/$(notdir $(1))-$(2).log 2>&1; \
+  code=$$?; log=$(FLOORPLAN_PENDING_TEST)/$(notdir $(1))-$(2).log; \
+  found="$$(sed -n 's/^=== floorplan_case \([A-Z]*\) .*/\1/p' $$log) exit $$code failed:$$(sed -n 's/^FAIL \([a-z]*\):.*/ \1/p' $$log | sort -u | tr -d '\n')"; \
+  found="$$found listed:$$(sed -n 's/^PENDING \([^ ]*\): \([0-9.]*%\).*/ \1 \2/p' $$log | tr -d '\n')"; \
+  echo "$(notdir $(1)) as $(2): $$found"; \
+  [ "$$found" = "$(strip $(3))" ] || { echo "expected $(strip $(3)); the run is in $$log"; exit 1; }
+endef
+
+.PHONY: floorplan_case test_floorplan_pending
+test_floorplan_pending:
+	mkdir -p $(FLOORPLAN_PENDING_TEST)
+	@$(call floorplan_pending_case,$(FLOORPLAN_BAD),fast-check-floorplan,$(FLOORPLAN_EXPECT_BAD))
+	@$(call floorplan_pending_case,$(FLOORPLAN_UTILIZATION_ONLY),fast-check-floorplan,$(FLOORPLAN_EXPECT_OPEN))
+	@$(call floorplan_pending_case,$(FLOORPLAN_UTILIZATION_ONLY),check_floorplan,$(FLOORPLAN_EXPECT_BASE))
 
 # Flow of continuous integration
 # Synthesis to placement, the floorplan rules and their own test, then the sign-off's early checks

@@ -19,6 +19,7 @@ FLOP = re.compile(r"^sg13g2_df")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
 BANK = re.compile(r"lane[^0-9]*([0-9]+).*bank[^0-9]*([0-9]+)")
 SPARE = re.compile(r"^spare_([a-z]+)_([0-9]+)_")
+RULES = ("placed", "rotation", "orientation", "halo", "utilization", "spares", "pins", "layers", "scan")
 
 
 class CheckError(Exception):
@@ -166,6 +167,26 @@ def read_netlist(path):
     return masters
 
 
+def listed_rules(path, step):
+    """Rules that the pending list lets miss in this step, each under its row STEP-RULE."""
+    try:
+        lines = open(path).read().splitlines()
+    except FileNotFoundError:
+        return set()
+    except OSError as error:
+        raise CheckError(f"can't read {path}: {error.strerror}")
+    rules = set()
+    for line in lines:
+        words = line.split()
+        if not words or not words[0].startswith(f"{step}-"):
+            continue
+        rule = words[0][len(step) + 1:]
+        if rule not in RULES:
+            raise CheckError(f"{path} lists {words[0]}, but the check has no rule {rule}")
+        rules.add(rule)
+    return rules
+
+
 def transform(rect, orient, width, height):
     """Places a LEF rectangle of a macro of the given size by a DEF orientation, at the origin."""
     x0, y0, x1, y1 = rect
@@ -223,7 +244,10 @@ def main():
     parser.add_argument("--util-max", type=float, default=65.0)
     parser.add_argument("--spare-reach", type=float,
                         help="most um from any row site to the centre of a spare group, which must exist")
+    parser.add_argument("--key", help="step whose rows STEP-RULE in the pending list let that rule miss")
+    parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
+    listed = listed_rules(args.pending, args.key) if args.key else set()
 
     sites, masters = read_lef(args.lef)
     design = read_def(args.def_file)
@@ -457,12 +481,19 @@ def main():
          f"{len(scan)} scan flops, each with SCD and SCE connected"
          + (f", {len(stand_ins)} registers on spare flops" if stand_ins else ""))
 
+    # A listed rule's miss is reported under its key and leaves the exit code alone
     failed = 0
     for name, failures, passed in results:
-        if failures:
+        key = f"{args.key}-{name}"
+        if failures and name in listed:
+            for failure in failures:
+                print(f"PENDING {key}: {failure}")
+        elif failures:
             failed += 1
             for failure in failures:
                 print(f"FAIL {name}: {failure}")
+        elif name in listed:
+            print(f"PASS {name}: {passed}; {args.pending} still lists {key}")
         else:
             print(f"PASS {name}: {passed}")
     return 1 if failed else 0

@@ -1,9 +1,10 @@
 #!/bin/sh
 # Runs make targets as check steps: run_checks.sh STEP...
-# Every step runs even after a failure. A failing step whose name is a key of signoff/pending
-# counts as open, not failed, and the last line counts the steps. A step written bg:NAME starts
-# make NAME in the background, with its output in build/checks/NAME.log, and wait:NAME waits for
-# it and takes its verdict. The last lines name the failed steps and the free disk space.
+# Every step runs even after a failure, with its output also in build/checks/STEP.log. A failing
+# step fails. A passing step is open where its output has a line 'PENDING KEY: figure', by which
+# a check reports a miss of the one rule that the row KEY of signoff/pending names. A step
+# written bg:NAME starts make NAME in the background, and wait:NAME waits for it and takes its
+# verdict. The last lines count the steps and name the failed steps and the free disk space.
 
 passed=0
 failed=0
@@ -16,16 +17,17 @@ verdict() {
   step=$1
   status=$2
   start=$3
-  if [ "$status" -eq 0 ]; then
-    result=PASS
-    passed=$((passed + 1))
-  elif [ -f signoff/pending ] && grep -q "^$step[[:space:]]" signoff/pending; then
-    result="OPEN (listed in signoff/pending)"
-    open=$((open + 1))
-  else
+  listed=$(sed -n 's/^PENDING \([^ ]*\): .*/ \1/p' $logs/$step.log 2>/dev/null | sort -u | tr -d '\n')
+  if [ "$status" -ne 0 ]; then
     result=FAIL
     failed=$((failed + 1))
     failed_steps="$failed_steps $step"
+  elif [ -n "$listed" ]; then
+    result="OPEN (listed in signoff/pending:$listed)"
+    open=$((open + 1))
+  else
+    result=PASS
+    passed=$((passed + 1))
   fi
   echo "=== $step $result after $(($(date +%s) - start)) s"
 }
@@ -56,12 +58,13 @@ for step in "$@"; do
     *)
       echo "=== $step"
       start=$(date +%s)
-      make --no-print-directory "$step"
-      verdict "$step" $? "$start"
+      rm -f $logs/$step.status
+      { make --no-print-directory "$step" 2>&1; echo $? > $logs/$step.status; } | tee $logs/$step.log
+      verdict "$step" "$(cat $logs/$step.status 2>/dev/null || echo 2)" "$start"
       ;;
   esac
 done
-echo "open steps listed in signoff/pending: $open"
+echo "open steps, their misses listed in signoff/pending: $open"
 [ -z "$failed_steps" ] || echo "failed steps:$failed_steps"
 echo "disk at the end: $(df -Pk $logs/ | awk 'NR == 2 { print int($4 / 1048576) }') GB free under $logs/"
 echo "checks: $passed passed, $failed failed"
