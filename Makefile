@@ -94,7 +94,7 @@ STATUS_CHECKS_SIGNOFF = status-signoff-run status-clock-checks status-check-floo
   status-multicycle-proof test_status_multicycle_proof test_spare_check test_status_sdc status-frozen-final
 SINGLE_CHECKS_SIGNOFF = single-signoff-run single-clock-checks single-check-floorplan single-scan single-xcheck \
   single-equivalence single-multicycle-proof test_single_multicycle_proof test_single_sdc survivor-proofs \
-  test_survivor_proofs lookup-proof test_lookup_proof
+  test_survivor_proofs lookup-proof test_lookup_proof phase-proof test_phase_proof
 HANDOFF_CHECKS = handoff check_handoff test_check_handoff modulate-check-handoff idle-check-handoff metal-check-handoff \
   fast-check-handoff single-check-handoff status-check-handoff
 

@@ -12,7 +12,9 @@ plan of the faster grade of release 1.4, its section of the specification, after
 changed and measured and before its release. The L cases were worked through the plan of the
 single-lane derivative of release 1.5, its section of the specification, before its layout. The
 C cases were worked through the plan of the status revision of release 1.6, its sections Spare
-flops and Refused colour status, with the stage's first run at hand. P-1 and P-2 are proposals
+flops and Refused colour status, with the stage's first run at hand. The F cases were worked
+through the plan of the fold phases sent from S6 (sections Decision loop and Tile cache, rule 8)
+and its first RTL, before any layout was signed off. P-1 and P-2 are proposals
 that were not taken. The table gives the severity, the fix or the reason for none, and the bench run,
 model or check that covers the case.
 
@@ -48,9 +50,10 @@ model or check that covers the case.
        either goes on with a wrong texel, or meets the same conflict at every replay and hangs
        the pipeline at the first seam.
      - high
-     - Folded quads are read in phases, with up to three holding registers per lane. A phase
-       advances only when its read happened, and ``lane_ok`` rises on the last phase. Each extra
-       address costs one replay.
+     - Folded quads are read in phases, with up to three holding registers per lane. S6 sends
+       the group once for each phase of its busiest lane, a phase advances only when its read
+       happened, and the group is confirmed on its last phase. Each extra address costs one
+       cycle.
      - ``+test=folds``, protocol model (pipeline)
    * - DR-4
      - Wrap with W = 1000, A = 1.0 and C = 31000.0 overflows the 16.8 coordinate at pixel 1768
@@ -586,6 +589,45 @@ model or check that covers the case.
      - The interface has a section on the revision with its ID, the bit's row, its relation to
        CONFIG_ERROR and an example, and the verification notes describe its cases.
      - the bench's ID and STATUS checks for the revision (``eco/colour_status_bench.patch``)
+   * - F-1
+     - A corner-seam group (four phases) whose first phase misses, with no older group waiting
+       for its decision: the replay reloads phases 0 to 2 and holds phase 3 in S6. The group was
+       counted as issued only when its last phase entered S7, so no group was outstanding, no
+       miss could allocate, and the group was replayed for ever. Simulated on span (12, 12, 3)
+       of a cold 13 x 13 wrap texture: no pixel and no read in 40,000 cycles. Spans (9, 5, 6),
+       (9, 12, 1), (12, 12, 3) hang the same way behind a replayed group.
+     - high
+     - A group counts as issued when its first phase enters S7, so it is the oldest unconfirmed
+       group, with its tiles locked and its misses allocated, from its first phase on.
+     - bench run folds (the cold corner and the corner behind a replayed group)
+   * - F-2
+     - The pipeline protocol model knew only two phases and a fold in lane 0, so it could not
+       reach F-1, and the protocol notes still described a phase committed on replay.
+     - medium
+     - The model sends every phase from S6 with four phases and folds in any lane, and the notes
+       describe the new rule.
+     - protocol model (pipeline), ``make model``
+   * - F-3
+     - The plan said a phase advances when every lane read it. The lane reports ok only when
+       every tile of its quad hits, so a lane whose first phase reads a cached tile while its
+       second tile is missing replays the first phase too. Pixels are equal either way.
+     - low
+     - The plan now states the RTL's rule: every quad of every valid pixel hits and no bank read
+       in the phase is written by a fill.
+     - the specification (section Decision loop)
+   * - F-4
+     - The interface gave every group at the seam of an odd size under wrap an extra cycle. At
+       size 1 the quad is one texel and no cycle is added.
+     - low
+     - The interface now names two different texels of one bank, at an odd size of 3 or more.
+     - bench run folds (folds_1x1 and the seam cases)
+   * - F-5
+     - Three sentences were stale: the faster grade's hit latency without the folded cases, the
+       latency counted from a first quad where the first group decides, and the base RTL called
+       frozen although the change edits it.
+     - low
+     - The three sentences are corrected.
+     - the specification
    * - P-1
      - Proposal to lock the size at 105,000 cells, because a ceiling of twice the plan cannot
        catch a netlist far above it.

@@ -485,9 +485,11 @@ On hits without bank conflicts and with ``pix_ready`` high, the block delivers o
 three positions a cycle, with no empty cycle between spans, so a span of n pixels takes
 ceil(n/3) cycles at the port. Over a stream of 1,920-pixel spans, whose length is a multiple of
 three, that is exactly three pixels a cycle, counted over the cycles from the first pixel to the
-last inclusive. A span of any other length ends with a part group. On an idle pipeline with
-every texel cached and ``pix_ready`` high, the first pixels of a span leave at most 20 cycles
-after the edge that accepts it, counted to the edge that delivers them.
+last inclusive. A span of any other length ends with a part group. A group in which some
+position needs two different texels from one bank, at the seam of an odd size of 3 or more
+under wrap, takes one more cycle for a seam on one axis and three more for a corner seam. On an idle pipeline with every texel
+cached and ``pix_ready`` high, the first pixels of a span leave at most 20 cycles after the edge
+that accepts it, counted to the edge that delivers them, whether or not its first quads fold.
 
 
 Final revision
@@ -578,8 +580,9 @@ Throughput and latency
 The limits are those of the base revision. On hits without bank conflicts the block delivers
 one group of three positions a cycle, with no empty cycle between spans, so a span of n pixels
 takes ceil(n/3) cycles at the port. Over the workload's 1,920-pixel spans that is three pixels
-a cycle. The first pixels of a span leave at most 20 cycles after the edge that accepts it, on an
-idle pipeline with every texel cached.
+a cycle. A folded group takes the same extra cycles as in the base revision. The first pixels of
+a span leave at most 20 cycles after the edge that accepts it, on an idle pipeline with every
+texel cached, whether or not its first quads fold.
 
 
 Revision 1.1
@@ -724,8 +727,9 @@ Addr  Name  Access  Reset       Cleared by  Fields
 
 Pixel i of a span leaves in group i of that span, so a span of n pixels gives n transfers at the
 port. On hits without bank conflicts and with ``pix_ready`` high the block delivers one pixel a
-cycle, with no empty cycle between spans. The first pixel of a span leaves at most 20 cycles
-after the edge that accepts it, on an idle pipeline with every texel cached. The order and values
+cycle, with no empty cycle between spans, and a folded quad takes the same extra cycles as at
+three lanes. The first pixel of a span leaves at most 20 cycles after the edge that accepts it,
+on an idle pipeline with every texel cached, whether or not it folds. The order and values
 of the pixels, and the order of the rules under Where requests meet, are those of the metal
 revision. The AXI reads that a span's misses cause can come in another order and at other times
 than at three lanes, since one lane reports at most one miss a cycle, and the apply takes one

@@ -27,17 +27,18 @@ cycle    event
 ======== ====================================================================================
 c        Each lane compares the quad's tiles with its tag copy and with ``tag_wr_q`` (bypass).
          A fill write in ``fill_q`` owns its bank pair.
-c+1      The lane registers hold ``lane_ok``, ``lane_hit_mask`` (slots matched PENDING or
-         VALID), ``lane_miss_valid`` and the first tile that is not VALID. Group control
-         judges the group if its sequence number is the oldest.
-c+2      The decision reaches S10, the oldest sequence number moves on a confirm, and on a
-         replay S7 reloads the lookup of cycle c. The miss queue's input register holds the
+c+1      The lane registers hold ``lane_ok``, ``lane_last``, ``lane_hit_mask`` (slots matched
+         PENDING or VALID), ``lane_miss_valid`` and the first tile that is not VALID. Group
+         control judges the pass if its sequence number is the oldest and neither c nor c+1
+         holds a replay decision.
+c+2      The decision (confirm, advance or replay) reaches S10, the oldest sequence number
+         moves on a confirm, and on a replay S7 reloads the lookup of cycle c. The miss queue's input register holds the
          reports with the oldest sequence number of c+1, and compares the tiles of the
          oldest group's misses with the master tags and with this cycle's allocation.
 c+3      The miss queue's report register is merged and locks are taken. A new tile goes into
          its lane's waiting entry at the end of the cycle.
 c+4      The earliest allocation of that tile.
-c+3..c+5 The replayed group and the two younger ones are in S8 again, and S7 takes S6 from the end
+c+3..c+5 The replayed pass and the two behind it are in S8 again, and S7 takes S6 from the end
          of c+5.
 ======== ====================================================================================
 
@@ -153,18 +154,21 @@ State
 item                         contents
 ============================ ==============================================================
 group stream                 three groups, one tile per lane from a three-tile alphabet;
-                             lane 0's quad may be folded (two phases), chosen at reset
-S7 register, history         the group in S8; the lookups of the last two cycles, bubbles
-                             included; ``replay_second``, ``replay_third``, ``grp_hold``
-S9, S10                      the group and, per lane, whether the read happened, its phase
-                             and the tile whose texels the bank returned
-lane registers               ``lane_ok``, the miss and the matched slots of each lane
-fold registers               per lane: phase valid, owning group, phase, holding register
-                             with the group that wrote it and the texels of phase 0
+                             lane 0's quad may be folded, chosen at reset, and S6 then sends
+                             the group in two passes, phase 0 and the last, phase 1
+S7 register, history         the pass in S8 with its group, phase and last mark; the
+                             lookups of the last two cycles, bubbles included;
+                             ``replay_second``, ``replay_third``, ``grp_hold``
+S9, S10                      the pass and, per lane, whether the read happened, the lane's
+                             phase and the tile whose texels the bank returned
+lane registers               the pass, ``lane_ok``, the miss and the matched slots of each
+                             lane
+holding registers            per lane: the group that wrote it and the texels of phase 0
 ``tag_wr_q``, ``fill_q``     the lanes' tag write and fill write registers; the tag write
                              is bypassed into S8
 lane tag copy, banks         as in the message model, one write per fill cycle
-group control                decision register, oldest group and its valid bit, output
+group control                decision register (confirm, advance or replay, with the group
+                             and the pass's phase), oldest group and its valid bit, output
                              credit, registered pop
 miss queue                   input and report registers, changed slot, waiting entries,
                              held locks and their keep bit, round pointer, allocation
@@ -179,7 +183,9 @@ Rules
 One rule is one clock edge, with every register of the state loaded as in the RTL and the
 timing of `The tile cache as built`_. In each cycle the environment chooses whether a row of a
 PENDING tile leaves the converter, whether the row issue takes the allocation register, and
-``pix_ready``. A row may leave the converter from the cycle after the row issue took its tile,
+``pix_ready``. S6 sends the next pass in every cycle in which ``grp_hold`` is low, so the two
+passes of a folded group follow each other. A row may leave the converter from the cycle after
+the row issue took its tile,
 which is earlier than the RTL can, so every order of fills against lookups that the RTL allows
 is covered. A lookup in a cycle in which ``fill_q`` is valid fails (every quad in the model
 needs the written bank pair).
@@ -201,9 +207,10 @@ data         a hit reads a slot only after the last fill write of its own tile; 
              tile; a lookup that counts a read got the bank port; a confirmed group carries
              its own tile's texels in every phase, and its holding register was written by
              that group (pipeline)
-order        groups are confirmed and leave in span order, none lost or twice; a replay
-             reloads the oldest group from the history, and ``grp_hold`` is high exactly in
-             the cycles that reload S7 (pipeline)
+order        groups are confirmed and leave in span order, none lost or twice, and only on
+             their last pass; a replay reloads the replayed pass of the oldest group from the
+             history, and ``grp_hold`` is high exactly in the cycles that reload S7
+             (pipeline)
 progress     every group is confirmed (Rumur ``liveness``: from every reachable state a state
              with all groups confirmed is reachable, so fair memory always lets the stream
              finish); no state without a successor; a waiting entry always finds a victim;
@@ -225,7 +232,7 @@ reports in flight            3                 up to 2           3, as built
 groups in the stream         unbounded         3                 3
 tile alphabet                any               5                 3
 tiles per quad               up to 4           1                 1
-fold phases per quad         up to 3           not held          up to 2, lane 0 only
+fold phases per quad         up to 4           not held          up to 2, lane 0 only
 output credits               FIFO depth        not held          1
 ============================ ================= ================= ==========================
 
@@ -235,7 +242,8 @@ speculative ones, so every replay reloads a full history. Five tiles against fou
 against two in the pipeline) force evictions, with the victim chosen among slots that a
 speculative group has just hit. Two IDs against two rows per tile make the rows of one tile
 interleave and make a second tile wait for a drained ID. A folded lane 0 beside an unfolded
-lane 1 gives a group that finished its phases in one lane and missed in the other.
+lane 1 gives a group whose lane 1 reads its only phase in both passes and may miss in
+either.
 
 The sizes were cut to keep each run under five minutes. With three reports in flight, a
 three-deep bus and two beats per row the message model passed 5.7 million states before we
@@ -247,7 +255,7 @@ stages reached 8.3 million states and did not finish Rumur's liveness pass in 20
 now keeps one row per tile and one credit. It keeps the three bus stages of the design.
 
 Left out of both: quads spanning several tiles (a lane reports one miss per lookup, so more
-tiles only mean more replays), three-phase folds at a corner seam, short last groups, span
+tiles only mean more replays), four-phase folds at a corner seam, short last groups, span
 boundaries, rows outside the texture height, error responses and unexpected IDs (rule 7 drops
 them before the tracker), resets and applies. With one tile per quad, a tile that two lanes miss
 is always missed by both in the same report, so the merge of a report with another lane's
@@ -260,7 +268,12 @@ lets any victim be taken rather than the RTL's order, and moves a beat through t
 converter in one step. The pipeline model abstracts the read port to the converter output, with
 a row at the earliest one cycle after the row issue took its tile, and lets the row issue take
 the allocation register in any cycle, not only when the previous tile's rows are issued. The
-walker never leaves a bubble in S6.
+walker never leaves a bubble in S6. With at most two passes, the second lookup behind a replayed
+pass always belongs to a younger group, whose sequence number group control already rejects, so
+the model cannot show why the second report after a replay decision must be ignored. That needs
+the four passes of a corner seam, where the third pass of the group follows two behind its first.
+The phase proof (*Shingle-PG verification*, section Fold phases and the lane split) covers the
+phase count of every group on its own.
 
 Results
 -------
@@ -271,13 +284,15 @@ Both models are built with ``rumur --threads 4 --deadlock-detection stuck`` and
 =========== ============ ============== ==========
 model       states       rules fired    run time
 =========== ============ ============== ==========
-messages    1,863,082    6,358,884      65 s
-pipeline    764,544      2,355,008      75 s
+messages    1,863,082    6,358,884      94 s
+pipeline    834,076      2,562,388      104 s
 =========== ============ ============== ==========
 
 No property fails. Most of each run time is Rumur's liveness pass after the state space is
-explored. Every counterexample met while the models were brought to the RTL came from an error
-in the model (a register loaded from the decision after the clock edge, which shifted the replay
+explored. With the fold phase committed in S10 instead of sent as passes, the pipeline model had
+764,544 states (75 s). The message model has not changed and took 65 s in that earlier run, so
+the machine, shared with other jobs, accounts for part of the difference. Every counterexample
+met while the models were brought to the RTL came from an error in the model (a register loaded from the decision after the clock edge, which shifted the replay
 by one cycle, and a waiting entry read after it was cleared), and none from the RTL.
 
 Rules the models settled
@@ -323,14 +338,17 @@ The RTL follows them as written here.
     needs no list of unconfirmed groups and cannot overflow.
 11. **Replay sequence.** After a replay decision that is valid in cycle k, S7 loads the lookups
     of k-2, k-1 and k at the ends of k, k+1 and k+2, and S6 from the end of k+3. ``grp_hold``
-    is high in k, k+1 and k+2. No decision arrives in k+1 or k+2, because those lane results
-    belong to younger groups.
-12. **Fold registers have an owner.** Each lane's phase and holding registers carry the sequence
-    number of the group that wrote them. A lookup uses the stored phase only when its group owns
-    it, else phase 0. They are written only at S10, only when the decision for that group is a
-    replay, and the phase advances only for a read phase before the last. A finished last phase
-    is therefore kept and read again at each replay, and the phase clears when the group is
-    confirmed.
+    is high in k, k+1 and k+2. No decision arrives in k+1 or k+2, because group control ignores
+    the lane results of k and k+1. They belong to the two passes behind the replayed one, which
+    can be later passes of the same group with the same sequence number.
+12. **Phases are passes, and the holding registers have an owner.** S6 sends a folded group
+    once for each phase in consecutive cycles, with one sequence number, and marks the last
+    pass. Each pass is judged like a group: advance when every lane read it and it is not the
+    last, confirm on the last pass with every lane at its last phase, replay otherwise. A lane's
+    holding register is written only at S10, only when the decision on that pass of the oldest
+    group is advance and the lane read a phase before its last. A replay reloads S7 from the
+    replayed pass on, so a phase already advanced is not read again, and the holding register
+    keeps its texels until the group is confirmed.
 13. **Credits at the decision.** A confirm takes an output credit when group control registers
     it, and the credit returns in the cycle after the compositor pops the group. Without a
     credit the group is replayed.
@@ -362,8 +380,9 @@ young_miss_no_allocate           Group 0 waits for A while groups 1 and 2 miss B
 lock_hit_tile                    Group (B, A) with A resident and every other slot    A is not evicted; COUNT_FETCHES counts A once.
                                  VALID and unlocked; lane 1 hits A, lane 0 misses B.
 fold_after_miss                  Wrap in x with an odd width, folded quads in groups  Each group's pixels use their own phase-0
-                                 0, 1 and 2, lane 1 missing in group 0.               texels; three replays' cost per fold, no
-                                                                                      mixing of groups (R2-2).
+                                 0, 1 and 2, lane 1 missing in group 0.               texels; one cycle per extra phase and no
+                                                                                      replay once the tiles hit, no mixing of
+                                                                                      groups (R2-2).
 fill_write_collision             A lookup of a resident tile in every cycle in which  The lookup replays; no pixel takes texels
                                  a fill writes either bank pair.                      from a fill cycle.
 consecutive_misses               Misses in groups 0, 1 and 2 on different lanes       Pixels leave in span order, exactly once,
@@ -380,8 +399,8 @@ Injected faults
 
 ``make -C model/murphi faults`` applies each fault of ``model/murphi/faults.tsv`` as a sed script
 to a copy of the model under the build folder and fails unless the verifier reports the named
-error. On the models as they stand every fault below is reported, and the twelve runs take
-about four and a half minutes on four threads.
+error, given as an extended regular expression. On the models as they stand every fault below
+is reported, and the thirteen runs take about five and a half minutes on four threads.
 
 ==================== ========= ============================================= ==================================================
 fault                kind      change                                        counterexample
@@ -393,10 +412,10 @@ no_merge             ownership new tiles not merged against master tags      A r
 early_read           data      fill writes skip the bus stages that the      First beat of A lands while the lanes still hold
                                tag writes take                               the slot INVALID: "fill write to a slot the lanes
                                                                              do not hold pending".
-commit_every_group   data      fold registers committed for every group in   Commits by killed groups leave the fold register
-                               S10 that is not confirmed                     owned by another group when a folded group is
-                                                                             confirmed: "confirmed folded quad without its
-                                                                             first phase" (R2-2).
+hold_every_group     data      holding registers written for every pass in   A killed pass of a younger group overwrites the
+                               S10 that is not confirmed                     holding register of a folded group before its
+                                                                             confirm: "holding register written by another
+                                                                             group" (R2-2).
 no_fill_conflict     data      lookup ignores a fill write in its cycle      A hit counts a read that the fill took from the
                                                                              bank port.
 no_allocation_bypass ownership report not compared with the previous         Group 0 misses A and B. B is allocated in the
@@ -406,14 +425,27 @@ no_allocation_bypass ownership report not compared with the previous         Gro
                                                                              just cleared, and enters B again. With two slots
                                                                              its second allocation finds no victim: "no
                                                                              victim for the oldest group".
-decide_any_group     order     group control decides for any group           A younger group is confirmed ahead of the oldest:
-                                                                             "group leaves out of span order".
-entry_merge          ownership reports not merged with waiting entries       Group 0 misses A and B. B waits in lane 1's entry
-                                                                             while A is allocated, and is allocated in the
-                                                                             cycle in which the replay's report of B arrives.
-                                                                             The report enters B into the entry again, and its
-                                                                             second allocation finds no victim: "no victim
-                                                                             for the oldest group".
+decide_any_group     order     group control decides for any group, also in  A younger group is confirmed ahead of the oldest:
+                               the two cycles after a replay decision        "group leaves out of span order", or, as
+                                                                             judge_after_replay, "confirmed folded quad
+                                                                             without its first phase", whichever a thread
+                                                                             meets first. With the two cycles still ignored,
+                                                                             no younger group's pass is ever judged at these
+                                                                             sizes, and the model passes.
+judge_after_replay   data      the report right after a replay decision is   Phase 0 of a folded group misses and is
+                               judged                                        replayed, and the report of phase 1 right behind
+                                                                             it is judged and replayed too. From then on
+                                                                             every replay is on phase 1, phase 0's report
+                                                                             always falls in an ignored cycle, and phase 1
+                                                                             is confirmed with the holding register unwritten:
+                                                                             "confirmed folded quad without its first
+                                                                             phase".
+entry_merge          ownership reports not merged with waiting entries       Folded group 0 misses A in both lanes. A waits in
+                                                                             lane 0's entry and is allocated in the cycle in
+                                                                             which the report of the group's second pass
+                                                                             arrives. The report enters A into the entry
+                                                                             again, and A is allocated a second time: "oldest
+                                                                             group allocated a tile twice".
 short_history        order     lanes keep one lookup instead of two          A replay reloads the group after the oldest
                                                                              (DR-1): "replayed group is not the oldest".
 young_allocates      progress  speculative groups allocate                   Group 1's miss of B is allocated while group 0
@@ -422,6 +454,7 @@ young_allocates      progress  speculative groups allocate                   Gro
 no_lock              progress  victim choice ignores the lock                Group (B, A): lane 1 hits A, lane 0 misses B, B
                                                                              evicts A, and A is fetched again: "oldest group
                                                                              allocated a tile twice".
-no_phase_commit      progress  fold phase never advanced                     A folded quad reads phase 0 at every replay and
-                                                                             never raises lane_ok (DR-3): liveness violated.
+one_pass             progress  S6 sends a folded group in one pass           Lane 0 never reaches its last phase on the last
+                                                                             pass and never raises lane_ok (DR-3): liveness
+                                                                             violated.
 ==================== ========= ============================================= ==================================================

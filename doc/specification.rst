@@ -61,12 +61,14 @@ S4     span_walker      Residue, with one correction step.
 S5     span_walker      First position of the group, stepped by residue from group to group.
 S5b    span_walker      The group's three positions by residue stepping, each also less P, the
                         clamp limit tests and the valid mask.
-S6     group_broadcast  Choice of each position, clamp saturation, narrowing to 16.8, and the
-                        registered fan-out of the group to the lanes, with equal latency.
+S6     group_broadcast  Choice of each position, clamp saturation, narrowing to 16.8, the fold
+                        phases of the group, and the registered fan-out of the group to the
+                        lanes, with equal latency, once for each fold phase.
 S7     coord_unit       Fold per axis, quad indices x0, x1, y0, y1, fractions fx, fy and tile
                         numbers.
-S8     tag_lookup       Tag compare with the bypass of this cycle's tag write, hit select, fold
-                        phase and the four bank addresses, straight to the SRAM pins.
+S8     tag_lookup       Tag compare with the bypass of this cycle's tag write, hit select, the
+                        lane's fold phase and the four bank addresses, straight to the SRAM
+                        pins.
 S9     bank_sram        SRAM read. DOUT is captured in flops placed at the pins.
 S10    quad_gather      Banks to quad positions by parity, fold holding registers, kill by
                         sequence number.
@@ -87,9 +89,10 @@ Latency
 The span enters S0 at the edge that accepts it (edge 0). On an idle pipeline with every texel
 cached, each later edge moves the first group one stage on through the 16 stages of the table,
 so edge 15 loads it into the port flops of S13 and the compositor takes it at edge 16 when
-``pix_ready`` is high. The hit latency is therefore 16 cycles. The compositor's coverage FIFO allows 20. We hold the base revision at
-or under 17 cycles, because the modulate stage of the final revision may add two and we want a
-cycle to spare.
+``pix_ready`` is high. The hit latency is therefore 16 cycles. A first group that folds adds one
+cycle for each of its extra phases in S6, so a seam on one axis gives 17 cycles and a
+corner seam 19. The compositor's coverage FIFO allows 20. The final revision's modulate stage
+adds one cycle to each of these, which reaches 20 at a corner seam.
 
 Throughput
 ----------
@@ -114,6 +117,15 @@ re-enters S8 in c+3 from a three-entry replay buffer, and the two younger groups
 dropped when they reach S10, follow in c+4 and c+5. The walker, S6 and S7 are frozen by
 ``grp_hold`` meanwhile, and S7 resumes in c+6. A replay costs three cycles. A two-bit sequence
 number identifies the group in each stage.
+
+A folded group passes S8 once for each fold phase, in consecutive cycles (Tile cache, rule 8).
+Each pass is judged like a group. The decision on a phase before the last is advance when every
+quad of every valid pixel hits and no bank that the phase reads is written by a fill, so the
+next phase, already in S8, goes on without a replay, and replay from that phase otherwise. Only
+the last phase can be confirmed. The group counts as issued, and so becomes the oldest
+unconfirmed group whose tiles are locked and whose misses allocate, when its first phase enters
+S7. A replay of an early phase holds the later ones in S6, so a group counted only at its last
+phase would never allocate its misses.
 
 The table follows a replay of group G.
 
@@ -262,12 +274,15 @@ The RTL, the protocol models and the testbench hold to these rules.
    READ_ERROR.
 
 8. A folded quad is read in phases, one for each address in its busiest bank, up to four at a
-   corner seam. Phase p reads the p-th address of each bank in quad order, and each lane holds
-   the texels of the earlier phases in up to three 32-bit holding registers. Phase count and
-   holding registers are committed in S10, only for the oldest group and only when its
-   decision is replay and the phase's read really happened. Every other group starts at phase
-   0. A lane that has completed its last phase keeps that phase until the group is confirmed,
-   even when another lane caused the replay. Each extra address costs one replay.
+   corner seam. S6 finds the seams of the group's three positions and sends the group to the
+   lanes once for each phase of its busiest lane, two for a seam on one axis and four for a
+   corner seam, in consecutive cycles, while the walker waits. The phases carry the group's
+   sequence number and a phase number, and the last one is marked. A lane that splits x and y
+   reads phase (p & 1, p >> 1), and a lane that splits one axis reads phase p & 1 on it, so the
+   group's last phase is every lane's last. Each lane holds the texels of its earlier phases in
+   up to three 32-bit holding registers, written in S10 only when the decision on that phase of
+   the oldest group is advance. A lane whose last phase is not the group's last would report
+   not ok rather than blend a stale texel. Each extra address costs one cycle and no replay.
 
 9. Every configuration field, the transform included, is applied only when the pipeline, the
    fill path and all reads are idle. Every apply invalidates all 16 tags, whether or not a
@@ -275,9 +290,10 @@ The RTL, the protocol models and the testbench hold to these rules.
    been rewritten. ``span_ready`` falls as soon as the apply request arrives, so the wait for
    idle is bounded.
 
-Rule 8 commits only for the oldest group because the speculative groups behind it read at
-their own phases in the same lane. If they advanced the shared phase count and holding
-registers, a replayed group could be blended with a younger group's row.
+Rule 8 writes the holding registers only on the decision for the oldest group because the
+speculative groups behind it read their own phases in the same lane. If they wrote the holding
+registers, a replayed group could be blended with a younger group's row. A replay of a phase
+reloads S7 from that phase on, so the phases already advanced are not read again.
 
 Miss queue and fills
 --------------------
@@ -592,8 +608,8 @@ Final revision
 The final revision, ``shingle_pg_modulate``, multiplies every filtered pixel channel by channel by
 a premultiplied ARGB8888 colour that software writes to the new ring register MODULATE. It keeps
 the base revision's outline, pins, power grid, clocks, scan ports and the bound of 20 cycles on
-hit latency. The base RTL and scripts stay frozen, and the final revision's RTL, model and bench
-changes form a patch that the build applies to a copy of them. Everything above describes the
+hit latency. The final revision's RTL, model and bench changes form a patch that the build
+applies to a copy of the base revision's. Everything above describes the
 base revision, ``shingle_pg``. This section gives what the final revision changes, and all that
 it does not mention is the same in both.
 
@@ -655,7 +671,8 @@ Latency and throughput
 
 The new stage adds one register between the filter and the port, so the first group of a span
 on an idle pipeline with every texel cached is loaded into the port flops at edge 16 and taken at
-edge 17. The hit latency becomes 17 cycles against the bound of 20. We take one stage because
+edge 17. The hit latency becomes 17 cycles against the bound of 20, 18 when the first quad
+folds on one axis and 20 at a corner seam. We take one stage because
 its timing (below) leaves more than a nanosecond, and a second stage would cost a cycle of
 latency and 32 more flops per lane for nothing.
 
@@ -1182,7 +1199,8 @@ Synthesis spends every spare picosecond of a path on area, so at 5.739 ns the ar
 came out of it with almost no slack whatever form the RTL gave them. The grade's synthesis
 therefore takes the paint clock with a setup uncertainty of 1.19 ns in place of 0.19 ns, for
 itself alone, and the RTL below gives it the forms that can use the margin. No stage joins the
-hit path, so the hit latency stays 17 cycles, and every rule of the decision loop, the replay,
+hit path, so the hit latency stays 17 cycles, 18 and 20 with a first group on a seam, and every
+rule of the decision loop, the replay,
 the fill bypass and the output order stays as in the sections above.
 
 ==================================  ==============================================================
@@ -1302,7 +1320,8 @@ Group control, output   Eight credits and a FIFO of eight groups of one pixel, s
 ======================  ========================================================================
 
 The hit latency does not depend on the lane count, so it stays at the metal revision's 17
-cycles, and the throughput on conflict-free hits is one pixel a cycle.
+cycles, 18 and 20 with a first quad on a seam, and the throughput on conflict-free hits is one
+pixel a cycle.
 
 Size
 ----

@@ -16,7 +16,7 @@ section Pixel values: the exact transform with the -1/2 offset, reduction modulo
 wrap and mirror, per-pixel saturation for clamp, truncation to 16.8, the fold of both quad
 indices, the bilinear blend with its rounding, the five texel formats and the premultiply. It
 also lists the tile rows that the spans of a case need (every texel of every quad, weight 0
-included) and the number of replays that fold phases alone cost.
+included) and the number of extra fold phases of the spans' groups.
 
 ``model/make_cases.py`` builds every case and writes it into ``tests/cases/`` for the testbench,
 in the layout that the README there describes. ``make cases`` runs it. Each case is small, so
@@ -122,8 +122,13 @@ folds         Width and height 13 under wrap with the corner seam, 13 x 1, 1 x  
               sizes, mirror at 200 x 200 and clamp at 256 x 256 walked so that
               every lane folds indices from 256 up on both axes, and H = 5 with
               y0 = 4 and y1 = 0 in every group, once more with ``pix_ready`` at
-              50%. COUNT_REPLAYS must rise at least by the fold phases' cost at
-              the design's lane count.
+              50%. Every span of each fold case that fits the cache is timed
+              again with ``pix_ready`` high: alone, with a hit latency of at
+              most 20, and twice back to back, where the second copy adds
+              exactly its groups and their extra phases, with COUNT_REPLAYS
+              unchanged. ``folds_13_seams`` puts the first group on the corner
+              seam in each lane, on one seam and on none, and the run prints
+              the worst latency as ``FIGURE hit_latency_cycles``.
 reduction     W = 1000 wrap with A = 1.0 and C = 31000.0 over 1,920 pixels (the    DR-4, R2-1
               16.8 integer part would pass 32,767 at pixel 1,768); steep A with
               large C in wrap and mirror at W = 300, 77 and H = 7, 5; clamp with
@@ -931,7 +936,7 @@ Single-lane derivative
 The bench takes its lane count from ``SHINGLE_PG_LANES``, which only the derivative's design
 description sets (to 1), so the three-lane revisions build it as before. At one lane every run
 checks the same pixels, since pixels, rows and tiles do not depend on the lane count, and the
-fold runs compare COUNT_REPLAYS with the bound of the design's own lane count. The workload asks
+fold runs time the groups and extra phases of the design's own lane count. The workload asks
 for one pixel a cycle for each lane. The lock rounds of ``misses`` use a one-quad group for a
 single lane, where a quad holds the resident tile and a missing one.
 
@@ -1168,7 +1173,7 @@ Lookups after a tag write
 ``make lookup-proof`` proves that every lookup sees the tags as the tag store broadcast them, on
 the final revision's copy at three lanes and on the derivative's at one lane (finding G-2). The
 harness (``tests/formal/lookup_harness.sv``) holds the tag store, the fill bus and every lane's
-``tag_lookup``, with quads, fold phases and fill writes free. Allocations and completions are
+``tag_lookup``, with quads, the group's fold phase and last-pass mark, and fill writes free. Allocations and completions are
 free within the tag store's own rules, and no completion comes at an apply. The paint reset is
 held for LANES + 2 cycles and then released. A reference table takes each broadcast write
 LANES + 1 cycles after it leaves the tag store, when it stands in every lane's write register. In
@@ -1182,8 +1187,9 @@ tile replaced and a lookup of the old or the new tile in the next cycle.
 The same proof covers the bank side of every lookup, by the rule of section Tile cache of
 *Shingle-PG specification*: texel (x, y) is read from bank 2 · (y & 1) + (x & 1) at address
 {slot, y[2:1], x[2:1]}. Each bank reads the texel of its column and row parity, and on an axis
-whose two indices share a parity it reads index 0 in phase 0 and index 1 in phase 1. A group
-whose sequence number the committed phase does not carry is at phase 0. The claims are these:
+whose two indices share a parity it reads index 0 in phase 0 and index 1 in phase 1. The lane
+takes its phase from the group's phase p by rule 8: (p & 1, p >> 1) when it splits both axes,
+and p & 1 on the one axis that it splits. The claims are these:
 
 * ``bank_check``: a bank that reads a texel whose tile is VALID in some slot is enabled and
   carries the texel's row and column bits with that corner's ``hit_slot``.
@@ -1196,6 +1202,10 @@ whose sequence number the committed phase does not carry is at phase 0. The clai
   enters the bus.
 * ``select_check``: in the next cycle the read description gives S10 each corner's bank
   (the parities), the split flags and the phase of that lookup.
+* ``ok_check``: in the next cycle the lane report carries the pass's last mark, and
+  ``lane_ok`` is set for a pixel lane exactly when all four tiles hit, no bank that its phase
+  reads is written by a fill, and the pass is not the group's last or is the lane's own last
+  phase. It takes the hits from the lookup, which ``tile_check`` ties to the reference.
 
 Together the first two give the address {slot, y[2:1], x[2:1]} for every hit on a tile that one
 slot holds, the cycle after the write register takes a new tile included. Each ``bank_check`` has
@@ -1203,14 +1213,18 @@ its corner as a constant. An earlier form with one claim per bank over a variabl
 reference's slot stopped at the 1,200 s limit at three lanes (TIMEOUT, base case passed at depth
 6, induction step at depth 6 still open), while one lane passed in 84 s. Two more cover
 statements reach a bank read of the new tile in the review's case and a bank read in the last
-phase of a corner seam.
+phase of a corner seam, and a further one reaches the group's last pass of a corner seam with all
+four tiles hit and no fill in the way, where ``lane_ok`` must rise.
 
-``make test_lookup_proof`` plants five faults, and a bounded check of the lookup's own claims
+``make test_lookup_proof`` plants six faults, and a bounded check of the lookup's own claims
 must fail on each at both lane counts, on the claim that the table names. Masks that take a write
 a cycle late fail first on a tile that turns VALID in the write register and misses in the next
 cycle, which is not the replacement case itself. A bank address that takes its slot from the
 copy's hits alone reads slot 0 for a hit through the bypass. It fails in the first cycle in which
-a VALID tile can stand in the write register, and no hit claim fails with it.
+a VALID tile can stand in the write register, and no hit claim fails with it. A bank row that
+follows the low bit of the group's phase reads the wrong row only in a lane that splits both axes,
+and only a bank claim sees it. A ``lane_ok`` that waits for the lane's last phase on every pass
+blocks the advance of an earlier phase.
 
 =============================================================  ======================  =========
 Fault                                                          Claims that fail        Step at
@@ -1221,24 +1235,80 @@ Valid and present masks take a write a cycle late              ``slot_check``,  
                                                                ``tile_check``,
                                                                ``hit_slot_check``
 Bank address takes its slot from the copy's hits alone         ``hit_slot_check``      11, 7
-Bank column follows the committed phase of another group       ``bank_check``          11, 7
+Bank row follows the low bit of the group's phase              ``bank_check``          11, 7
 Fill write goes to the other bank pair                         ``fill_check``          9, 5
-Read description carries the committed phase of another group  ``select_check``        6, 4
+Read description carries the group's column phase             ``select_check``        6, 4
+``lane_ok`` waits for the lane's last phase on every pass      ``ok_check``            12, 8
 =============================================================  ======================  =========
 
 ==========================  ======  ==========================================================
 Run                         Time    Result
 ==========================  ======  ==========================================================
-``make lookup-proof``       618 s   three lanes PASS (568 s), cover PASS (11 s); one lane PASS
-                                    (28 s), cover PASS (3 s)
-``make test_lookup_proof``  152 s   FAIL on each of the five faults at both lane counts, on
+``make lookup-proof``       1108 s  three lanes PASS (1027 s), cover PASS (15 s); one lane PASS
+                                    (48 s), cover PASS (8 s)
+``make test_lookup_proof``  367 s   FAIL on each of the six faults at both lane counts, on
                                     the claims named above
 ==========================  ======  ==========================================================
 
-A second run of the two targets, one after the other, took 597 s for the three-lane proof and
-32 s for one lane, and every fault failed on its claim again. The three-lane proof takes about
-half of its 1,200 s limit. Before the bank claims,
-``make lookup-proof`` took 269 s (three lanes 250 s, one lane 22 s), and masks a cycle late
-failed at the same steps. PDR on an earlier form of the harness without the claims on the write
-register and the tag copy stopped undecided at 1,200 s in frame 15. Each target ran on a machine
-shared with other jobs, and the runs of the two targets in the table ran at the same time.
+The three-lane proof takes 1,027 s, so its time limit is 2,400 s: a proof that runs out of time
+fails, and the release run shares the machine with other steps. ``ok_check`` adds little to it
+(the same induction without that claim took 976 s). Each target ran on a machine shared with
+other jobs, and other proofs ran beside the three-lane proof.
+
+Fold phases and the lane split
+------------------------------
+
+S6 counts the fold phases of a group from the walker's positions, while each lane finds its own
+split in S8 from the folded indices. ``make phase-proof`` proves that the two always agree, so
+that at a group's last pass every pixel lane is at its own last phase. ``lane_ok`` then never
+waits on a phase that S6 does not send, and no lane blends a texel of an earlier phase in place
+of its last one. The harness (``tests/formal/phase_harness.sv``) holds the walker's last stage
+(``walker_step``, one for each axis), ``group_broadcast``, and every lane's ``coord_unit`` and
+``tag_lookup``, wired as in the lane, with the lookup's replay history feeding S7. Accumulator
+starts, steps, span loads, group valid and mask, ``grp_hold`` and ``dec_replay`` are free. The
+configuration is any valid one (width and height 1 to 2,048, each axis clamp, wrap or mirror) and
+stays fixed. The proof runs on the final revision's copy at three lanes and on the derivative's at
+one lane. The base's units are the same apart from the tag copy's clock gate, which the split
+does not use.
+
+The claims are these:
+
+* ``split_check``: for every pixel lane in S8, ``tag_lookup``'s split on each axis (two different
+  indices of one parity) is set exactly when S6's seam test found that lane's position on a
+  seam (wrap, odd size above 1, integer index equal to the size less 1).
+* ``last_check``: on the pass that S6 marks as the group's last, every pixel lane's phase is its
+  last (``last_phase`` of ``tag_lookup``).
+* ``range_check_u``, ``range_check_v``: under clamp the walker's positions have an integer part
+  from -1 to N. Below -1 the clamp fold would split a quad with no seam, so the claim is needed
+  and is proved from the walker's saturation.
+
+The seam bits and the group's last phase are carried along with each pass into S7 and through
+the replay history. Claims that S6 sends phases 0 to the group's end and marks the last, that the
+fold of each S6 position splits exactly where the seam test found a seam, and that each pass in
+S7 lies within its group's phases make the proof inductive at depth 6 (smtbmc, Z3). Cover
+statements reach a corner seam at its last pass, a clamped lane at -1 on a group with a seam in y
+and, at three lanes, a lane that splits x alone on the fourth pass of a corner seam.
+
+``make test_phase_proof`` plants two faults in ``group_broadcast``, and a bounded check of the
+proof's own claims, without the claims that make it inductive, must fail on each at both lane
+counts.
+
+=====================================  =================  =========
+Fault                                  Claim that fails   Step at
+                                                          3 and 1
+                                                          lanes
+=====================================  =================  =========
+Seam test takes an even width          ``split_check``    4, 4
+Corner seam sent in two phases         ``last_check``     5, 5
+=====================================  =================  =========
+
+=========================  ======  ===========================================================
+Run                        Time    Result
+=========================  ======  ===========================================================
+``make phase-proof``       200 s   three lanes PASS (149 s), cover PASS (29 s); one lane PASS
+                                   (5 s), cover PASS (11 s)
+``make test_phase_proof``  242 s   FAIL on both faults at both lane counts, on the claims
+                                   named above
+=========================  ======  ===========================================================
+
+Most of the faults' time is the bounded check of the two-phase corner at three lanes (217 s).

@@ -121,7 +121,7 @@ index 2cec975..16a8cea 100644
 +  logic output_idle;
    logic [LANES-1:0] lane_look_valid;
    logic [LANES-1:0][1:0] lane_seq;
-   logic [LANES-1:0] lane_ok;
+   logic [LANES-1:0] lane_last;
 @@ -257,6 +258,7 @@ module shingle_pg #(
      .status_fetches(status_fetches),
      .status_replays(status_replays),

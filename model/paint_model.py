@@ -275,7 +275,7 @@ class PaintModel:
             return []
         return [self.pixel(x + i, y) for i in range(length)]
 
-    # Fold conflicts: extra bank addresses of one quad (rule 8)
+    # Fold phases: extra bank addresses of one quad (rule 8)
     def quad_extra_reads(self, screen_x, screen_y):
         x0, x1, y0, y1, _, _ = self.coordinates(screen_x, screen_y)
         banks = {}
@@ -284,8 +284,12 @@ class PaintModel:
             banks.setdefault(bank, set()).add((tx, ty))
         return max(len(texels) for texels in banks.values()) - 1
 
-    def fold_replays(self, span, lanes=LANES):
-        """Lower bound on replays from fold phases alone, over a span's groups of the given size."""
+    def fold_phases(self, span, lanes=LANES):
+        """Extra fold phases of a span's groups of the given size.
+
+        A group is sent to the lanes once for each phase of its busiest lane, so each extra phase
+        costs the span one cycle and no replay.
+        """
         x, y, length = span_fields(span)
         if not self.config.valid():
             return 0
@@ -342,14 +346,14 @@ class Case:
         return memory
 
     def evaluate(self):
-        """Pixels, the tiles the spans need, their row reads and the fold replays at one to LANES lanes."""
+        """Pixels, the tiles the spans need, their row reads and the extra fold phases at one to LANES lanes."""
         model = PaintModel(self.config, self.memory())
         pixels = []
         tiles = set()
-        replays = [0] * LANES
+        phases = [0] * LANES
         for span in self.spans:
             pixels.extend(model.span_pixels(span))
             tiles |= model.span_tiles(span)
             for lanes in range(1, LANES + 1):
-                replays[lanes - 1] += model.fold_replays(span, lanes)
-        return pixels, tiles, model.tile_rows(tiles), replays
+                phases[lanes - 1] += model.fold_phases(span, lanes)
+        return pixels, tiles, model.tile_rows(tiles), phases

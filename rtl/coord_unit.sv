@@ -20,6 +20,8 @@ module coord_unit (
   input  logic        grp_pixel,
   input  logic [23:0] grp_u,
   input  logic [23:0] grp_v,
+  input  logic [1:0]  grp_phase,
+  input  logic        grp_last,
   input  logic        grp_hold,
 
   // Replay entry from the lookup
@@ -33,6 +35,8 @@ module coord_unit (
   input  logic [10:0] replay_y1,
   input  logic [7:0]  replay_fx,
   input  logic [7:0]  replay_fy,
+  input  logic [1:0]  replay_phase,
+  input  logic        replay_last,
 
   // Quad to the lookup
   output logic        quad_valid,
@@ -43,7 +47,9 @@ module coord_unit (
   output logic [10:0] quad_y0,
   output logic [10:0] quad_y1,
   output logic [7:0]  quad_fx,
-  output logic [7:0]  quad_fy
+  output logic [7:0]  quad_fy,
+  output logic [1:0]  quad_phase,
+  output logic        quad_last
 );
 
   import shingle_pg_pkg::*;
@@ -123,7 +129,7 @@ module coord_unit (
       quad_valid <= replay_valid;
     end else if (!grp_hold) begin
       quad_valid <= grp_valid;
-      if (grp_valid) begin
+      if (grp_valid & grp_last) begin
         next_seq <= next_seq + 2'd1;
       end
     end
@@ -147,6 +153,8 @@ module coord_unit (
       quad_y1 <= replay_y1;
       quad_fx <= replay_fx;
       quad_fy <= replay_fy;
+      quad_phase <= replay_phase;
+      quad_last <= replay_last;
     end else begin
       quad_pixel <= grp_pixel;
       quad_seq <= next_seq;
@@ -156,6 +164,8 @@ module coord_unit (
       quad_y1 <= pair_v[21:11];
       quad_fx <= grp_u[7:0];
       quad_fy <= grp_v[7:0];
+      quad_phase <= grp_phase;
+      quad_last <= grp_last;
     end
   end
 

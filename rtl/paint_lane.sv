@@ -12,16 +12,20 @@ module paint_lane (
   input  logic                          grp_pixel,
   input  logic [23:0]                   grp_u,
   input  logic [23:0]                   grp_v,
+  input  logic [1:0]                    grp_phase,
+  input  logic                          grp_last,
   input  logic                          grp_hold,
 
   // Decision
   input  logic                          dec_confirm,
+  input  logic                          dec_advance,
   input  logic                          dec_replay,
   input  logic [1:0]                    dec_seq,
 
   // Lane report
   output logic                          lane_look_valid,
   output logic [1:0]                    lane_seq,
+  output logic                          lane_last,
   output logic                          lane_ok,
   output logic [15:0]                   lane_hit_mask,
   output logic                          lane_miss_valid,
@@ -62,6 +66,8 @@ module paint_lane (
   logic [10:0] fold_y1;
   logic [7:0]  fold_fx;
   logic [7:0]  fold_fy;
+  logic [1:0]  fold_phase;
+  logic        fold_last;
 
   // S8 to S9
   logic        read_valid;
@@ -88,12 +94,8 @@ module paint_lane (
   logic [10:0] replay_y1;
   logic [7:0]  replay_fx;
   logic [7:0]  replay_fy;
-
-  // S10 to S8
-  logic        phase_valid;
-  logic [1:0]  phase_seq;
-  logic        phase_x;
-  logic        phase_y;
+  logic [1:0]  replay_phase;
+  logic        replay_last;
 
   // Bank pins
   logic [3:0]  bank_enable;
@@ -114,6 +116,8 @@ module paint_lane (
     .grp_pixel(grp_pixel),
     .grp_u(grp_u),
     .grp_v(grp_v),
+    .grp_phase(grp_phase),
+    .grp_last(grp_last),
     .grp_hold(grp_hold),
     .replay_load(replay_load),
     .replay_valid(replay_valid),
@@ -125,6 +129,8 @@ module paint_lane (
     .replay_y1(replay_y1),
     .replay_fx(replay_fx),
     .replay_fy(replay_fy),
+    .replay_phase(replay_phase),
+    .replay_last(replay_last),
     .quad_valid(fold_valid),
     .quad_pixel(fold_pixel),
     .quad_seq(fold_seq),
@@ -133,7 +139,9 @@ module paint_lane (
     .quad_y0(fold_y0),
     .quad_y1(fold_y1),
     .quad_fx(fold_fx),
-    .quad_fy(fold_fy)
+    .quad_fy(fold_fy),
+    .quad_phase(fold_phase),
+    .quad_last(fold_last)
   );
 
   tag_lookup u_lookup (
@@ -148,6 +156,8 @@ module paint_lane (
     .quad_y1(fold_y1),
     .quad_fx(fold_fx),
     .quad_fy(fold_fy),
+    .quad_phase(fold_phase),
+    .quad_last(fold_last),
     .dec_replay(dec_replay),
     .replay_load(replay_load),
     .replay_valid(replay_valid),
@@ -159,10 +169,8 @@ module paint_lane (
     .replay_y1(replay_y1),
     .replay_fx(replay_fx),
     .replay_fy(replay_fy),
-    .phase_valid(phase_valid),
-    .phase_seq(phase_seq),
-    .phase_x(phase_x),
-    .phase_y(phase_y),
+    .replay_phase(replay_phase),
+    .replay_last(replay_last),
     .tag_wr_valid(tag_wr_valid),
     .tag_wr_clear(tag_wr_clear),
     .tag_wr_slot(tag_wr_slot),
@@ -179,6 +187,7 @@ module paint_lane (
     .bank_write_data(bank_write_data),
     .lane_look_valid(lane_look_valid),
     .lane_seq(lane_seq),
+    .lane_last(lane_last),
     .lane_ok(lane_ok),
     .lane_hit_mask(lane_hit_mask),
     .lane_miss_valid(lane_miss_valid),
@@ -228,12 +237,8 @@ module paint_lane (
     .read_ok(read_ok),
     .bank_read_data(bank_read_data),
     .dec_confirm(dec_confirm),
-    .dec_replay(dec_replay),
+    .dec_advance(dec_advance),
     .dec_seq(dec_seq),
-    .phase_valid(phase_valid),
-    .phase_seq(phase_seq),
-    .phase_x(phase_x),
-    .phase_y(phase_y),
     .quad_valid(quad_valid),
     .quad_pixel(quad_pixel),
     .quad_t00(quad_t00),

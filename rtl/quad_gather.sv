@@ -1,8 +1,8 @@
 // Lane gather stage (S9 capture and S10). The bank outputs are captured at the SRAM pins
 // and routed to the four quad positions by coordinate parity. A group leaves for the
-// filter only when the decision of this cycle confirms its sequence number. A replay
-// decision for the group here commits its fold phase and the texels read so far, so only
-// the oldest group ever owns the phase and the holding registers.
+// filter only when the decision of this cycle confirms its sequence number. The decision
+// that advances a folded group past one of its phases keeps the texels of that phase in
+// the holding registers, so only the oldest group ever writes them.
 
 module quad_gather (
   input  logic        clk,
@@ -28,14 +28,8 @@ module quad_gather (
 
   // Decision
   input  logic        dec_confirm,
-  input  logic        dec_replay,
+  input  logic        dec_advance,
   input  logic [1:0]  dec_seq,
-
-  // Committed fold phase to the lookup
-  output logic        phase_valid,
-  output logic [1:0]  phase_seq,
-  output logic        phase_x,
-  output logic        phase_y,
 
   // Quad to the filter
   output logic        quad_valid,
@@ -70,7 +64,6 @@ module quad_gather (
   logic [2:0]  read_now;
   logic        judged;
   logic        confirm;
-  logic        replay;
   logic        advance;
   logic [31:0] hold00;
   logic [31:0] hold10;
@@ -136,36 +129,12 @@ module quad_gather (
 
   assign last_phase = (gather_phase_x == gather_split_x) & (gather_phase_y == gather_split_y);
 
-  // Kill and commit by sequence number
+  // Kill and keep by sequence number
   assign judged = gather_valid & (dec_seq == gather_seq);
   assign confirm = judged & dec_confirm;
-  assign replay = judged & dec_replay;
-  assign advance = replay & gather_pixel & gather_ok & ~last_phase;
+  assign advance = judged & dec_advance & gather_pixel & gather_ok & ~last_phase;
 
-  // Fold phase of the oldest group. A completed last phase stays until confirmation.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      phase_valid <= 1'b0;
-      phase_seq <= 2'd0;
-      phase_x <= 1'b0;
-      phase_y <= 1'b0;
-    end else if (confirm) begin
-      phase_valid <= 1'b0;
-      phase_x <= 1'b0;
-      phase_y <= 1'b0;
-    end else if (replay) begin
-      phase_valid <= 1'b1;
-      phase_seq <= gather_seq;
-      phase_x <= gather_phase_x;
-      phase_y <= gather_phase_y;
-      if (advance) begin
-        phase_x <= gather_split_x & ~gather_phase_x;
-        phase_y <= gather_phase_y | (gather_split_x ? gather_phase_x : 1'b1);
-      end
-    end
-  end
-
-  // Holding registers, written only for the phase that the oldest group really read
+  // Holding registers, written only for a phase that the oldest group really read
   always_ff @(posedge clk) begin
     if (advance && read_now[0]) begin
       hold00 <= corner_data[0];

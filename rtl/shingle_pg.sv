@@ -112,11 +112,15 @@ module shingle_pg #(
   logic [LANES-1:0] grp_mask;
   logic [LANES-1:0][23:0] grp_u;
   logic [LANES-1:0][23:0] grp_v;
+  logic [1:0] grp_phase;
+  logic grp_last;
   logic grp_hold;
+  logic walker_hold;
   logic walker_idle;
 
   // Decision loop
   logic dec_confirm;
+  logic dec_advance;
   logic dec_replay;
   logic [1:0] dec_seq;
   logic [1:0] oldest_seq;
@@ -125,6 +129,7 @@ module shingle_pg #(
   logic pipe_idle;
   logic [LANES-1:0] lane_look_valid;
   logic [LANES-1:0][1:0] lane_seq;
+  logic [LANES-1:0] lane_last;
   logic [LANES-1:0] lane_ok;
   logic [LANES-1:0][15:0] lane_hit_mask;
   logic [LANES-1:0] lane_miss_valid;
@@ -319,7 +324,7 @@ module shingle_pg #(
     .command_x(command_x),
     .command_y(command_y),
     .command_length(command_length),
-    .hold(grp_hold),
+    .hold(walker_hold),
     .next_valid(next_valid),
     .next_mask(next_mask),
     .next_u(next_u),
@@ -333,6 +338,10 @@ module shingle_pg #(
   ) u_group_broadcast (
     .clk(clk),
     .rst_n(rst_paint_n),
+    .width(cfg.width),
+    .height(cfg.height),
+    .wrap_u(cfg.wrap_u),
+    .wrap_v(cfg.wrap_v),
     .next_valid(next_valid),
     .next_mask(next_mask),
     .next_u(next_u),
@@ -340,10 +349,13 @@ module shingle_pg #(
     .input_busy(input_busy),
     .walker_busy(walker_busy),
     .grp_hold(grp_hold),
+    .walker_hold(walker_hold),
     .grp_valid(grp_valid),
     .grp_mask(grp_mask),
     .grp_u(grp_u),
     .grp_v(grp_v),
+    .grp_phase(grp_phase),
+    .grp_last(grp_last),
     .walker_idle(walker_idle)
   );
 
@@ -356,10 +368,13 @@ module shingle_pg #(
     .rst_n(rst_paint_n),
     .lane_look_valid(lane_look_valid[CENTRE_LANE]),
     .lane_seq(lane_seq[CENTRE_LANE]),
+    .lane_last(lane_last[CENTRE_LANE]),
     .lane_ok(lane_ok),
     .grp_valid(grp_valid),
+    .grp_phase(grp_phase),
     .pix_pop(pix_pop),
     .dec_confirm(dec_confirm),
+    .dec_advance(dec_advance),
     .dec_replay(dec_replay),
     .dec_seq(dec_seq),
     .grp_hold(grp_hold),
@@ -535,12 +550,16 @@ module shingle_pg #(
       .grp_pixel(grp_mask[lane]),
       .grp_u(grp_u[lane]),
       .grp_v(grp_v[lane]),
+      .grp_phase(grp_phase),
+      .grp_last(grp_last),
       .grp_hold(grp_hold),
       .dec_confirm(dec_confirm),
+      .dec_advance(dec_advance),
       .dec_replay(dec_replay),
       .dec_seq(dec_seq),
       .lane_look_valid(lane_look_valid[lane]),
       .lane_seq(lane_seq[lane]),
+      .lane_last(lane_last[lane]),
       .lane_ok(lane_ok[lane]),
       .lane_hit_mask(lane_hit_mask[lane]),
       .lane_miss_valid(lane_miss_valid[lane]),

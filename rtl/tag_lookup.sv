@@ -19,6 +19,8 @@ module tag_lookup (
   input  logic [10:0] quad_y1,
   input  logic [7:0]  quad_fx,
   input  logic [7:0]  quad_fy,
+  input  logic [1:0]  quad_phase,
+  input  logic        quad_last,
 
   // Decision and replay
   input  logic        dec_replay,
@@ -32,12 +34,8 @@ module tag_lookup (
   output logic [10:0] replay_y1,
   output logic [7:0]  replay_fx,
   output logic [7:0]  replay_fy,
-
-  // Committed fold phase from S10
-  input  logic        phase_valid,
-  input  logic [1:0]  phase_seq,
-  input  logic        phase_x,
-  input  logic        phase_y,
+  output logic [1:0]  replay_phase,
+  output logic        replay_last,
 
   // Tag broadcast
   input  logic        tag_wr_valid,
@@ -62,6 +60,7 @@ module tag_lookup (
   // Lane report to group control and the miss queue
   output logic        lane_look_valid,
   output logic [1:0]  lane_seq,
+  output logic        lane_last,
   output logic        lane_ok,
   output logic [15:0] lane_hit_mask,
   output logic        lane_miss_valid,
@@ -93,6 +92,8 @@ module tag_lookup (
     logic [10:0] y1;
     logic [7:0]  fx;
     logic [7:0]  fy;
+    logic [1:0]  phase;
+    logic        last;
   } entry_t;
 
   // Tag copy and its write register. The three states are kept as two bits: present
@@ -125,7 +126,6 @@ module tag_lookup (
   // Lookup terms
   logic [10:0] x_index [2];
   logic [10:0] y_index [2];
-  logic        phase_match;
   logic        phase_x_now;
   logic        phase_y_now;
   logic        split_x;
@@ -226,6 +226,8 @@ module tag_lookup (
   assign lookup.y1 = quad_y1;
   assign lookup.fx = quad_fx;
   assign lookup.fy = quad_fy;
+  assign lookup.phase = quad_phase;
+  assign lookup.last = quad_last;
 
   // The history always holds the lookups of the last two cycles, bubbles included. A
   // replay decision in cycle c+2 reloads S7 with the lookup of cycle c, and the two
@@ -259,19 +261,23 @@ module tag_lookup (
   assign replay_y1 = history[1].y1;
   assign replay_fx = history[1].fx;
   assign replay_fy = history[1].fy;
+  assign replay_phase = history[1].phase;
+  assign replay_last = history[1].last;
 
-  // Fold phase: only the group whose phase S10 committed resumes it
   assign x_index[0] = lookup.x0;
   assign x_index[1] = lookup.x1;
   assign y_index[0] = lookup.y0;
   assign y_index[1] = lookup.y1;
-  assign phase_match = phase_valid & (phase_seq == lookup.seq);
-  assign phase_x_now = phase_match & phase_x;
-  assign phase_y_now = phase_match & phase_y;
 
   // Two different texels of one parity on an axis share a bank
   assign split_x = (lookup.x0[0] == lookup.x1[0]) & (lookup.x0 != lookup.x1);
   assign split_y = (lookup.y0[0] == lookup.y1[0]) & (lookup.y0 != lookup.y1);
+
+  // Fold phase of this lane from the group's phase. The group has two phases when some
+  // lane splits one axis and four when some lane splits both. A lane that needs fewer
+  // repeats its phases, so that the group's last phase is always the lane's last.
+  assign phase_x_now = split_x & lookup.phase[0];
+  assign phase_y_now = split_y & (split_x ? lookup.phase[1] : lookup.phase[0]);
   assign last_phase = (phase_x_now == split_x) & (phase_y_now == split_y);
 
   // Quad tiles in the order (x0,y0), (x1,y0), (x0,y1), (x1,y1)
@@ -390,12 +396,14 @@ module tag_lookup (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lane_look_valid <= 1'b0;
+      lane_last <= 1'b0;
       lane_ok <= 1'b0;
       lane_miss_valid <= 1'b0;
       lane_hit_mask <= 16'd0;
     end else begin
       lane_look_valid <= lookup_valid;
-      lane_ok <= ~lookup.pixel | (all_hit & ~conflict & last_phase);
+      lane_last <= lookup.last;
+      lane_ok <= ~lookup.pixel | (all_hit & ~conflict & (~lookup.last | last_phase));
       lane_miss_valid <= lookup_valid & lookup.pixel & ~all_hit;
       lane_hit_mask <= (lookup_valid & lookup.pixel) ? hit_union : 16'd0;
     end

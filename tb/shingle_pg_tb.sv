@@ -493,13 +493,8 @@ module shingle_pg_tb;
 
   // A case from start to end with every check
   task automatic run_case(input int slot, input string name, input bit check_folds = 1'b0);
-    int replays_before;
-    int replays_after;
     load_case(slot, name);
     start_case(slot);
-    if (check_folds) begin
-      read_replays(replays_before);
-    end
     push_all(slot);
     wait_done(name);
     if (config_error(slot)) begin
@@ -509,12 +504,85 @@ module shingle_pg_tb;
     check_status(slot);
     check_counters(name);
     if (check_folds) begin
-      read_replays(replays_after);
-      if (replays_after - replays_before < field(slot, HEADER_FOLD_REPLAYS)) begin
-        fail($sformatf("%s: %0d replays, fold phases alone need %0d", name, replays_after - replays_before,
-                       field(slot, HEADER_FOLD_REPLAYS)));
+      time_spans(slot, name);
+    end
+  endtask
+
+  // Cycles from the first pixel to the last of the spans offered, each of them counted
+  task automatic window_spans(input int slot, input int index, input int copies, input string what,
+                              output int cycles);
+    repeat (30) @(posedge clk);
+    u_pixels.window_pixels = 0;
+    u_pixels.window_first_cycle = -1;
+    u_pixels.window_last_cycle = -1;
+    u_pixels.measured_latency = -1;
+    for (int copy = 0; copy < copies; copy++) begin
+      push_spans(slot, index, 1, -1, 1'b1, copy == 0 ? index : -1);
+    end
+    wait_done(what, 4000);
+    cycles = int'(u_pixels.window_last_cycle - u_pixels.window_first_cycle) + 1;
+  endtask
+
+  // Every span of a case again, on an idle pipeline with its texels resident and pix_ready high,
+  // alone and then twice back to back. A group is sent to the lanes once for each fold phase of
+  // its busiest lane and never replayed, and a span follows the one before it without an empty
+  // cycle, so the second copy adds its groups and its extra fold phases to the cycles from the
+  // first pixel to the last. The first group's phases come before the first pixel, which is why
+  // the span alone can't show them. COUNT_REPLAYS stays where it was.
+  task automatic time_spans(input int slot, input string name);
+    int ready_percent;
+    int gap_percent;
+    int replays_before;
+    int replays_after;
+    int groups;
+    int added;
+    if (field(slot, HEADER_TILES) > 16) begin
+      $display("bench: %s needs %0d tiles, more than the cache holds, so its spans are not timed", name,
+               field(slot, HEADER_TILES));
+      return;
+    end
+    ready_percent = u_pixels.ready_percent;
+    gap_percent = u_spans.gap_percent;
+    u_pixels.ready_percent = 100;
+    u_spans.gap_percent = 0;
+    read_replays(replays_before);
+    groups = 0;
+    added = 0;
+    for (int index = 0; index < field(slot, HEADER_SPANS); index++) begin
+      int length;
+      int alone;
+      int twice;
+      int latency;
+      logic [63:0] data;
+      length = span_length[slot * SLOT_SPANS + index];
+      data = span_words[slot * SLOT_SPANS + index];
+      if (length > 0) begin
+        window_spans(slot, index, 1, $sformatf("%s span %0d alone", name, index), alone);
+        latency = u_pixels.measured_latency;
+        if (latency < 1 || latency > HIT_LATENCY_LIMIT) begin
+          fail($sformatf("%s span %0d (x %0d, y %0d): hit latency %0d cycles, limit %0d", name, index, data[11:0],
+                         data[23:12], latency, HIT_LATENCY_LIMIT));
+        end
+        window_spans(slot, index, 2, $sformatf("%s span %0d twice", name, index), twice);
+        groups += (length + LANES - 1) / LANES;
+        added += twice - alone;
+        $display("bench: %s span %0d (x %0d, y %0d, length %0d): first pixels after %0d cycles, pixels over %0d cycles alone and %0d twice",
+                 name, index, data[11:0], data[23:12], length, latency, alone, twice);
       end
     end
+    read_replays(replays_after);
+    if (replays_after != replays_before) begin
+      fail($sformatf("%s: COUNT_REPLAYS rose by %0d over spans on resident texels with pix_ready high", name,
+                     replays_after - replays_before));
+    end
+    if (added != groups + field(slot, HEADER_FOLD_PHASES)) begin
+      fail($sformatf("%s: second copies of the spans added %0d cycles, their %0d groups and %0d extra fold phases take %0d",
+                     name, added, groups, field(slot, HEADER_FOLD_PHASES), groups + field(slot, HEADER_FOLD_PHASES)));
+    end
+    check_reads(slot, name);
+    check_counters(name);
+    u_pixels.ready_percent = ready_percent;
+    u_spans.gap_percent = gap_percent;
   endtask
 
   // Resets never change on a rising clock edge, where the order of events is free
@@ -621,8 +689,9 @@ module shingle_pg_tb;
     if (u_pixels.window_pixels < LANES * cycles) begin
       fail($sformatf("%0d pixels in %0d cycles, fewer than %0d a cycle", u_pixels.window_pixels, cycles, LANES));
     end
-    if (u_pixels.latency_count != 1 || u_pixels.latency_max > 20 || u_pixels.latency_max < 1) begin
-      fail($sformatf("hit latency %0d cycles over %0d spans, limit 20", u_pixels.latency_max, u_pixels.latency_count));
+    if (u_pixels.latency_count != 1 || u_pixels.latency_max > HIT_LATENCY_LIMIT || u_pixels.latency_max < 1) begin
+      fail($sformatf("hit latency %0d cycles over %0d spans, limit %0d", u_pixels.latency_max, u_pixels.latency_count,
+                     HIT_LATENCY_LIMIT));
     end
     check_reads(0, "workload");
     check_status(0);
@@ -632,8 +701,8 @@ module shingle_pg_tb;
   task automatic run_misses();
     u_memory.latency_min = 2;
     u_memory.latency_max = 40;
-    run_case(0, "misses_lanes", 1'b1);
-    run_case(1, "misses_steep", 1'b1);
+    run_case(0, "misses_lanes");
+    run_case(1, "misses_steep");
 
     // Rows answered in the first cycle after their address, while younger groups hit victims
     u_memory.latency_min = 0;
@@ -732,8 +801,13 @@ module shingle_pg_tb;
   endtask
 
   task automatic run_folds();
-    string names[9] = '{"folds_13", "folds_13_diagonal", "folds_1x1", "folds_13x1", "folds_1x13", "folds_h5",
-                        "folds_mirror", "folds_mirror_tall", "folds_clamp_tall"};
+    string names[12] = '{"folds_13", "folds_13_seams", "folds_13_cold_corner", "folds_13_corner_after_miss",
+                         "folds_13_diagonal", "folds_1x1", "folds_13x1", "folds_1x13", "folds_h5", "folds_mirror",
+                         "folds_mirror_tall", "folds_clamp_tall"};
+
+    // Each case starts on an empty cache. In the two corner cases the first phase of a corner
+    // seam group misses, so the group must allocate from its first phase on. A design that
+    // replays it for ever gives no pixel, and the wait for them fails after 40,000 cycles.
     foreach (names[index]) begin
       run_case(index % SLOTS, names[index], 1'b1);
     end
@@ -742,6 +816,12 @@ module shingle_pg_tb;
     u_pixels.ready_percent = 50;
     run_case(7, "folds_h5", 1'b1);
     u_pixels.ready_percent = 100;
+
+    // Every timed span counts, the seams of folds_13_seams among them
+    $display("FIGURE hit_latency_cycles %0d", u_pixels.latency_max);
+    if (u_pixels.latency_count == 0) begin
+      fail("no span was timed for its hit latency");
+    end
   endtask
 
   task automatic run_reduction();

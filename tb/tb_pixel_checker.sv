@@ -42,6 +42,7 @@ module tb_pixel_checker
   longint window_last_cycle = -1;
   int latency_max = -1;
   int latency_count = 0;
+  int measured_latency = -1;
 
   logic previous_valid = 1'b0;
   logic previous_ready = 1'b0;
@@ -126,6 +127,7 @@ module tb_pixel_checker
         int latency;
         latency = int'(cycle - head.accept_cycle);
         latency_count++;
+        measured_latency = latency;
         if (latency > latency_max) begin
           latency_max = latency;
         end

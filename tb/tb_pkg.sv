@@ -62,9 +62,13 @@ package tb_pkg;
   localparam int HEADER_HEIGHT = 12;
   localparam int HEADER_FORMAT = 13;
 
-  // Words 16 to 18 hold the fold replays at one, two and three lanes
-  localparam int HEADER_FOLD_REPLAYS = 15 + LANES;
+  // Words 16 to 18 hold the extra fold phases at one, two and three lanes
+  localparam int HEADER_FOLD_PHASES = 15 + LANES;
   localparam int HEADER_TILES = 19;
+
+  // Cycles from the edge that accepts a span to the edge that delivers its first pixels, on an
+  // idle pipeline with every texel cached and pix_ready high
+  localparam int HIT_LATENCY_LIMIT = 20;
 
   // Sizes of the testbench's stores
   localparam int MEMORY_WORDS = 1 << 17;

@@ -33,7 +33,9 @@ $(BUILD)/%.log: $(BUILD)/%.bin FORCE
 	@grep -E "states, .* rules fired" $@
 
 # Each line of faults.tsv names a fault, the model it breaks, a sed script that injects it
-# into a copy, and the message that the verifier's counterexample must give.
+# into a copy, and the message that the verifier's counterexample must give, as an extended
+# regular expression. With several threads the verifier reports whichever error a thread meets
+# first, so a fault that breaks two properties at the same depth lists both messages.
 faults: | $(BUILD)
 	@status=0; \
 	while IFS=$$'\t' read -r -u 3 name model script message; do \
@@ -46,7 +48,7 @@ faults: | $(BUILD)
 	    echo "FAULT $$name: build failed"; status=1; continue; fi; \
 	  $$copy.bin > $$copy.log 2>&1 < /dev/null; \
 	  if grep -q "No error found" $$copy.log; then echo "FAULT $$name: not detected"; status=1; \
-	  elif grep -qF "$$message" $$copy.log; then echo "FAULT $$name: detected ($$message)"; \
+	  elif grep -qE "$$message" $$copy.log; then echo "FAULT $$name: detected ($$message)"; \
 	  else echo "FAULT $$name: other error"; grep -m1 -A2 "error trace for" $$copy.log; status=1; fi; \
 	done 3< $(FAULT_LIST); \
 	exit $$status

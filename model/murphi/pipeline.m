@@ -46,6 +46,8 @@ type
     fill: fill_t;
   end;
 
+  decision_kind_t: enum { CONFIRM, ADVANCE, REPLAY };
+
   -- what one lane read in one lookup; data names the tile whose texels each row held
   read_t: record
     done: boolean;
@@ -53,9 +55,12 @@ type
     data: array [row_t] of tile_t;
   end;
 
+  -- a pass of a group from S6: its phase and whether it is the last
   stage_t: record
     valid: boolean;
     group: group_t;
+    phase: phase_t;
+    last: boolean;
     read: array [lane_t] of read_t;
   end;
 
@@ -64,27 +69,36 @@ type
     group: group_t;
   end;
 
+  pass_t: record
+    valid: boolean;
+    group: group_t;
+    phase: phase_t;
+    last: boolean;
+  end;
+
   -- lane registers; the miss tile is the lane's tile of the group
   lane_out_t: record
     valid: boolean;
     group: group_t;
+    phase: phase_t;
+    last: boolean;
     ok: array [lane_t] of boolean;
     miss: array [lane_t] of boolean;
     hit: array [lane_t] of slot_set_t;
   end;
 
+  -- holding register of a lane, with the group that wrote it
   fold_t: record
     valid: boolean;
     group: group_t;
-    phase: phase_t;
-    hold_group: group_t;
     hold: array [row_t] of tile_t;
   end;
 
   decision_t: record
     valid: boolean;
-    confirm: boolean;
+    kind: decision_kind_t;
     group: group_t;
+    phase: phase_t;
   end;
 
   oldest_view_t: record
@@ -110,8 +124,9 @@ var
 
   -- S6 to S10
   next_entry: count_t;
-  s8: slot_record_t;
-  history: array [0 .. HISTORY - 1] of slot_record_t;
+  next_phase: phase_t;
+  s8: pass_t;
+  history: array [0 .. HISTORY - 1] of pass_t;
   replay_second: boolean;
   replay_third: boolean;
   grp_hold: boolean;
@@ -163,6 +178,24 @@ begin
   return 0;
 end;
 
+-- S6 sends a group once for each phase of its busiest lane
+function phases_of(g: group_t): phase_t;
+begin
+  if folded[g] then
+    return 1;
+  end;
+  return 0;
+end;
+
+-- the lane's phase in a pass; a lane that does not fold reads its only phase in every pass
+function lane_phase(g: group_t; l: lane_t; p: phase_t): phase_t;
+begin
+  if last_phase(g, l) = 1 then
+    return p;
+  end;
+  return 0;
+end;
+
 function seq_equal(a: count_t; b: count_t): boolean;
 begin
   -- the hardware compares two-bit sequence numbers
@@ -186,7 +219,17 @@ procedure clear_stage(var x: stage_t);
 begin
   x.valid := false;
   undefine x.group;
+  undefine x.phase;
+  undefine x.last;
   undefine x.read;
+end;
+
+procedure clear_pass(var x: pass_t);
+begin
+  x.valid := false;
+  undefine x.group;
+  undefine x.phase;
+  undefine x.last;
 end;
 
 procedure clear_record(var x: slot_record_t);
@@ -199,6 +242,8 @@ procedure clear_lane_out(var x: lane_out_t);
 begin
   x.valid := false;
   undefine x.group;
+  undefine x.phase;
+  undefine x.last;
   undefine x.ok;
   for l: lane_t do
     x.miss[l] := false;
@@ -244,8 +289,6 @@ procedure clear_fold(var x: fold_t);
 begin
   x.valid := false;
   undefine x.group;
-  undefine x.phase;
-  undefine x.hold_group;
   undefine x.hold;
 end;
 
@@ -263,9 +306,10 @@ ruleset a0: tile_t; a1: tile_t; b0: tile_t; b1: tile_t; c0: tile_t; c1: tile_t;
     folded[1] := fb;
     folded[2] := fc;
     next_entry := 0;
-    clear_record(s8);
+    next_phase := 0;
+    clear_pass(s8);
     for h: 0 .. HISTORY - 1 do
-      clear_record(history[h]);
+      clear_pass(history[h]);
     end;
     replay_second := false;
     replay_third := false;
@@ -299,8 +343,9 @@ ruleset a0: tile_t; a1: tile_t; b0: tile_t; b1: tile_t; c0: tile_t; c1: tile_t;
       clear_fill(bus[k].fill);
     end;
     decision.valid := false;
-    undefine decision.confirm;
+    undefine decision.kind;
     undefine decision.group;
+    undefine decision.phase;
     oldest := 0;
     oldest_valid := false;
     credits := CREDITS;
@@ -336,7 +381,7 @@ ruleset fill_go: boolean; fill_slot: slot_t; fill_row: row_t; take: boolean; rea
   var
     view: array [slot_t] of tag_t;
     lane_out_next: lane_out_t;
-    s8_next: slot_record_t;
+    s8_next: pass_t;
     s9_next: stage_t;
     decision_next: decision_t;
     broadcast_next: tag_write_t;
@@ -356,9 +401,10 @@ ruleset fill_go: boolean; fill_slot: slot_t; fill_row: row_t; take: boolean; rea
     all_ok: boolean;
     judge: boolean;
     confirm: boolean;
-    replay: boolean;
     advance: boolean;
+    keep: boolean;
     g: group_t;
+    p: phase_t;
     input_oldest: boolean;
     master_match: slot_set_t;
     report_merged: boolean;
@@ -394,18 +440,18 @@ ruleset fill_go: boolean; fill_slot: slot_t; fill_row: row_t; take: boolean; rea
     clear_stage(s9_next);
     if s8.valid then
       g := s8.group;
+      p := s8.phase;
       lane_out_next.valid := true;
       lane_out_next.group := g;
+      lane_out_next.phase := p;
+      lane_out_next.last := s8.last;
       s9_next.valid := true;
       s9_next.group := g;
+      s9_next.phase := p;
+      s9_next.last := s8.last;
       for l: lane_t do
         t := stream[g][l];
-        phase := 0;
-        if fold[l].valid then
-          if seq_equal(fold[l].group, g) then
-            phase := fold[l].phase;
-          end;
-        end;
+        phase := lane_phase(g, l, p);
         found := false;
         hit := false;
         for s: slot_t do
@@ -429,23 +475,24 @@ ruleset fill_go: boolean; fill_slot: slot_t; fill_row: row_t; take: boolean; rea
             s9_next.read[l].data[r] := bank[slot][r];
           end;
         end;
-        lane_out_next.ok[l] := hit & !conflict & phase = last_phase(g, l);
+        lane_out_next.ok[l] := hit & !conflict & (!s8.last | phase = last_phase(g, l));
         lane_out_next.miss[l] := !hit;
       end;
     end;
 
-    -- S10: confirm or commit by sequence number, else the group is killed
+    -- S10: confirm or keep a phase by sequence number, else the pass is killed
     confirm := false;
-    replay := false;
+    keep := false;
     if s10.valid & decision.valid then
       if seq_equal(s10.group, decision.group) then
-        confirm := decision.confirm;
-        replay := !decision.confirm;
+        confirm := decision.kind = CONFIRM;
+        keep := decision.kind = ADVANCE;
       end;
     end;
     if confirm then
       g := s10.group;
       assert g = delivered "group leaves out of span order";
+      assert s10.last "confirmed a phase before the last";
       for l: lane_t do
         assert s10.read[l].done & s10.read[l].phase = last_phase(g, l)
           "confirmed group did not read its last phase";
@@ -453,72 +500,84 @@ ruleset fill_go: boolean; fill_slot: slot_t; fill_row: row_t; take: boolean; rea
           assert s10.read[l].data[r] = stream[g][l] "confirmed group carries another tile's texels";
         end;
         if last_phase(g, l) = 1 then
-          assert fold[l].valid & fold[l].group = g & fold[l].phase = 1
-            "confirmed folded quad without its first phase";
-          assert fold[l].hold_group = g "holding register written by another group";
+          assert fold[l].valid "confirmed folded quad without its first phase";
+          assert fold[l].group = g "holding register written by another group";
           for r: row_t do
             assert fold[l].hold[r] = stream[g][l] "holding register carries another tile's texels";
           end;
         end;
-        fold[l].valid := false;
-        undefine fold[l].group;
-        undefine fold[l].phase;
+        clear_fold(fold[l]);
       end;
       delivered := delivered + 1;
       fifo := fifo + 1;
     end;
 
-    -- Fold phase of the judged group on replay; the holding register only on an advance
-    if replay then
+    -- Holding register on an advance of a phase that the lane read, before its last
+    if keep then
       g := s10.group;
       for l: lane_t do
         advance := s10.read[l].done & s10.read[l].phase < last_phase(g, l);
-        fold[l].valid := true;
-        fold[l].group := g;
-        fold[l].phase := s10.read[l].phase;
         if advance then
-          fold[l].phase := s10.read[l].phase + 1;
-          fold[l].hold_group := g;
+          fold[l].valid := true;
+          fold[l].group := g;
           fold[l].hold := s10.read[l].data;
         end;
       end;
     end;
 
-    -- Group control judges the lane registers of the oldest group only
+    -- Group control judges the lane registers of the oldest group only. The passes of a group
+    -- share its sequence number, so the two reports after a replay decision are ignored.
+    dec_replay := false;
+    if decision.valid then
+      dec_replay := decision.kind = REPLAY;
+    end;
     decision_next.valid := false;
-    undefine decision_next.confirm;
+    undefine decision_next.kind;
     undefine decision_next.group;
+    undefine decision_next.phase;
     oldest_next := oldest;
     judge := false;
     if lane_out.valid then
-      judge := seq_equal(lane_out.group, oldest);
+      judge := seq_equal(lane_out.group, oldest) & !dec_replay & !hold_third;
     end;
     if judge then
       all_ok := forall l: lane_t do lane_out.ok[l] end;
       decision_next.valid := true;
       decision_next.group := lane_out.group;
-      decision_next.confirm := all_ok & (credits > 0 | pop);
-      if decision_next.confirm then
+      decision_next.phase := lane_out.phase;
+      if all_ok & lane_out.last & (credits > 0 | pop) then
+        decision_next.kind := CONFIRM;
         oldest_next := oldest + 1;
+      elsif all_ok & !lane_out.last then
+        decision_next.kind := ADVANCE;
+      else
+        decision_next.kind := REPLAY;
       end;
     end;
 
-    -- S7 input: the lanes' history during a replay, else S6
-    dec_replay := decision.valid & !decision.confirm;
+    -- S7 input: the lanes' history during a replay, else the next pass from S6
     replay_load := dec_replay | replay_second | replay_third;
     assert replay_load = grp_hold "S6 held in a cycle without a replay load";
     issue := !grp_hold & next_entry < GROUPS;
-    clear_record(s8_next);
+    clear_pass(s8_next);
     if replay_load then
       if dec_replay then
         assert history[HISTORY - 1].valid & history[HISTORY - 1].group = decision.group
+               & history[HISTORY - 1].phase = decision.phase
           "replayed group is not the oldest";
       end;
       s8_next := history[HISTORY - 1];
     elsif issue then
       s8_next.valid := true;
       s8_next.group := next_entry;
-      next_entry := next_entry + 1;
+      s8_next.phase := next_phase;
+      s8_next.last := next_phase = phases_of(next_entry);
+      if s8_next.last then
+        next_entry := next_entry + 1;
+        next_phase := 0;
+      else
+        next_phase := next_phase + 1;
+      end;
     end;
 
     -- Miss queue, report stage: merge, lock and pick
@@ -723,13 +782,9 @@ ruleset fill_go: boolean; fill_slot: slot_t; fill_row: row_t; take: boolean; rea
     end;
 
     -- Output FIFO and credits
-    if decision_next.valid then
-      if decision_next.confirm then
-        if !pop then
-          credits := credits - 1;
-        end;
-      elsif pop then
-        credits := credits + 1;
+    if decision_next.valid & decision_next.kind = CONFIRM then
+      if !pop then
+        credits := credits - 1;
       end;
     elsif pop then
       credits := credits + 1;
@@ -760,7 +815,7 @@ ruleset fill_go: boolean; fill_slot: slot_t; fill_row: row_t; take: boolean; rea
       end;
     end;
     history[0] := s8;
-    grp_hold := (decision_next.valid & !decision_next.confirm) | dec_replay | hold_third;
+    grp_hold := (decision_next.valid & decision_next.kind = REPLAY) | dec_replay | hold_third;
     hold_third := dec_replay;
     replay_third := replay_second;
     replay_second := dec_replay;

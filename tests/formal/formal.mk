@@ -309,18 +309,21 @@ lookup-proof: modulate-src single-src
 
 # Planted faults must fail the lookup's own claims, checked without the claims that make the proof
 # inductive, at both lane counts. Each fault names the claim that must fail: masks a cycle late a
-# hit claim, and each fault of the bank side the bank claim it breaks.
-LOOKUP_FAULTS := mask_late address_copy_slot column_phase_unmatched fill_pair_swapped read_phase_unmatched
+# hit claim, each fault of the bank side the bank claim it breaks, and the fault of the report
+# the report's claim.
+LOOKUP_FAULTS := mask_late address_copy_slot row_phase_low_bit fill_pair_swapped read_phase_group ok_without_last
 LOOKUP_CLAIM_mask_late := \.\(slot\|tile\)_check
 LOOKUP_CLAIM_address_copy_slot := hit_slot_check
-LOOKUP_CLAIM_column_phase_unmatched := bank_check
+LOOKUP_CLAIM_row_phase_low_bit := bank_check
 LOOKUP_CLAIM_fill_pair_swapped := fill_check
-LOOKUP_CLAIM_read_phase_unmatched := select_check
+LOOKUP_CLAIM_read_phase_group := select_check
+LOOKUP_CLAIM_ok_without_last := ok_check
 LOOKUP_TEXT_mask_late := masks a cycle late
 LOOKUP_TEXT_address_copy_slot := bank address slot from the copy alone
-LOOKUP_TEXT_column_phase_unmatched := bank column on another group's phase
+LOOKUP_TEXT_row_phase_low_bit := bank row on the column's phase bit
 LOOKUP_TEXT_fill_pair_swapped := fill on the other bank pair
-LOOKUP_TEXT_read_phase_unmatched := read description on another group's phase
+LOOKUP_TEXT_read_phase_group := read description on the group's phase
+LOOKUP_TEXT_ok_without_last := lane_ok waiting for the last phase on every pass
 
 # Fault $(2) planted in the copy of revision $(1). The blank line ends the recipe line.
 define lookup_fault
@@ -337,5 +340,72 @@ test_lookup_proof: modulate-src single-src
 	  echo "lookup of the $${run%%:*} copy, LANES=$$lanes, $(LOOKUP_TEXT_$(fault)): $${status:-ERROR} ($$time), expected FAIL"; \
 	  grep -h "failed assertion" $$dir/bmc.log | sed 's/^.*summary: */    /'; \
 	  [ "$$status" = FAIL ] && grep -q "failed assertion .*$(LOOKUP_CLAIM_$(fault)) " $$dir/bmc.log || failed=1; \
+	done; ) \
+	exit $$failed
+
+# Fold phases of S6 against every lane's split in S8, from the walker's last stage through the
+# broadcast, the fold and the lookup, on the same copies and lane counts as the lookup. The base's
+# units are the final revision's apart from the tag copy's clock gate. The design of $(1) is built
+# in folder $(2) from the source folder $(3) with macros $(4), and SBY runs task $(5).
+PHASE_DIR := $(FORMAL_DIR)/phase
+PHASE_FILES := shingle_pg_pkg.sv clock_gate.sv walker_step.sv group_broadcast.sv coord_unit.sv tag_lookup.sv
+
+define phase_run
+	rm -rf $(2) && mkdir -p $(2)
+	cd $(2) && HARNESS_TOP=phase_harness HARNESS_LANES=$(LOOKUP_LANES_$(1)) HARNESS_DEFINES="$(4)" \
+	  HARNESS_FILES="$(addprefix $(abspath $(3))/,$(PHASE_FILES)) $(CURDIR)/tests/formal/phase_harness.sv" \
+	  $(harness_tools) yosys -q -y $(CURDIR)/tests/formal/harness_design.py > design.log 2>&1 \
+	  || { tail -n 20 design.log; exit 1; }
+	cp tests/formal/phase.sby $(2)/
+	cd $(2) && sby -f phase.sby $(5) > $(5).log 2>&1; true
+endef
+
+phase_report = dir=$(PHASE_DIR)/$${run%%:*}$(1); lanes=$${run\#*:}; \
+  status=$$(cut -d' ' -f1 $$dir/phase_$(2)/status 2>/dev/null); \
+  time=$$(grep -h 'Elapsed clock' $$dir/$(2).log | sed 's/.*: //')
+
+.PHONY: phase-proof test_phase_proof
+
+# The claims by k-induction, and a corner seam, a clamped lane at -1 and, with three lanes, a lane
+# that splits x alone in four phases, reached by cover; only PASS counts
+phase-proof: modulate-src single-src
+	$(call phase_run,modulate,$(PHASE_DIR)/modulate,$(FORMAL_SOURCES_modulate),,induction)
+	$(call phase_run,modulate,$(PHASE_DIR)/modulate_cover,$(FORMAL_SOURCES_modulate),,cover)
+	$(call phase_run,single,$(PHASE_DIR)/single,$(FORMAL_SOURCES_single),,induction)
+	$(call phase_run,single,$(PHASE_DIR)/single_cover,$(FORMAL_SOURCES_single),,cover)
+	@failed=0; \
+	for run in modulate:3 single:1; do \
+	  $(call phase_report,,induction); proof=$$status; proof_time=$$time; \
+	  $(call phase_report,_cover,cover); \
+	  echo "fold phases of the $${run%%:*} copy, LANES=$$lanes: proof $${proof:-ERROR} ($$proof_time), cover $${status:-ERROR} ($$time)"; \
+	  grep -h "reached cover" $$dir/cover.log | sed 's/^.*summary: */    /'; \
+	  [ "$$proof" = PASS ] && [ "$$status" = PASS ] || failed=1; \
+	done; \
+	exit $$failed
+
+# Planted faults must fail the proof's own claims without the claims that make it inductive, at
+# both lane counts: a seam taken for an even width the split claim, and a corner seam sent in two
+# phases the last-phase claim.
+PHASE_FAULTS := seam_even_size corner_two_phases
+PHASE_CLAIM_seam_even_size := split_check
+PHASE_CLAIM_corner_two_phases := last_check
+PHASE_TEXT_seam_even_size := seam taken for an even width
+PHASE_TEXT_corner_two_phases := corner seam sent in two phases
+
+# Fault $(2) planted in the copy of revision $(1). The blank line ends the recipe line.
+define phase_fault
+	$(FORMAL_PYTHON) tests/formal/mutate.py $(2) $(FORMAL_SOURCES_$(1)) $(PHASE_DIR)/$(1)_$(2)_rtl
+	$(call phase_run,$(1),$(PHASE_DIR)/$(1)_$(2),$(PHASE_DIR)/$(1)_$(2)_rtl,PHASE_ONLY,bmc)
+
+endef
+
+test_phase_proof: modulate-src single-src
+	$(foreach fault,$(PHASE_FAULTS),$(foreach revision,$(LOOKUP_REVISIONS),$(call phase_fault,$(revision),$(fault))))
+	@failed=0; \
+	$(foreach fault,$(PHASE_FAULTS),for run in modulate:3 single:1; do \
+	  $(call phase_report,_$(fault),bmc); \
+	  echo "fold phases of the $${run%%:*} copy, LANES=$$lanes, $(PHASE_TEXT_$(fault)): $${status:-ERROR} ($$time), expected FAIL"; \
+	  grep -h "failed assertion" $$dir/bmc.log | sed 's/^.*summary: */    /'; \
+	  [ "$$status" = FAIL ] && grep -q "failed assertion .*$(PHASE_CLAIM_$(fault)) " $$dir/bmc.log || failed=1; \
 	done; ) \
 	exit $$failed

@@ -1,6 +1,8 @@
 // One lane with the decision loop, as the top joins them at one lane. The quad leaves as the
 // filter's input register takes it: the pixel bit with a valid group, and the texels and
 // fractions with a valid pixel, so the unit's outputs compare only what the filter can read.
+// The group word from S6 is free, its fold phase and last-pass mark included, so every order
+// in which S6 can send a folded group's phases is covered.
 
 module lane_loop
   import shingle_pg_pkg::*;
@@ -15,6 +17,8 @@ module lane_loop
   input  logic        grp_pixel,
   input  logic [23:0] grp_u,
   input  logic [23:0] grp_v,
+  input  logic [1:0]  grp_phase,
+  input  logic        grp_last,
   input  logic        pix_pop,
 
   // Tag broadcast and fill writes
@@ -32,11 +36,13 @@ module lane_loop
   // Lane reports and decision
   output logic        lane_look_valid,
   output logic [1:0]  lane_seq,
+  output logic        lane_last,
   output logic        lane_ok,
   output logic [15:0] lane_hit_mask,
   output logic        lane_miss_valid,
   output logic [15:0] lane_miss_tile,
   output logic        dec_confirm,
+  output logic        dec_advance,
   output logic        dec_replay,
   output logic [1:0]  dec_seq,
   output logic        grp_hold,
@@ -74,10 +80,13 @@ module lane_loop
     .rst_n(rst_n),
     .lane_look_valid(lane_look_valid),
     .lane_seq(lane_seq),
+    .lane_last(lane_last),
     .lane_ok(lane_ok),
     .grp_valid(grp_valid),
+    .grp_phase(grp_phase),
     .pix_pop(pix_pop),
     .dec_confirm(dec_confirm),
+    .dec_advance(dec_advance),
     .dec_replay(dec_replay),
     .dec_seq(dec_seq),
     .grp_hold(grp_hold),
@@ -97,12 +106,16 @@ module lane_loop
     .grp_pixel(grp_pixel),
     .grp_u(grp_u),
     .grp_v(grp_v),
+    .grp_phase(grp_phase),
+    .grp_last(grp_last),
     .grp_hold(grp_hold),
     .dec_confirm(dec_confirm),
+    .dec_advance(dec_advance),
     .dec_replay(dec_replay),
     .dec_seq(dec_seq),
     .lane_look_valid(lane_look_valid),
     .lane_seq(lane_seq),
+    .lane_last(lane_last),
     .lane_ok(lane_ok),
     .lane_hit_mask(lane_hit_mask),
     .lane_miss_valid(lane_miss_valid),

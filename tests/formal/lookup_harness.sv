@@ -34,11 +34,9 @@ module lookup_harness
   input  logic [LANES-1:0][10:0] quad_y1,
   input  logic [LANES-1:0][7:0]  quad_fx,
   input  logic [LANES-1:0][7:0]  quad_fy,
-  input  logic [LANES-1:0]       dec_replay,
-  input  logic [LANES-1:0]       phase_valid,
-  input  logic [LANES-1:0][1:0]  phase_seq,
-  input  logic [LANES-1:0]       phase_x,
-  input  logic [LANES-1:0]       phase_y
+  input  logic [LANES-1:0][1:0]  quad_phase,
+  input  logic [LANES-1:0]       quad_last,
+  input  logic [LANES-1:0]       dec_replay
 );
 
   // The paint reset is held for the first LANES + 2 cycles, long enough to flush the
@@ -256,6 +254,8 @@ module lookup_harness
       .quad_y1(quad_y1[lane]),
       .quad_fx(quad_fx[lane]),
       .quad_fy(quad_fy[lane]),
+      .quad_phase(quad_phase[lane]),
+      .quad_last(quad_last[lane]),
       .dec_replay(dec_replay[lane]),
       .replay_load(),
       .replay_valid(),
@@ -267,10 +267,8 @@ module lookup_harness
       .replay_y1(),
       .replay_fx(),
       .replay_fy(),
-      .phase_valid(phase_valid[lane]),
-      .phase_seq(phase_seq[lane]),
-      .phase_x(phase_x[lane]),
-      .phase_y(phase_y[lane]),
+      .replay_phase(),
+      .replay_last(),
       .tag_wr_valid(lane_wr_valid[lane]),
       .tag_wr_clear(lane_wr_clear[lane]),
       .tag_wr_slot(lane_wr_slot[lane]),
@@ -287,6 +285,7 @@ module lookup_harness
       .bank_write_data(),
       .lane_look_valid(),
       .lane_seq(),
+      .lane_last(),
       .lane_ok(),
       .lane_hit_mask(),
       .lane_miss_valid(),
@@ -397,19 +396,20 @@ module lookup_harness
     end
 
     // Fold phase. An axis whose two indices differ but share a parity is read in two phases,
-    // index 0 first. Only the group whose phase S10 committed resumes it, and every other
-    // group is at phase 0.
+    // index 0 first. The group's phase p is free. A lane that folds both axes reads phase
+    // (p & 1, p >> 1), and a lane that folds one axis reads p & 1 on it.
     logic fold_x;
     logic fold_y;
-    logic resumed;
     logic phase_column;
     logic phase_row;
+    logic phase_final;
+    logic [3:0] bank_needed;
 
     assign fold_x = (quad_x0[lane][0] == quad_x1[lane][0]) && (quad_x0[lane] != quad_x1[lane]);
     assign fold_y = (quad_y0[lane][0] == quad_y1[lane][0]) && (quad_y0[lane] != quad_y1[lane]);
-    assign resumed = phase_valid[lane] && (phase_seq[lane] == quad_seq[lane]);
-    assign phase_column = resumed && phase_x[lane];
-    assign phase_row = resumed && phase_y[lane];
+    assign phase_column = fold_x && quad_phase[lane][0];
+    assign phase_row = fold_y && (fold_x ? quad_phase[lane][1] : quad_phase[lane][0]);
+    assign phase_final = (phase_column == fold_x) && (phase_row == fold_y);
 
     // Bank pins. Texel (x, y) is read from bank 2 * (y & 1) + (x & 1) at {slot, y[2:1], x[2:1]}.
     // Each bank reads the texel of its column and row parity that the phase asks for, and a
@@ -443,8 +443,8 @@ module lookup_harness
       end
 
       assign corner = {row_index, column_index};
-      assign read = quad_valid[lane] && quad_pixel[lane] && column_used && row_used
-                    && !fill_owned[bank];
+      assign bank_needed[bank] = column_used && row_used;
+      assign read = quad_valid[lane] && quad_pixel[lane] && bank_needed[bank] && !fill_owned[bank];
       assign bank_claimed[bank] = read && single[corner];
       assign bank_tile[bank] = candidate[corner];
 
@@ -506,6 +506,26 @@ module lookup_harness
                                       && (read_phase == looked_phase))));
       end
     end
+
+    // Lane report. A pixel lane is ok when all four tiles hit, no bank that this phase reads is
+    // written by a fill, and the pass is not the group's last or is the lane's own last phase.
+    // The hits are the lookup's own, which tile_check ties to the reference. With the
+    // reference's hits the induction at three lanes took 1,156 s of its 1,200 s limit.
+    logic looked_last;
+    logic looked_ok;
+
+    always_ff @(posedge clk) begin
+      looked_last <= quad_last[lane];
+      looked_ok <= !quad_pixel[lane]
+                   || ((&tile_hit) && !(|(bank_needed & fill_owned)) && (!quad_last[lane] || phase_final));
+    end
+
+    always_comb begin
+      if (rst_n && looked) begin
+        ok_check: assert ((u_lookup.lane_look_valid == 1'b1) && (u_lookup.lane_last == looked_last)
+                          && (u_lookup.lane_ok == looked_ok));
+      end
+    end
   end
 
   // The case of the review: a VALID tile X replaced by Y in the write register of cycle W,
@@ -533,6 +553,8 @@ module lookup_harness
       cover (replaced && g_lane[0].bank_claimed[0] && (g_lane[0].bank_tile[0] == replaced_new));
       cover (g_lane[0].fold_x && g_lane[0].fold_y && g_lane[0].phase_column && g_lane[0].phase_row
              && (|g_lane[0].bank_claimed));
+      cover (quad_valid[0] && quad_pixel[0] && quad_last[0] && g_lane[0].fold_x && g_lane[0].fold_y
+             && g_lane[0].phase_final && (&g_lane[0].held) && !(|(g_lane[0].bank_needed & fill_owned)));
     end
   end
 

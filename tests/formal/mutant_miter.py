@@ -170,7 +170,7 @@ for number, (enable, name, value) in enumerate(assumptions):
     miter.addAssume(ys.IdString(f"$assumption_assume_{number}"), holds, always)
 
 # Both copies' SRAMs write alike and read one address
-if sram and sram_names["gold"] != sram_names["gate"]:
+if sram and sorted(sram_names["gold"]) != sorted(sram_names["gate"]):
     raise SystemExit("SRAMs without a partner")
 for name in sram_names.get("gold", []):
     part = {}

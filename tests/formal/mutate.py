@@ -209,12 +209,12 @@ MUTANTS = {
          "      hit_slot[corner] = 4'd0;\n"),
     ],
 
-    # The bank column of a folded quad follows the committed phase of any group, where only
-    # the group of that sequence number resumes it
-    "column_phase_unmatched": [
+    # The bank row of a folded quad follows the low bit of the group's phase, which is the
+    # column's phase when both axes fold
+    "row_phase_low_bit": [
         ("tag_lookup.sv",
-         "        column_pick[parity] = phase_x_now;\n",
-         "        column_pick[parity] = phase_x;\n"),
+         "        row_pick[parity] = phase_y_now;\n",
+         "        row_pick[parity] = lookup.phase[0];\n"),
     ],
 
     # The fill write takes the bank pair of the other y parity
@@ -224,11 +224,33 @@ MUTANTS = {
          "(fill_write_ypar ? 4'b0011 : 4'b1100)"),
     ],
 
-    # The read description tells S10 the committed phase of any group
-    "read_phase_unmatched": [
+    # The read description tells S10 the group's column phase, also for a lane that does not
+    # fold in x
+    "read_phase_group": [
         ("tag_lookup.sv",
          "    read_phase_x <= phase_x_now;\n",
-         "    read_phase_x <= phase_x;\n"),
+         "    read_phase_x <= lookup.phase[0];\n"),
+    ],
+
+    # lane_ok asks for the lane's last phase on every pass, where only the group's last pass
+    # needs it
+    "ok_without_last": [
+        ("tag_lookup.sv",
+         "(all_hit & ~conflict & (~lookup.last | last_phase))",
+         "(all_hit & ~conflict & last_phase)"),
+    ],
+
+    # Not of the draw. S6 takes a seam for an even width too, and sends a corner seam in two
+    # phases. The phase proof must reject both.
+    "seam_even_size": [
+        ("group_broadcast.sv",
+         "    seam_u <= (wrap_u == WRAP_REPEAT) & width[0] & (width > 12'd1);\n",
+         "    seam_u <= (wrap_u == WRAP_REPEAT) & (width > 12'd1);\n"),
+    ],
+    "corner_two_phases": [
+        ("group_broadcast.sv",
+         "assign final_phase = (|(split_u & split_v)) ? 2'd3 :",
+         "assign final_phase = (|(split_u & split_v)) ? 2'd1 :"),
     ],
 
     # Not of the draw. The final revision's allocation registers clocked whenever a tile is

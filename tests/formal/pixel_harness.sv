@@ -29,6 +29,9 @@ module walker_pixel
   logic [LANES-1:0]            grp_mask;
   logic [LANES-1:0][23:0]      grp_u;
   logic [LANES-1:0][23:0]      grp_v;
+  logic [1:0]                  grp_phase;
+  logic                        grp_last;
+  logic                        walker_hold;
   logic                        walker_idle;
   logic                        started = 1'b0;
 
@@ -55,7 +58,7 @@ module walker_pixel
     .command_x(command_x),
     .command_y(command_y),
     .command_length(command_length),
-    .hold(grp_hold),
+    .hold(walker_hold),
     .next_valid(next_valid),
     .next_mask(next_mask),
     .next_u(next_u),
@@ -68,6 +71,10 @@ module walker_pixel
   ) u_group_broadcast (
     .clk(clk),
     .rst_n(rst_n),
+    .width(cfg.width),
+    .height(cfg.height),
+    .wrap_u(cfg.wrap_u),
+    .wrap_v(cfg.wrap_v),
     .next_valid(next_valid),
     .next_mask(next_mask),
     .next_u(next_u),
@@ -75,10 +82,13 @@ module walker_pixel
     .input_busy(input_busy),
     .walker_busy(walker_busy),
     .grp_hold(grp_hold),
+    .walker_hold(walker_hold),
     .grp_valid(grp_valid),
     .grp_mask(grp_mask),
     .grp_u(grp_u),
     .grp_v(grp_v),
+    .grp_phase(grp_phase),
+    .grp_last(grp_last),
     .walker_idle(walker_idle)
   );
 
@@ -103,6 +113,8 @@ module lane_pixel
   input  logic        grp_pixel,
   input  logic [23:0] grp_u,
   input  logic [23:0] grp_v,
+  input  logic [1:0]  grp_phase,
+  input  logic        grp_last,
   input  logic        pix_pop,
   input  logic        tag_wr_valid,
   input  logic        tag_wr_clear,
@@ -155,6 +167,8 @@ module lane_pixel
     .grp_pixel(grp_pixel),
     .grp_u(grp_u),
     .grp_v(grp_v),
+    .grp_phase(grp_phase),
+    .grp_last(grp_last),
     .pix_pop(pix_pop),
     .tag_wr_valid(tag_wr_valid),
     .tag_wr_clear(tag_wr_clear),
@@ -168,11 +182,13 @@ module lane_pixel
     .fill_data_odd(fill_data_odd),
     .lane_look_valid(),
     .lane_seq(),
+    .lane_last(),
     .lane_ok(),
     .lane_hit_mask(),
     .lane_miss_valid(),
     .lane_miss_tile(),
     .dec_confirm(),
+    .dec_advance(),
     .dec_replay(),
     .dec_seq(),
     .grp_hold(),
