@@ -31,9 +31,12 @@ METAL_RTL = $(METAL_SRC)/rtl/shingle_pg_pkg.sv $$(ls $(METAL_SRC)/rtl/*.sv | gre
 # The route holds every other net's wires but those of plain nets within METAL_FREE um of a
 # changed pin, which may make way. A net that loses a pin but keeps wire above Metal4 loses only
 # its lower wires within METAL_TRIM um of that pin. A port's new loads tap a net of its own
-# polarity without wire above Metal4 within METAL_TAP_REACH um, or else a spare buffer on such a
-# net further away, or a spare inverter on one of the other polarity. METAL_ANNEAL moves per gate
-# refine the choice of spares.
+# polarity without wire above Metal4 within METAL_TAP_REACH um. Where those nets have no room for
+# all of a port's loads, the loads go behind a spare buffer on such a net further away, or a spare
+# inverter on one of the other polarity. METAL_ANNEAL moves per gate refine the choice of spares.
+# New nets get a repeater every METAL_REPEAT um, and a timed net's first one a quarter of that from
+# its driver, since a spare gate of size 1 that drives 400 um of wire rises in about 1.3 ns at the
+# slow corner.
 METAL_SPARE_PREFIX ?= spare_
 METAL_REACH ?= 450
 METAL_REPEAT ?= 400

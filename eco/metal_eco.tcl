@@ -778,6 +778,46 @@ proc nearest_net {nets point taken} {
 
 set tap_reach [expr {$::env(ECO_TAP_REACH) * $dbu}]
 set buffers {}
+
+# Spare buffer on the port's own polarity, or spare inverter on the other, for a group of loads.
+# It takes one load on the tree net nearest to the group's centre.
+proc spare_repeater {port group same_low other_low taken} {
+  set x 0
+  set y 0
+  foreach iterm $group {
+    set x [expr {$x + [lindex [iterm_centre $iterm] 0]}]
+    set y [expr {$y + [lindex [iterm_centre $iterm] 1]}]
+  }
+  set point [list [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]]
+  set tap_cell ""
+  foreach {nets master output} [list $same_low sg13g2_buf_4 X $other_low sg13g2_inv_1 Y] {
+    lassign [nearest_net $nets $point $taken] net d
+    if {$net eq "" || [llength $group] > 8} continue
+    set near ""
+    foreach iterm [$net getITerms] {
+      if {$near eq "" || [distance [iterm_centre $iterm] $point] < [distance $near $point]} {
+        set near [iterm_centre $iterm]
+      }
+    }
+    set tap_cell [take_free $master $near]
+    if {$tap_cell ne ""} break
+  }
+  if {$tap_cell eq ""} {
+    return 0
+  }
+  connect [$tap_cell findITerm A] $net
+  set tap [new_net "${port}_tap"]
+  connect [$tap_cell findITerm $output] $tap
+  foreach iterm $group {
+    connect $iterm $tap
+  }
+  lappend ::buffers [list $tap_cell $point]
+  puts [format "eco: spare %s %s on %s (%s of %s) takes %d new loads, %s um from their centre" $master \
+    [$tap_cell getName] [$net getName] [expr {$output eq "X" ? "a copy" : "the inverse"}] $port [llength $group] \
+    [um [distance [centre $tap_cell] $point]]]
+  return 1
+}
+
 dict for {port loads} $port_loads {
   set same_low {}
   set same_high {}
@@ -796,55 +836,32 @@ dict for {port loads} $port_loads {
       lappend same_low $net
     }
   }
+
+  # Taps within reach, chosen before any is made
   set taken [dict create]
+  set direct {}
   set waiting {}
   foreach iterm $loads {
     lassign [nearest_net $same_low [iterm_centre $iterm] $taken] net d
     if {$net ne "" && $d <= $tap_reach} {
       dict incr taken $net
-      connect $iterm $net
-      puts [format "eco: %s/%s takes %s from %s, %s um from its nearest pin" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] $port [$net getName] [um $d]]
+      lappend direct $iterm $net $d
     } else {
       lappend waiting $iterm
     }
   }
-  if {![llength $waiting]} continue
 
-  # Spare buffer on the port's own polarity, or spare inverter on the other
-  set x 0
-  set y 0
-  foreach iterm $waiting {
-    set x [expr {$x + [lindex [iterm_centre $iterm] 0]}]
-    set y [expr {$y + [lindex [iterm_centre $iterm] 1]}]
+  # Where the near tree nets have no room for every load, all of the port's loads go behind one
+  # spare repeater, which takes a single load on the tree. Otherwise the loads left over would
+  # stretch a far net of the tree across the strip.
+  if {[llength $waiting] && [spare_repeater $port $loads $same_low $other_low [dict create]]} continue
+  foreach {iterm net d} $direct {
+    connect $iterm $net
+    puts [format "eco: %s/%s takes %s from %s, %s um from its nearest pin" [[$iterm getInst] getName] \
+      [[$iterm getMTerm] getName] $port [$net getName] [um $d]]
   }
-  set point [list [expr {$x / [llength $waiting]}] [expr {$y / [llength $waiting]}]]
-  set tap_cell ""
-  foreach {nets master output} [list $same_low sg13g2_buf_4 X $other_low sg13g2_inv_1 Y] {
-    lassign [nearest_net $nets $point $taken] net d
-    if {$net eq "" || [llength $waiting] > 8} continue
-    set near ""
-    foreach iterm [$net getITerms] {
-      if {$near eq "" || [distance [iterm_centre $iterm] $point] < [distance $near $point]} {
-        set near [iterm_centre $iterm]
-      }
-    }
-    set tap_cell [take_free $master $near]
-    if {$tap_cell ne ""} break
-  }
-  if {$tap_cell ne ""} {
-    connect [$tap_cell findITerm A] $net
-    set tap [new_net "${port}_tap"]
-    connect [$tap_cell findITerm $output] $tap
-    foreach iterm $waiting {
-      connect $iterm $tap
-    }
-    lappend buffers [list $tap_cell $point]
-    puts [format "eco: spare %s %s on %s (%s of %s) takes %d new loads, %s um from their centre" $master \
-      [$tap_cell getName] [$net getName] [expr {$output eq "X" ? "a copy" : "the inverse"}] $port [llength $waiting] \
-      [um [distance [centre $tap_cell] $point]]]
-    continue
-  }
+  if {![llength $waiting]} continue
+  if {[spare_repeater $port $waiting $same_low $other_low $taken]} continue
 
   # Nets with wire above Metal4 last
   foreach iterm $waiting {
@@ -871,8 +888,22 @@ dict for {port sink} $sinks {
 # gets free spare buffers along the way, each the nearest one to its point on the line, one for
 # every ECO_REPEAT um. Far loads on both sides of the driver along the strip get a line each, since
 # one line to their centre would end near the driver. A taken flop's scan load keeps its place.
+#
+# The long nets carry a result that changes only at an apply, so the timed nets take the nearest
+# buffers first.
 set repeat [expr {$::env(ECO_REPEAT) * $dbu}]
+set repeat_order {}
 dict for {signal net} $new_nets {
+  if {$signal ni $long_nets} {
+    lappend repeat_order $signal $net
+  }
+}
+dict for {signal net} $new_nets {
+  if {$signal in $long_nets} {
+    lappend repeat_order $signal $net
+  }
+}
+foreach {signal net} $repeat_order {
   set driver [net_driver $net]
   if {$driver eq ""} continue
   set far {}
@@ -902,10 +933,24 @@ dict for {signal net} $new_nets {
       set y [expr {$y + [lindex [iterm_centre $iterm] 1]}]
     }
     set target [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
-    set count [expr {int(ceil([distance [centre $driver] $target] / $repeat)) - 1}]
-    set from $net
+    set length [distance [centre $driver] $target]
+    set count [expr {int(ceil($length / $repeat)) - 1}]
+    set shares {}
     for {set step 1} {$step <= $count} {incr step} {
-      set share [expr {double($step) / ($count + 1)}]
+      lappend shares [expr {double($step) / ($count + 1)}]
+    }
+    # A timed net's driver is a spare gate of size 1, so its first repeater stands a quarter of
+    # the spacing from it, and the rest follow at the full spacing.
+    if {$signal ni $long_nets && $length > $repeat} {
+      set shares {}
+      for {set place [expr {$repeat / 4.0}]} {$place < $length - $repeat / 4.0} {set place [expr {$place + $repeat}]} {
+        lappend shares [expr {$place / $length}]
+      }
+    }
+    set from $net
+    set step 0
+    foreach share $shares {
+      incr step
       set point [list [expr {int($start_x + $share * ([lindex $target 0] - $start_x))}] \
         [expr {int($start_y + $share * ([lindex $target 1] - $start_y))}]]
       set best ""

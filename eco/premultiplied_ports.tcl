@@ -29,6 +29,43 @@ foreach iterm [$flag_q getITerms] {
     lappend feedback [$iterm getInst] [[$iterm getMTerm] getName]
   }
 }
+
+# A buffer in the feedback that also drives logic outside the next state keeps its input, and
+# its loads in the next state take the new value instead. Moved at its input, it would hand the
+# new value to that other logic, and its output net would no longer carry the flag for the new
+# logic's own input.
+for {set level 0} {$level < 4} {incr level} {
+  set deeper {}
+  set changed 0
+  foreach {inst pin} $feedback {
+    set output "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
+      }
+    }
+    set inside {}
+    set outside 0
+    if {$output ne "NULL"} {
+      foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[dict exists $cone [[$iterm getInst] getName]]} {
+          lappend inside [$iterm getInst] [[$iterm getMTerm] getName]
+        } else {
+          set outside 1
+        }
+      }
+    }
+    if {$outside && [llength $inside] && [regexp {^sg13g2_buf_[0-9]+$} [[$inst getMaster] getName]]} {
+      lappend deeper {*}$inside
+      set changed 1
+    } else {
+      lappend deeper $inst $pin
+    }
+  }
+  set feedback $deeper
+  if {!$changed} break
+}
 if {![llength $feedback]} {
   error "eco: the error flag's Q reaches no gate in the fan-in of its D"
 }
