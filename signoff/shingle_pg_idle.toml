@@ -18,8 +18,10 @@ start = "build/flow/final/shingle_pg.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopMetal1"]
 # The fix's two new registers hang on the nearest leaves of the base tree, whose buffers stay.
-except = ["u_config_sync.output_idle_q$_DFF_P_", "u_group_control.output_idle$_DFF_PP1_"]
-reason = "revision 1.1 adds cells and nets only where the IDLE fix needs them, and its two new registers join existing clock leaves"
+# The base's repair buffer rebuffer8646 fed only the IDLE term's pin that the fix's new logic now
+# drives, so the update removes it.
+except = ["u_config_sync.output_idle_q$_DFF_P_", "u_group_control.output_idle$_DFF_PP1_", "rebuffer8646"]
+reason = "revision 1.1 adds cells and nets only where the IDLE fix needs them, its two new registers join existing clock leaves, and the one base buffer whose only load the fix takes over is removed"
 
 # Modes
 [[mode]]
