@@ -257,6 +257,15 @@ proc balance_clocks {tolerance bank_early taps root trunk_cell} {
     set counts [dict create]
   }
   set_dont_touch $pads
+
+  # The wide branches stay as built. The repair after the tree would otherwise split a far gate
+  # group off behind a buffer of the smallest size, whose slow edge held those registers 0.85 ns
+  # after the mean arrival in the faster grade (run 052).
+  foreach inst [$block getInsts] {
+    if {[string match clk_wide* [$inst getName]]} {
+      set_dont_touch [get_nets [[[$inst findITerm X] getNet] getName]]
+    }
+  }
   detailed_placement
   estimate_parasitics -placement
   puts "balance: [llength $pads] pads"
