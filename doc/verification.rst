@@ -117,7 +117,7 @@ misses        Misses that move from lane to lane in consecutive groups; steps of
               behind it look up the evicted tiles. In 32 trials the last row of
               lane 0's first tile is held back 20 to 51 cycles, which moves the
               completion of lane 1's tile across the second allocation.
-folds         Width and height 13 under wrap with the corner seam, 13 x 1, 1 x     DR-3, R2-2
+folds         Width and height 13 under wrap with the corner seam, 13 x 1, 1 x     DR-3, R2-2, F-1
               13, 1 x 1, a diagonal walk over a 13 x 13 texture, mirror at odd
               sizes, mirror at 200 x 200 and clamp at 256 x 256 walked so that
               every lane folds indices from 256 up on both axes, and H = 5 with
@@ -129,6 +129,13 @@ folds         Width and height 13 under wrap with the corner seam, 13 x 1, 1 x  
               unchanged. ``folds_13_seams`` puts the first group on the corner
               seam in each lane, on one seam and on none, and the run prints
               the worst latency as ``FIGURE hit_latency_cycles``.
+              ``folds_13_cold_corner`` and ``folds_13_corner_after_miss``
+              start on an empty cache with a corner-seam group that misses at
+              its first phase, alone and behind a replayed group, so a design
+              that replays it for ever fails the wait for its spans.
+              ``folds_51x59`` wraps a 51 x 59 texture, so that with the other
+              cases bits 1 to 5 of each axis's last index take both values in
+              S6's seam compare.
 reduction     W = 1000 wrap with A = 1.0 and C = 31000.0 over 1,920 pixels (the    DR-4, R2-1
               16.8 integer part would pass 32,767 at pixel 1,768); steep A with
               large C in wrap and mirror at W = 300, 77 and H = 7, 5; clamp with

@@ -30,6 +30,18 @@ CORNER_SPANS = {
 }
 
 
+# Spans of folds_51x59 and the extra phases of each one's first pixel: the corner seam on a cold
+# cache, rows along the seam in y, a row across the seam in x, the corner seam on pixels 1 and 2,
+# and the corner one and two periods further on
+SEAM_51X59_SPANS = ((50, 58, 3), (44, 58, 12), (45, 30, 10), (20, 58, 3), (50, 20, 3), (49, 58, 3),
+                    (48, 58, 3), (101, 117, 3), (152, 176, 3), (5, 5, 3))
+SEAM_51X59_FIRST_PHASES = (3, 1, 0, 1, 1, 1, 1, 3, 3, 0)
+
+# Bits of the last index (size - 1) that the seams of the fold cases must show at both values.
+# Bit 0 is clear at every odd size, and only an odd size has a seam.
+SEAM_INDEX_BITS = range(1, 6)
+
+
 def row_bytes(width, fmt):
     raw = -(-width // pm.TILE) * pm.TILE * pm.BYTES_PER_TEXEL[fmt]
     return -(-raw // 32) * 32
@@ -191,6 +203,16 @@ def build_cases():
         set_transform(cfg, *rotation)
         cases.append(make_case("format_" + pm.FORMAT_NAMES[fmt], cfg, format_spans))
 
+    # Seams of a 51 x 59 texture under wrap, where width - 1 and height - 1 have bits 1, 4 and 5
+    # set and bit 2 clear, unlike those of 13 and 5. It lies in the region of format_argb8888,
+    # whose texture and pitch it keeps.
+    argb = next(case for case in cases if case.name == "format_argb8888")
+    cfg = pm.Config(**vars(argb.config))
+    cfg.width = 51
+    cfg.height = 59
+    set_transform(cfg, 1.0, 0.0, 0.8, 0.0, 1.0, 0.8)
+    cases.append(make_case("folds_51x59", cfg, spans_of(*SEAM_51X59_SPANS), texture=argb.texture))
+
     # Invalid configurations paint nothing
     cfg = texture_config(alloc, 100, 100, pm.ARGB8888, pm.WRAP, pm.WRAP, pitch=400)
     set_transform(cfg, *rotation)
@@ -335,6 +357,34 @@ def check_cases(cases, named):
         assert model.quad_extra_reads(x, y) == 3 and fresh[-1], name
         if len(spans) > 1:
             assert spans[-2][2] == 1 and fresh[-2], name
+
+    # folds_51x59 puts its first quads where its spans say, and every span ends up resident
+    case = by_name["folds_51x59"]
+    model = pm.PaintModel(case.config, case.memory())
+    for (x, y, _), phases in zip(SEAM_51X59_SPANS, SEAM_51X59_FIRST_PHASES):
+        assert model.quad_extra_reads(x, y) == phases, (case.name, x, y)
+    assert len(set().union(*(model.span_tiles(span) for span in case.spans))) <= 16, case.name
+
+    # Across the fold cases, the last index of each axis with a quad on its seam takes both values
+    # of every bit checked, so that the seam of S6 is compared in every bit
+    last_indices = (set(), set())
+    for case in cases:
+        if not case.name.startswith("folds_") or not case.config.valid():
+            continue
+        config = case.config
+        model = pm.PaintModel(config, case.memory())
+        for span in case.spans:
+            x, y, length = pm.span_fields(span)
+            for pixel in range(length):
+                x0, x1, y0, y1, _, _ = model.coordinates(x + pixel, y)
+                for axis, (first, second, size, mode) in enumerate(((x0, x1, config.width, config.wrap_u),
+                                                                     (y0, y1, config.height, config.wrap_v))):
+                    if mode == pm.WRAP and size % 2 and size > 1 and first == size - 1 and second == 0:
+                        last_indices[axis].add(size - 1)
+    for axis, name in enumerate(("u", "v")):
+        for bit in SEAM_INDEX_BITS:
+            values = {(last >> bit) & 1 for last in last_indices[axis]}
+            assert values == {0, 1}, (f"seams in {name}", bit, sorted(last_indices[axis]))
 
     for case in cases:
         config = case.config

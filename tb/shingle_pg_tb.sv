@@ -801,9 +801,9 @@ module shingle_pg_tb;
   endtask
 
   task automatic run_folds();
-    string names[12] = '{"folds_13", "folds_13_seams", "folds_13_cold_corner", "folds_13_corner_after_miss",
+    string names[13] = '{"folds_13", "folds_13_seams", "folds_13_cold_corner", "folds_13_corner_after_miss",
                          "folds_13_diagonal", "folds_1x1", "folds_13x1", "folds_1x13", "folds_h5", "folds_mirror",
-                         "folds_mirror_tall", "folds_clamp_tall"};
+                         "folds_mirror_tall", "folds_clamp_tall", "folds_51x59"};
 
     // Each case starts on an empty cache. In the two corner cases the first phase of a corner
     // seam group misses, so the group must allocate from its first phase on. A design that
