@@ -1144,7 +1144,8 @@ pixel spans the pointers.
 Survivor 24 holds bank 3's ``A_MEN`` high. Its data reaches the ports only through the capture at
 the SRAM pins, the gather stage and a confirmed group, so it is proved at the lane with
 ``group_control`` (``tests/formal/lane_loop.sv``), with the quad compared as the filter's input
-register takes it. Each SRAM is modelled by its output register as the kit's behavioural model
+register takes it. The group word from S6, its fold phase and last mark included, is a free
+input there, which allows every order of phases that S6 can send and more. Each SRAM is modelled by its output register as the kit's behavioural model
 has it, with every mask bit set and BIST off, and a read loads a value that both copies share.
 That stands for equal arrays, so the miter also claims in every cycle that both copies write
 alike and read one address. k-induction at depth 6 with smtbmc and Z3 proves it, with every
@@ -1156,13 +1157,13 @@ must fail on faults that the ports show, and it does.
 ==============================  ======  ======================================================
 Run                             Time    Result
 ==============================  ======  ======================================================
-``make survivor-proofs``        365 s   13 PASS (PDR, 153 s), 94 PASS (PDR, 128 s), 24 PASS
-                                        (k-induction, 76 s), lane 0's pixel bit PASS at the
-                                        walker and at the lane (PDR, 1 s or less each)
-``make test_survivor_proofs``   15 s    FAIL for entry 1's and the head's presence bit stuck at
+``make survivor-proofs``        475 s   13 PASS (PDR, 189 s), 94 PASS (PDR, 159 s), 24 PASS
+                                        (k-induction, 113 s), lane 0's pixel bit PASS at the
+                                        walker (4 s) and at the lane (1 s)
+``make test_survivor_proofs``   24 s    FAIL for entry 1's and the head's presence bit stuck at
                                         0 (steps 5 and 2), bank 3 enabled for writes only (step
                                         5), the walker leaving out lane 0's pixel (step 8) and a
-                                        replay losing it (step 12)
+                                        replay losing it (step 28)
 ==============================  ======  ======================================================
 
 A PDR run on survivor 24's outputs without the register claims stopped undecided at its
@@ -1319,3 +1320,26 @@ Run                        Time    Result
 =========================  ======  ===========================================================
 
 Most of the faults' time is the bounded check of the two-phase corner at three lanes (217 s).
+
+Mutants after the fold phases
+-----------------------------
+
+The draw over the RTL with the fold phases first left one new survivor in every design: bit 2 of
+``height - 1`` stuck at 1 in S6's seam compare, which no fold case told apart because every
+height in them had that bit set. ``folds_51x59`` kills it, and the bench's generator now checks
+that bits 1 to 5 of each axis's last index take both values across the fold cases. With that
+case, ``make check`` of the sign-off's mutants leaves these survivors:
+
+=====================  ==========  ==========================================================
+Design                 Caught      Survivors
+=====================  ==========  ==========================================================
+Base, revision 1.1     30/30,      93, the miss queue's allocation term
+                       19/20
+Final, metal, status   29/30,      23, bit 9 of ``tag_store``'s PENDING broadcast (survivor 22
+                       19/20       of the earlier draws), and 92, the allocation term
+Faster grade           29/30,      23 and 91, the same two
+                       19/20
+Derivative             27/30,      13, 94 and 24 (proved equal, section Survivors of the
+                       18/20       derivative), 19, the ``tag_store`` bit, and 104, the span
+                                   count's snapshot
+=====================  ==========  ==========================================================
