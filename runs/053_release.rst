@@ -68,9 +68,10 @@ within the limit at every corner, latest sink 2.077 ns, and in this run SIGNOFF 
 
 The bench, coverage and mutant figures of the README come from ``make check`` of commit 3b35c8f,
 whose fold case ``folds_51x59`` kills survivor 8 of this run's draws (bit 2 of ``height - 1``
-stuck at 1 in S6's seam compare); this run's bench had not yet had that case. Every own step
-before the hand-off passed, with the faster grade's floorplan check open for its utilization
-alone (67.5% and 68.6%, as ``signoff/pending`` lists it). The lookup proof took 1,479 s of its
+stuck at 1 in S6's seam compare); this run's bench had not yet had that case. 78 own steps
+passed, none failed, and the faster grade's floorplan check was open for its utilization alone
+(67.5% and 68.6%, as ``signoff/pending`` lists it). The run took 15,024 s, with ``make check``
+of commit 3b35c8f beside it for its first 43 minutes. The lookup proof took 1,479 s of its
 2,400 s limit with the machine shared.
 
 Lines of the log::
@@ -85,3 +86,4 @@ Lines of the log::
     === lookup-proof PASS after 1479 s
     === phase-proof PASS after 295 s
     SIGNOFF PASS shingle_pg_modulate_status: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    checks: 78 passed, 0 failed
