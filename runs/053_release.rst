@@ -70,8 +70,8 @@ The bench, coverage and mutant figures of the README come from ``make check`` of
 whose fold case ``folds_51x59`` kills survivor 8 of this run's draws (bit 2 of ``height - 1``
 stuck at 1 in S6's seam compare); this run's bench had not yet had that case. 78 own steps
 passed, none failed, and the faster grade's floorplan check was open for its utilization alone
-(67.5% and 68.6%, as ``signoff/pending`` lists it). The run took 15,024 s, with ``make check``
-of commit 3b35c8f beside it for its first 43 minutes. The lookup proof took 1,479 s of its
+(67.5% and 68.6%, as ``signoff/pending`` lists it). The run took 15,024 s, with two runs of ``make check``
+(commits dfc6239 and 3b35c8f, 44 and 43 minutes) beside it. The lookup proof took 1,479 s of its
 2,400 s limit with the machine shared.
 
 Lines of the log::
