@@ -101,13 +101,14 @@ Resets
 
 ``rst_n`` and ``ring_rst_n`` are asynchronous and active low, and each must be held low for at
 least 200 ns with both clocks running. A paint reset alone keeps the record of outstanding AXI
-reads and drains their beats. Whenever the two resets overlap, that record can be cleared too,
-so the AXI fabric's port to the block must be reset at the same time whenever reads may be
-outstanding. Otherwise beats of reads that the block has forgotten arrive after the reset, and
-one that meets a reused ID is written as texels of a new row. The outputs of the span, pixel and
-ring ports fall as soon as their reset falls, between clock edges. The rasterizer and the
-compositor must therefore be reset with ``rst_n``, and the neighbouring ring nodes with
-``ring_rst_n``, at the same time as the block.
+reads and drains their beats. Both resets together clear that record too. While reads may be
+outstanding, the two resets must therefore overlap by at least 200 ns or not at all, and the AXI
+fabric's port to the block must be reset at the same time whenever they overlap. Otherwise beats
+of reads that the block has forgotten arrive after the reset, and one that meets a reused ID is
+written as texels of a new row. The outputs of the span, pixel and ring ports fall as soon as
+their reset falls, between clock edges. The rasterizer and the compositor must therefore be
+reset with ``rst_n``, and the neighbouring ring nodes with ``ring_rst_n``, at the same time as
+the block.
 
 
 Supplies

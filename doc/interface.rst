@@ -380,8 +380,9 @@ Resets
 
 ``rst_n`` and ``ring_rst_n`` are each held low for at least 200 ns with both clocks running.
 "Both resets" means both low together for at least 200 ns, as at power-on. Resets that do
-not overlap act as two single resets, and an overlap between 0 and 200 ns may act either way. Every register that
-a reset clears returns to the reset value given above.
+not overlap act as two single resets, and, with no read outstanding, an overlap between 0 and
+200 ns may act either way. While reads may be outstanding, the two resets overlap by at least
+200 ns or not at all. Every register that a reset clears returns to the reset value given above.
 
 =====================================  ======================  ================  ==================
 Output                                 Paint reset alone       Ring reset alone  Both resets
@@ -415,9 +416,8 @@ The paint side goes on painting. ``ring_in_ready`` rises within 5 ``ring_clk`` c
 ``ring_rst_n`` rises, and a message offered in the first cycle after the release waits for it.
 
 Both resets together also clear the applied configuration and the record of outstanding reads.
-An overlap shorter than 200 ns can clear that record too. If reads are outstanding, the fabric
-port must be reset with the block whenever the two resets overlap, because their beats are no
-longer expected.
+If reads are outstanding, the fabric port must be reset with the block whenever the two resets
+overlap, because their beats are no longer expected.
 
 
 Where requests meet
