@@ -1,6 +1,34 @@
 =======================
-Shingle-PG release 1.6
+Shingle-PG release 1.7
 =======================
+
+Release 1.7 bounds the hit latency of a span whose first quad folds at the seam of an odd
+texture size under wrap, where one lane needs up to four addresses of one bank. The group
+register at the centre of the strip (S6) finds the seams of the group's positions and sends the
+group to the lanes once for each fold phase of its busiest lane, in consecutive cycles, and the
+decision loop advances a phase that every lane read (*Shingle-PG specification*, sections
+Decision loop and Tile cache). Each extra phase costs one cycle instead of a replay of three. A
+span whose first quad sits on a corner seam gives its first pixels after 19 cycles in the base
+revision and revision 1.1 and after 20 in the final, metal and status revisions, the faster grade
+and the derivative, against the limit of 20; in release 1.6 it took 25 cycles in the base
+revision and 26 in the final revisions. Conflict-free hits keep three pixels a cycle. The change
+is in the base RTL, so every design was laid out again with the same outline, pins and power
+grid as before: revision 1.1 by its ECO stage on the new base, the metal and status revisions by
+their metal stages on the new final revision.
+
+A row of ``signoff/pending`` now names the one rule of a step that may miss. The faster grade's
+floorplan step is open for utilization alone and fails on any other rule.
+
+The interface and the integration notes now state that the AXI outputs are 0 within 12 ``clk``
+cycles after both resets fall, that ``axi_rready`` falls between beats under a 16-bit or invalid
+format, that the span, pixel and ring outputs fall as soon as their reset falls, that the first
+ring copy after a paint reset arrives within 16 ``ring_clk`` cycles, and that while reads may be
+outstanding the two resets overlap by at least 200 ns or not at all, with the fabric port reset
+whenever they overlap (*Shingle-PG interface*, sections Texture reads, Register ring and
+Resets).
+
+Release 1.6
+===========
 
 Release 1.6 adds revision ``shingle_pg_modulate_status``, a second change of the final
 revision's lower metal masks, for the tapeout in which the final revision's base layers are
