@@ -58,3 +58,4 @@ run,date,commit,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,uti
 051,2026-12-25,31254c6,release,0.285,0.000,0.090,0,0,1411883,88917,63.2,make signoff of all seven designs from a clean clone with every sign-off a release run: seven SIGNOFF PASS with every record passed; 75 own steps passed and the faster grade's floorplan check open; the six released designs byte for byte as run 048 with frozen 8 0 0 0 33 and 0 0 0 0 248; status revision as run 050 (its figures in this row)
 052,2026-12-26,dfc6239,route,0.060,0.000,0.101,0,0,1391481,72936,66.0,all seven designs laid out again with the fold phases sent from S6 (base figures in this row from the flow's final report); latency corner seam 19 base and 20 final and derivative; metal stage mended three ways before it passed (new paths +1.271 setup +0.634 hold); status stage 45 spares 3 flops; revision 1.1 frees one base buffer
 053,2026-12-26,a34d71a,signoff,0.139,0.000,0.099,0,0,1391482,72924,66.2,make signoff with every sign-off recording its figures (--record) from a clean clone of dfc6239 moved to a34d71a before the faster grade's steps: SIGNOFF PASS for all seven designs with the faster grade's wide clock branches kept as built (port skew had been 0.846 ns); base figures in this row
+054,2026-12-27,d52a122,release,0.139,0.000,0.099,0,0,1391482,72924,66.2,make signoff of all seven designs from a clean clone with every sign-off a release run against run 053's record: seven SIGNOFF PASS with every record check passed and every figure equal to the record; 78 own steps passed and the faster grade's floorplan check open for utilization; base figures in this row
