@@ -334,7 +334,10 @@ domain is in reset is the first copy taken after it, so the first reads after a 
 can show the paint side as it was when that reset began, and the bound holds again from the next
 copy on, within 16 ``ring_clk`` cycles. After a paint reset the ring keeps the last copy until
 the first copy taken after the reset arrives, within 16 ``ring_clk`` cycles after ``rst_n``
-rises. Only both resets clear them.
+rises. Resets of either kind that each begin less than 16 ``ring_clk`` cycles after the previous
+one ends count as one here: until 16 ``ring_clk`` cycles after the last of them ends, a read can
+show the paint side as it was up to 16 ``ring_clk`` cycles before the first of them began. Only
+both resets clear the copies.
 
 
 Configuration and apply

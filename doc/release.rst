@@ -22,10 +22,11 @@ floorplan step is open for utilization alone and fails on any other rule.
 The interface and the integration notes now state that the AXI outputs are 0 within 12 ``clk``
 cycles after both resets fall, that ``axi_rready`` falls between beats under a 16-bit or invalid
 format, that the span, pixel and ring outputs fall as soon as their reset falls, that the first
-ring copy after a paint reset arrives within 16 ``ring_clk`` cycles, and that while reads may be
-outstanding the two resets overlap by at least 200 ns or not at all, with the fabric port reset
-whenever they overlap (*Shingle-PG interface*, sections Texture reads, Register ring and
-Resets).
+ring copy after a paint reset arrives within 16 ``ring_clk`` cycles, that resets which each
+begin less than 16 ``ring_clk`` cycles after the previous one ends count as one for the age of
+the status and counter copies, and that while reads may be outstanding the two resets overlap by
+at least 200 ns or not at all, with the fabric port reset whenever they overlap (*Shingle-PG
+interface*, sections Texture reads, Register ring, Registers and Resets).
 
 Release 1.6
 ===========
